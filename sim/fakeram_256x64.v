@@ -1,0 +1,24 @@
+// Behavioural model of the 256x64 single-port macro
+// A read returns the word one clock later. A write stores wd_in and leaves rd_out unchanged,
+// and so does a cycle with ce_in low.
+module fakeram_256x64 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [7:0]  addr_in,
+    input  wire [63:0] wd_in,
+    output reg  [63:0] rd_out
+);
+
+    reg [63:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
