@@ -730,7 +730,8 @@ The top writes the template only while no bank is active.
 
 The top asserts ``rst_s_n`` and ``rst_h_n`` together and releases them in the
 same clk_s cycle. While either is asserted the lane starts no record, gives no
-estimate, is not armed and ignores template writes. Either one alone returns
+estimate and is not armed. Template writes are ignored while ``rst_h_n`` is
+asserted, and ``rst_s_n`` alone does not block them. Either one alone returns
 its own domain's control to reset at its next clock edge, and a record or
 estimate in progress may then end early or be marked bad. After both are
 released the lane is idle and not armed.
@@ -865,7 +866,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - APB, rst_n
      - core register accesses end with ``pslverr``
    * - Lane control
-     - ``ctl_arm`` and template writes are ignored
+     - ``ctl_arm`` is ignored, and template writes while ``rst_h_n`` is asserted
 
 First access after a reset
 --------------------------
