@@ -1,0 +1,124 @@
+# Lane partition constraints (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Mode and corner
+set marne_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set marne_mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set marne_mode $::SIGNOFF_MODE }
+if {$marne_mode ni {func shift}} { error "marne_lane.sdc: unknown mode $marne_mode" }
+
+set marne_corner SS
+if {[info exists ::env(SIGNOFF_CORNER)]} { set marne_corner $::env(SIGNOFF_CORNER) }
+if {[info exists ::SIGNOFF_CORNER]} { set marne_corner $::SIGNOFF_CORNER }
+
+# Timing views are written without the input drivers and the clk_h source latency below, which
+# the top supplies with its own drivers and its real divider.
+set marne_views 0
+if {[info exists ::env(TIMING_VIEWS)]} { set marne_views $::env(TIMING_VIEWS) }
+if {[info exists ::TIMING_VIEWS]} { set marne_views $::TIMING_VIEWS }
+
+if {$marne_mode eq "func"} {
+    set period_s 833.333
+    set period_h 1666.667
+    set setup_s 25
+    set setup_h 50
+} else {
+    set period_s 10000
+    set period_h 10000
+    set setup_s 300
+    set setup_h 300
+}
+
+# clk_s
+create_clock -name clk_s -period $period_s [get_ports clk_s]
+set_clock_uncertainty -setup $setup_s [get_clocks clk_s]
+set_clock_uncertainty -hold 10 [get_clocks clk_s]
+
+# clk_h
+create_clock -name clk_h -period $period_h [get_ports clk_h]
+set_clock_uncertainty -setup $setup_h [get_clocks clk_h]
+set_clock_uncertainty -hold 10 [get_clocks clk_h]
+
+# clk_h leaves the divider behind its flop and output cell, and clk_s behind a replica of that
+# path. The replica's delay cell tracks the flop only roughly, so clk_h may lag or lead by a few
+# tens of ps. Until the top's layout measures it, each corner gets a window sized from the cell
+# delays (SS flop and inverter 89 to 104 ps against 67 to 112 ps for the replica). In shift mode
+# the divider flop is bypassed while the replica stays, so clk_h leads by the replica's delay.
+switch -glob -- $marne_mode,$marne_corner {
+    func,FF* - func,BC*   { set lag {-15 15} }
+    func,TT* - func,TC*   { set lag {-20 20} }
+    func,*                { set lag {-30 30} }
+    shift,FF* - shift,BC* { set lag {-55 -30} }
+    shift,TT* - shift,TC* { set lag {-75 -40} }
+    shift,*               { set lag {-115 -60} }
+}
+if {!$marne_views} {
+    set_clock_latency -source -early [lindex $lag 0] [get_clocks clk_h]
+    set_clock_latency -source -late [lindex $lag 1] [get_clocks clk_h]
+}
+
+# Drivers and loads
+if {!$marne_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable
+if {$marne_mode eq "func"} {
+    # scan_en is low outside shift. It reaches only the scan selects and the clock gates' test enables.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Digitizer interface
+set digitizer [get_ports {dig_data[*] dig_valid dig_trig}]
+set_input_delay {*}[at_mean_arrival clk_s] -min 0 $digitizer
+set_input_delay {*}[at_mean_arrival clk_s] -max 330 $digitizer
+
+# Control interface
+# Registers sit on both sides of every lane port. Of the 1,617 ps that clk_h leaves after
+# uncertainty, the top gets 1,000 ps (its clock-to-output and the route from the central
+# controller) and the lane 617 ps (port buffer, route to its register, setup). rst_s_n splits
+# its 808 ps on clk_s evenly, because its source stage stands beside the lane.
+set control [get_ports {ctl_arm ctl_tpl_we ctl_tpl_addr[*] ctl_tpl_data[*] rst_h_n}]
+set_input_delay {*}[at_mean_arrival clk_h] -min 0 $control
+set_input_delay {*}[at_mean_arrival clk_h] -max 1000 $control
+set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports rst_s_n]
+set_input_delay {*}[at_mean_arrival clk_s] -max 400 [get_ports rst_s_n]
+
+# Record and estimate interface
+# The same split: the lane keeps 617 ps from its register to the pin and the top 1,000 ps to its
+# boundary register, which stands beside the lane's inner edge.
+set results [get_ports {rec_valid rec_data[*] rec_last rec_bad est_valid est_offset[*] est_flags[*]}]
+set_output_delay {*}[at_mean_arrival clk_h] -min 0 $results
+set_output_delay {*}[at_mean_arrival clk_h] -max 1000 $results
+
+# Scan interface
+# The layout stitches chains 0 to 2 on clk_h and chain 3 on clk_s, so each chain's ports are
+# timed on its own clock. scan_mode is unread in the lane and has a delay only so that no
+# input is left without one.
+set chain_clocks {clk_h clk_h clk_h clk_s}
+set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival clk_s] -max 3000 [get_ports scan_mode]
+for {set chain 0} {$chain < 4} {incr chain} {
+    set chain_clock [lindex $chain_clocks $chain]
+    set_input_delay {*}[at_mean_arrival $chain_clock] -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}[at_mean_arrival $chain_clock] -max 3000 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}[at_mean_arrival $chain_clock] -min 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}[at_mean_arrival $chain_clock] -max 3000 [get_ports "scan_out\[$chain\]"]
+}
+if {$marne_mode eq "shift"} {
+    set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_s] -max 3000 [get_ports scan_en]
+} else {
+    # Scan data moves only while scan_en is high, in shift mode, which times these ports.
+    set_false_path -from [get_ports {scan_in[*]}]
+    # The chain ends carry no functional data; shift mode times them.
+    set_false_path -to [get_ports {scan_out[*]}]
+}
