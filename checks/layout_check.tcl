@@ -1,0 +1,534 @@
+# Floorplan and scan check of a placed level against the plan
+
+# Plan figures
+# Placement and repair may raise utilization up to the margin above the plan's
+# starting figure. A figure under it, half a point aside for rounding, means a
+# core larger than planned.
+set plan [dict create \
+    marne_lane [dict create utilization 56.0 top_layer M6 supply_layer M6 pin_layer M5 \
+        chains {0 {} 1 {} 2 {} 3 {}}] \
+    marne [dict create utilization 52.0 top_layer M7 supply_layer M7 pin_layer M5 \
+        chains {32 clk_s 33 clk_h 34 clk_q 35 pclk} bus_share [expr {1.0 / 3}]]]
+set utilization_margin 5.0
+set channel_max 12.0
+set keep_out 1.0
+set lane_count 8
+set accumulator_count 16
+set hold_count 8
+
+set faults {}
+proc fault {text} {
+    lappend ::faults $text
+}
+
+proc finish {} {
+    foreach text $::faults {
+        puts "CHECK FAIL: $text"
+    }
+    if {[llength $::faults]} {
+        puts "LAYOUT CHECK FAIL ($::level, [llength $::faults] faults)"
+        exit 1
+    }
+    puts "LAYOUT CHECK PASS ($::level)"
+    exit 0
+}
+
+proc need_file {path} {
+    if {![file readable $path]} {
+        puts "CHECK FAIL: cannot read $path"
+        puts "LAYOUT CHECK FAIL ($::level, unreadable input)"
+        exit 1
+    }
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc run_check {} {
+    global level plan faults
+
+    set settings $::env(SETTINGS)
+    need_file $settings
+    namespace eval flow_settings [list source $settings]
+    set expect [dict get $plan $level]
+
+    # Flow settings
+    if {abs($flow_settings::utilization * 100 - [dict get $expect utilization]) > 0.05} {
+        fault "settings: utilization $flow_settings::utilization, plan [dict get $expect utilization]%"
+    }
+    if {$flow_settings::max_routing_layer ne [dict get $expect top_layer]} {
+        fault "settings: routing up to $flow_settings::max_routing_layer, plan [dict get $expect top_layer]"
+    }
+    if {$flow_settings::supply_pin_layer ne [dict get $expect supply_layer]} {
+        fault "settings: supply pins on $flow_settings::supply_pin_layer, plan [dict get $expect supply_layer]"
+    }
+    set chains [dict get $expect chains]
+    if {$level eq "marne_lane"} {
+        if {$flow_settings::scan_chains != [dict size $chains]} {
+            fault "settings: $flow_settings::scan_chains scan chains, plan [dict size $chains]"
+        }
+    } else {
+        set planned [dict create]
+        dict for {number clock} $chains {
+            dict set planned $clock $number
+        }
+        if {[lsort -stride 2 $flow_settings::scan_clock_chains] ne [lsort -stride 2 $planned]} {
+            fault "settings: scan chains $flow_settings::scan_clock_chains, plan $planned"
+        }
+        if {$flow_settings::block_channel > $::channel_max} {
+            fault "settings: lane channel $flow_settings::block_channel um over $::channel_max"
+        }
+        set share [expr {$flow_settings::bus_band_width / $flow_settings::bus_band_period}]
+        if {abs($share - [dict get $expect bus_share]) > 0.01} {
+            fault "settings: bus bands take [format %.3f $share] of $flow_settings::bus_layer"
+        }
+    }
+    if {$::env(DESIGN) eq "settings"} {
+        return
+    }
+
+    # Views and design
+    set platform $::env(PLATFORM_DIR)
+    set design $::env(DESIGN)
+    need_file $design
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]]
+            if {![llength $files]} {
+                fault "no $group $vt Liberty in $platform"
+                return
+            }
+            read_liberty [lindex $files 0]
+        }
+    }
+    foreach memory {fakeram7_128x64 fakeram_256x64} {
+        need_file $platform/lib/NLDM/$memory.lib
+        read_liberty $platform/lib/NLDM/$memory.lib
+    }
+    if {$level eq "marne"} {
+        need_file $::env(LANE_BUILD)/marne_lane.lib
+        read_liberty $::env(LANE_BUILD)/marne_lane.lib
+    }
+    if {[file extension $design] eq ".odb"} {
+        read_db $design
+    } else {
+        read_lef $platform/lef/asap7_tech_1x_201209.lef
+        foreach vt {R L SL} {
+            read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+        }
+        foreach memory {fakeram7_128x64 fakeram_256x64} {
+            read_lef $platform/lef/$memory.lef
+        }
+        if {$level eq "marne"} {
+            need_file $::env(LANE_BUILD)/marne_lane.lef
+            read_lef $::env(LANE_BUILD)/marne_lane.lef
+        }
+        read_def $design
+    }
+    set block [ord::get_db_block]
+    if {$block eq "NULL" || [$block getName] ne $level} {
+        fault "design is not $level"
+        return
+    }
+    foreach sdc $::env(SDC) {
+        need_file $sdc
+        tee -variable ::sdc_messages [list read_sdc $sdc]
+        foreach line [split $::sdc_messages "\n"] {
+            if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
+                fault "constraints: $line"
+            }
+        }
+    }
+
+    check_area $block $expect
+    check_pins $block $expect
+    check_layers $block $expect
+    if {$level eq "marne"} {
+        check_macros $block
+    }
+    check_chains $block $chains
+}
+
+# Utilization and keep-outs
+proc check_area {block expect} {
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set used 0.0
+    set blocked 0.0
+    set macros {}
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {![$inst isPlaced]} {
+            fault "[$inst getName] is not placed"
+        }
+        if {[$master getName] eq "marne_lane"} {
+            set blocked [expr {$blocked + $area}]
+            lappend macros $inst
+        } else {
+            set used [expr {$used + $area}]
+            if {[$master isBlock]} {
+                lappend macros $inst
+            } else {
+                lappend cells $inst
+            }
+        }
+    }
+    set utilization [expr {100.0 * $used / ($core_area - $blocked)}]
+    set target [dict get $expect utilization]
+    puts [format "utilization %.1f%% (plan %.1f%%)" $utilization $target]
+    if {$utilization < $target - 0.5 || $utilization > $target + $::utilization_margin} {
+        fault [format "utilization %.1f%% outside %.1f%% to %.1f%%" $utilization $target [expr {$target + $::utilization_margin}]]
+    }
+
+    # No cell within the keep-out of a macro or lane
+    set margin [expr {round($::keep_out * [$block getDbUnitsPerMicron])}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        foreach cell $cells {
+            set cell_box [$cell getBBox]
+            if {[$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 && [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0} {
+                fault "[$cell getName] lies within $::keep_out um of [$macro getName]"
+            }
+        }
+    }
+}
+
+# Pins by side and layer
+proc pin_side {block bterm} {
+    set die [$block getDieArea]
+    set box [$bterm getBBox]
+    if {[$box yMin] <= [$die yMin]} { return bottom }
+    if {[$box yMax] >= [$die yMax]} { return top }
+    if {[$box xMin] <= [$die xMin]} { return left }
+    if {[$box xMax] >= [$die xMax]} { return right }
+    return inside
+}
+
+proc pin_layers {bterm} {
+    set layers {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
+proc check_pins {block expect} {
+    global level
+    set die [$block getDieArea]
+    set width [microns [$die dx]]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set side [pin_side $block $bterm]
+        set layers [pin_layers $bterm]
+        if {![llength [$bterm getBPins]]} {
+            fault "pin $name is not placed"
+            continue
+        }
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            if {$layers ne [dict get $expect supply_layer]} {
+                fault "supply pin $name on $layers, plan [dict get $expect supply_layer]"
+            }
+            continue
+        }
+        if {$level eq "marne_lane"} {
+            set wanted [expr {[string match dig_* $name] ? "bottom" : "top"}]
+            if {$side ne $wanted} {
+                fault "pin $name on the $side edge, plan $wanted"
+            }
+            if {$layers ne [dict get $expect pin_layer]} {
+                fault "pin $name on $layers, plan [dict get $expect pin_layer]"
+            }
+            if {$name in {clk_s clk_h}} {
+                set box [$bterm getBBox]
+                set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                if {abs($x - $width / 2) > 0.1 * $width} {
+                    fault [format "clock pin %s at x %.1f um, not near the middle of the inner edge" $name $x]
+                }
+            }
+        } elseif {[regexp {^dig(\d)_} $name -> lane]} {
+            set wanted [expr {$lane < 4 ? "top" : "bottom"}]
+            if {$side ne $wanted} {
+                fault "pin $name on the $side edge, plan $wanted"
+            }
+            set inst [$block findInst u_lane$lane]
+            if {$inst ne "NULL"} {
+                set box [$bterm getBBox]
+                set lane_box [$inst getBBox]
+                if {[$box xMin] < [$lane_box xMin] || [$box xMax] > [$lane_box xMax]} {
+                    fault "pin $name lies outside the columns of u_lane$lane"
+                }
+            }
+        } elseif {$side ne "right"} {
+            fault "pin $name on the $side edge, plan east"
+        }
+    }
+}
+
+# Routing layers and chip bus bands
+proc check_layers {block expect} {
+    set tech [[ord::get_db] getTech]
+    set top [[$tech findLayer [dict get $expect top_layer]] getRoutingLevel]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top} {
+                    fault "supply wire of [$net getName] on [$layer getName], above [dict get $expect top_layer]"
+                    break
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach layer [pin_layers $bterm] {
+            if {[[$tech findLayer $layer] getRoutingLevel] > $top} {
+                fault "pin [$bterm getName] on $layer, above [dict get $expect top_layer]"
+            }
+        }
+    }
+    if {![dict exists $expect bus_share]} {
+        return
+    }
+    set die [$block getDieArea]
+    set bands {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq [dict get $expect top_layer] &&
+            [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+            lappend bands [list [$box xMin] [$box xMax]]
+        }
+    }
+    set covered 0
+    set reach [$die xMin]
+    foreach band [lsort -integer -index 0 $bands] {
+        lassign $band x0 x1
+        set x0 [expr {max($x0, $reach)}]
+        if {$x1 > $x0} {
+            incr covered [expr {$x1 - $x0}]
+            set reach $x1
+        }
+    }
+    set share [expr {double($covered) / [$die dx]}]
+    puts [format "M7 bus bands cover %.3f of the die width" $share]
+    if {abs($share - [dict get $expect bus_share]) > 0.02} {
+        fault [format "M7 bus bands cover %.3f of the tracks, plan %.3f" $share [dict get $expect bus_share]]
+    }
+}
+
+# Lanes and memories of the top
+proc wrapper_macro {block name} {
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {($inst_name eq $name || [string first "$name." $inst_name] == 0 || [string first "$name/" $inst_name] == 0)
+            && [[$inst getMaster] isBlock]} {
+            return $inst
+        }
+    }
+    fault "no macro $name"
+    return ""
+}
+
+proc check_pairs {block name count} {
+    set half [expr {$count / 2}]
+    set y {}
+    for {set left 0} {$left < $half} {incr left} {
+        set right [expr {$left + $half}]
+        set left_inst [wrapper_macro $block [format $name $left]]
+        set right_inst [wrapper_macro $block [format $name $right]]
+        if {$left_inst eq "" || $right_inst eq ""} {
+            continue
+        }
+        if {[$left_inst getOrient] ne "MY" || [$right_inst getOrient] ne "R0"} {
+            fault "[format $name $left] and [format $name $right] are [$left_inst getOrient] and [$right_inst getOrient], plan MY and R0"
+        }
+        set left_box [$left_inst getBBox]
+        set right_box [$right_inst getBBox]
+        set channel [microns [expr {[$right_box xMin] - [$left_box xMax]}]]
+        if {$channel < 8.0 || $channel > $::channel_max} {
+            fault [format "pin channel of %s and %s is %.2f um" [format $name $left] [format $name $right] $channel]
+        }
+        lappend y [$left_box yMin] [$right_box yMin]
+    }
+    if {[llength [lsort -unique $y]] > 1} {
+        fault "[format $name 0] to [format $name [expr {$count - 1}]] are not in one row"
+    }
+    return [lindex $y 0]
+}
+
+proc check_macros {block} {
+    set die [$block getDieArea]
+    set lanes {}
+    for {set index 0} {$index < $::lane_count} {incr index} {
+        set inst [$block findInst u_lane$index]
+        if {$inst eq "NULL"} {
+            fault "no lane u_lane$index"
+            continue
+        }
+        set box [$inst getBBox]
+        if {$index < 4} {
+            if {[$inst getOrient] ne "MX" || [$box yMax] != [$die yMax]} {
+                fault "u_lane$index is not mirrored (MX) against the north edge"
+            }
+        } elseif {[$inst getOrient] ne "R0" || [$box yMin] != [$die yMin]} {
+            fault "u_lane$index is not upright (R0) against the south edge"
+        }
+        lappend lanes $inst
+    }
+    foreach row {{0 1 2 3} {4 5 6 7}} {
+        for {set i 1} {$i < [llength $row]} {incr i} {
+            set west [$block findInst u_lane[lindex $row [expr {$i - 1}]]]
+            set east [$block findInst u_lane[lindex $row $i]]
+            if {$west eq "NULL" || $east eq "NULL"} {
+                continue
+            }
+            set channel [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+            if {$channel <= 0 || $channel > $::channel_max} {
+                fault [format "channel between [$west getName] and [$east getName] is %.2f um" $channel]
+            }
+        }
+    }
+    set accumulator_y [check_pairs $block u_acc_ram%d $::accumulator_count]
+    set hold_y [check_pairs $block u_hold_ram%d $::hold_count]
+    if {$accumulator_y ne "" && $hold_y ne "" && $hold_y <= $accumulator_y} {
+        fault "the hold buffers do not sit above the accumulator row"
+    }
+}
+
+# Scan chains
+proc passes_through {inst} {
+    set master [[$inst getMaster] getName]
+    return [regexp {^(BUF|INV|HB)} $master]
+}
+
+# Loads of a net, looking through buffers and inverters
+proc loads_of {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[passes_through $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[loads_of [$output getNet]]
+                }
+            }
+        } else {
+            lappend found [list pin $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend found [list port $bterm]
+    }
+    return $found
+}
+
+proc clock_of {inst} {
+    set names {}
+    foreach clock [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks] {
+        lappend names [get_name $clock]
+    }
+    return $names
+}
+
+proc check_chains {block chains} {
+    set patterns $flow_settings::sync_first_stages
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
+    set chained 0
+    dict for {number wanted} $chains {
+        set in_port [$block findBTerm "scan_in\[$number\]"]
+        set out_port [$block findBTerm "scan_out\[$number\]"]
+        if {$in_port eq "NULL" || $out_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+            fault "scan chain $number has no ports"
+            continue
+        }
+        set net [$in_port getNet]
+        set clocks {}
+        set length 0
+        set last ""
+        while {1} {
+            set next {}
+            foreach item [loads_of $net] {
+                lassign $item kind load
+                if {$kind eq "port"} {
+                    if {[$load getName] eq "scan_out\[$number\]"} {
+                        lappend next $item
+                    }
+                } elseif {[[$load getMTerm] getName] eq "SI"} {
+                    lappend next $item
+                }
+            }
+            if {[llength $next] != 1} {
+                fault "scan chain $number forks or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+                break
+            }
+            lassign [lindex $next 0] kind step
+            if {$kind eq "port"} {
+                break
+            }
+            set last [$step getInst]
+            incr length
+            if {$length > 1000000} {
+                fault "scan chain $number loops"
+                break
+            }
+            lappend clocks {*}[clock_of $last]
+            set net [[$last findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                fault "scan chain $number breaks at [$last getName]"
+                break
+            }
+        }
+        set clocks [lsort -unique $clocks]
+        incr chained $length
+        puts [format "scan chain %2d: %5d flops, clocks {%s}" $number $length $clocks]
+        if {$length == 0} {
+            fault "scan chain $number is empty"
+            continue
+        }
+        if {[llength $clocks] != 1} {
+            fault "scan chain $number mixes clocks {$clocks}"
+        } elseif {$wanted ne "" && $clocks ne $wanted} {
+            fault "scan chain $number is on $clocks, plan $wanted"
+        }
+        if {$last ne ""} {
+            foreach pattern $patterns {
+                if {[string match $pattern [$last getName]]} {
+                    fault "scan chain $number ends on the synchronizer stage [$last getName]"
+                }
+            }
+        }
+    }
+    if {$chained != $scan_flops} {
+        fault "$chained of $scan_flops scan flops are in the chains"
+    }
+}
+
+set level $::env(LEVEL)
+if {![dict exists $plan $level]} {
+    puts "CHECK FAIL: no plan for level $level"
+    exit 1
+}
+if {[catch run_check message]} {
+    fault "check stopped: $message"
+    puts $::errorInfo
+}
+finish

@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage scan
+
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Placement
+global_placement -timing_driven -density $place_density
+
+# Repair
+# A fanout limit gives scan_en and other wide nets a buffer tree.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+repair_design
+
+check_design_rules 0
+save_stage global_place

@@ -1,0 +1,63 @@
+# Top level settings
+
+# Floorplan
+set utilization 0.52
+set max_routing_layer M7
+set block_master marne_lane
+set block_columns 4
+set block_channel 10.0
+# Lane index by row, west to east; the north row is mirrored so that every lane
+# has its digitizer pins on the die edge.
+set north_blocks {0 1 2 3}
+set south_blocks {4 5 6 7}
+set block_name u_lane%d
+
+# Memories
+# Each pair faces its pins into one channel, the left macro mirrored (MY). The
+# macro rows stand off the lane rows by a strip of rows that holds the lanes'
+# boundary and reset registers.
+set pin_channel 10.0
+set halo 2.0
+set accumulator_name u_acc_ram%d
+set accumulator_pairs {{0 8} {1 9} {2 10} {3 11} {4 12} {5 13} {6 14} {7 15}}
+set lane_strip 6.48
+set pair_gap_min 0.864
+set hold_name u_hold_ram%d
+set hold_pairs {{0 4} {1 5} {2 6} {3 7}}
+set hold_pair_gap 4.32
+set clock_gap 14.0
+
+# Regions
+set clock_unit u_crg
+set clock_unit_size {10.0 6.48}
+set lane_reset_pins {rst_s_n rst_h_n}
+set lane_reset_size {6.0 2.16}
+# The readout stays out of the east region: it takes its words from the whole
+# accumulator row, and fenced there it overfilled global routing.
+set east_units {u_sequencer u_combiner u_regfile u_apb}
+set east_region_width 60.0
+
+# Pins
+set block_pin_layer M5
+set east_pin_layer M4
+set clock_pins {clk_s}
+
+# Chip buses
+# One third of the M7 tracks are kept free in vertical bands; the M7 supply
+# straps sit between the bands at the same period.
+set bus_layer M7
+set bus_band_width 8.0
+set bus_band_period 24.0
+
+# Power grid
+set supply_pin_layer M7
+set strap_pitch 5.4
+
+# Placement
+set place_density 0.62
+
+# Scan
+set scan_clock_chains {clk_s 32 clk_h 33 clk_q 34 pclk 35}
+set scan_chain_ports {scan_in[%d] scan_out[%d]}
+set scan_excluded {u_crg.u_divider.*}
+set sync_first_stages {*sync.stage1 *sync.stage1$*}
