@@ -28,6 +28,12 @@ module marne_lane_fit #(
     reg  [21:0]        right;
     integer            lag;
 
+    reg [21:0] left_held;
+    reg [21:0] right_held;
+    reg [21:0] center_held;
+    reg [4:0]  index_held;
+    reg        end_held;
+
     reg [22:0] difference;
     reg [22:0] neighbour_sum;
     reg [21:0] center;
@@ -42,7 +48,7 @@ module marne_lane_fit #(
     reg [4:0]  lag_index;
     reg        end_lag;
 
-    reg [6:0]  stage;
+    reg [7:0]  stage;
 
     // neighbour select
     genvar term;
@@ -71,16 +77,25 @@ module marne_lane_fit #(
         end
     end
 
-    wire [22:0] left_extended = {left[21], left};
-    wire [22:0] right_extended = {right[21], right};
+    // neighbour registers
+    always @(posedge clk_h) begin
+        left_held <= left;
+        right_held <= right;
+        center_held <= peak_value;
+        index_held <= peak_index;
+        end_held <= (peak_index == 5'd0) | (peak_index == LAST_LAG[4:0]);
+    end
+
+    wire [22:0] left_extended = {left_held[21], left_held};
+    wire [22:0] right_extended = {right_held[21], right_held};
 
     // numerator and neighbour sum
     always @(posedge clk_h) begin
         difference <= right_extended - left_extended;
         neighbour_sum <= left_extended + right_extended;
-        center <= peak_value;
-        fit_index <= peak_index;
-        fit_end <= (peak_index == 5'd0) | (peak_index == LAST_LAG[4:0]);
+        center <= center_held;
+        fit_index <= index_held;
+        fit_end <= end_held;
     end
 
     // denominator and magnitude
@@ -101,7 +116,7 @@ module marne_lane_fit #(
     wire [22:0] reduced = doubled[22:0] - divisor[22:0];
 
     always @(posedge clk_h) begin
-        if (stage[0])
+        if (stage[1])
             remainder <= magnitude;
         else if (fits)
             remainder <= reduced;
@@ -112,9 +127,9 @@ module marne_lane_fit #(
 
     always @(posedge clk_h) begin
         if (!rst_h_n)
-            stage <= 7'd0;
+            stage <= 8'd0;
         else
-            stage <= {stage[5:0], peak_valid};
+            stage <= {stage[6:0], peak_valid};
     end
 
     // offset in 1/16 sample
@@ -129,14 +144,14 @@ module marne_lane_fit #(
             est_valid <= 1'b0;
             est_flags <= 2'b00;
         end else begin
-            est_valid <= stage[6];
-            if (stage[6])
+            est_valid <= stage[7];
+            if (stage[7])
                 est_flags <= {window_invalid, end_lag};
         end
     end
 
     always @(posedge clk_h) begin
-        if (stage[6])
+        if (stage[7])
             est_offset <= offset;
     end
 
