@@ -1,0 +1,207 @@
+# Marne-ETS build: synthesis, layout, simulation, equivalence and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD_ROOT := build
+STAMPS := $(BUILD_ROOT)/stamps
+THREADS := 4
+LAYOUT_THREADS := $(THREADS)
+LEVELS := marne_lane marne
+# The lane's timing view, for the top's synthesis once the lane is laid out
+LANE_LIBERTY :=
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS := RVT LVT SLVT
+KIT_GROUPS := AO INVBUF OA SEQ SIMPLE
+kit_liberty = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
+LIBERTY_SS := $(call kit_liberty,SS)
+MEMORIES := fakeram7_128x64 fakeram_256x64
+LIBERTY_MEMORIES := $(foreach memory,$(MEMORIES),$(KIT_LIB)/$(memory).lib)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+export LIBERTY_SS LEF_FILES
+
+# Sources
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/mem/*.v rtl/top/*.v)) rtl/lane/marne_lane.v
+MEMORY_MODELS := $(foreach memory,$(MEMORIES),sim/$(memory).v)
+MODEL_PACKAGES := tb/model/marne_model_pkg.sv tb/model/marne_top_model_pkg.sv
+
+include tools/make.mk
+
+.PHONY: all synth sim equivalence ci ci-lock ci-layout ci-layout-check-bad signoff lags clean FORCE
+all: synth
+
+# Content stamps
+# $(STAMPS)/NAME.sha256 changes its date only when the content of its files or its settings
+# change, so rules that depend on stamps ignore dates from a checkout or a copy.
+# $(call content_stamp,NAME,FILES,SETTINGS)
+define content_stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo $(call shell_quote,$(3)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+shell_quote = '$(subst ','\'',$(1))'
+
+# Writes $(1).new over $(1) only where the content differs.
+keep_if_same = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
+FORCE:
+
+.PRECIOUS: $(BUILD_ROOT)/%/synth.done $(BUILD_ROOT)/lags/%/synth.done
+
+# Synthesis
+# The netlist is replaced only when its content changes, so the layout that reads it is not
+# redone for an unchanged result.
+SYNTH_INPUTS_marne_lane := $(LANE_RTL) constraints/marne_lane.sdc tools/synth_marne_lane.tcl tools/synth_setup.tcl
+SYNTH_WORDS_marne_lane = $(LANE_RTL)
+SYNTH_INPUTS_marne := $(TOP_RTL) constraints/marne.sdc tools/synth_marne.tcl tools/synth_setup.tcl $(LANE_LIBERTY)
+SYNTH_WORDS_marne = $(TOP_RTL)
+MACROS_marne_lane :=
+MACROS_marne := $(LIBERTY_MEMORIES)
+
+$(foreach level,$(LEVELS),$(eval $(call content_stamp,synth-$(level),$(SYNTH_INPUTS_$(level)),$(call synthesize,$(level),FOLDER,$(SYNTH_WORDS_$(level))) $(LIBERTY_SS) $(MACROS_$(level)))))
+
+$(BUILD_ROOT)/%/synth.done: $(STAMPS)/synth-%.sha256
+	mkdir -p $(@D)/next
+	LAGS= LIBERTY_MACROS="$(MACROS_$*)" LANE_LIBERTY="$(LANE_LIBERTY)" \
+	    $(call synthesize,$*,$(@D)/next,$(SYNTH_WORDS_$*)) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+	mv -f $(@D)/next/synth.v $(@D)/synth.v.new
+	$(call keep_if_same,$(@D)/synth.v)
+	cp constraints/$*.sdc $(@D)/synth.sdc.new
+	$(call keep_if_same,$(@D)/synth.sdc)
+	rm -rf $(@D)/stages
+	mv -f $(@D)/next/stages $(@D)/stages
+	mv -f $(@D)/next/* $(@D)/
+	rmdir $(@D)/next
+	grep -h "\[FLOW-040\]" $(@D)/synth.log
+	touch $@
+
+$(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.done
+	@:
+
+synth: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/synth.v)
+synth-%: $(BUILD_ROOT)/%/synth.v ;
+
+# Size study of the lane at each accepted lag count
+LAGS_STUDY := 12 16 20 24
+lags: $(foreach lags,$(LAGS_STUDY),$(BUILD_ROOT)/lags/$(lags)/synth.done)
+	@for lags in $(LAGS_STUDY); do \
+	    printf 'LAGS %s: ' $$lags; grep -h "\[FLOW-040\]" $(BUILD_ROOT)/lags/$$lags/synth.log; \
+	done
+
+$(foreach lags,$(LAGS_STUDY),$(eval $(call content_stamp,lags-$(lags),$(SYNTH_INPUTS_marne_lane),$(lags))))
+
+$(BUILD_ROOT)/lags/%/synth.done: $(STAMPS)/lags-%.sha256
+	mkdir -p $(@D)
+	LAGS=$* $(call synthesize,marne_lane,$(@D),$(LANE_RTL)) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+	touch $@
+
+# Layout
+include flow/layout.mk
+
+# Simulation
+# make sim-marne_lane TEST=sweep SEED=3 runs one test; make sim runs every test of both benches.
+BENCH_marne_lane := marne_lane_tb
+BENCH_FILES_marne_lane := $(LANE_RTL) $(MODEL_PACKAGES) tb/marne_lane_bench.sv tb/marne_lane_tb.sv
+TESTS_marne_lane := basic sweep ties extremes invalid spacing arm reset reset_s reset_h template mixed
+BENCH_marne := marne_tb
+BENCH_FILES_marne := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)) \
+    $(MEMORY_MODELS) $(MODEL_PACKAGES) tb/marne_tb_pkg.sv tb/marne_tb.sv
+TESTS_marne := workload gearbox discard spacing count backpressure apb reset_core reset_apb reset_both
+SEED := 1
+
+sim-%:
+	mkdir -p $(BUILD_ROOT)/sim/$*
+	@for test in $(or $(TEST),$(TESTS_$*)); do \
+	    log=$(BUILD_ROOT)/sim/$*/$$test.log; \
+	    $(call simulate,$(BENCH_$*),$(BENCH_FILES_$*),+test=$$test +seed=$(SEED) +period_ns=0.833333) > $$log 2>&1 || true; \
+	    if [ "$$(grep -v '^ *Time:' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "$* $$test: pass"; \
+	    else echo "$* $$test: FAIL ($$log)"; failed=1; fi; \
+	done; exit $${failed:-0}
+
+sim: sim-marne_lane sim-marne
+
+# Equivalence of the lane's placed netlist with its RTL
+EQUIVALENCE_NETLIST := $(BUILD_ROOT)/marne_lane/placed.v
+EQUIVALENCE_DIR := $(BUILD_ROOT)/marne_lane/equivalence
+
+$(eval $(call content_stamp,equivalence-marne_lane,$(LANE_RTL) tools/equivalence_job.yaml tools/hooks/drop_port.tcl,$(call rtl_reference,marne_lane,OUT,,) $(call equivalence_job,DIR,marne_lane)))
+
+$(EQUIVALENCE_DIR)/pass: $(STAMPS)/equivalence-marne_lane.sha256 $(EQUIVALENCE_NETLIST) $(BUILD_ROOT)/marne_lane/synth.done
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(call rtl_reference,marne_lane,$(@D)/in/ref.v,,$(LANE_RTL)) > $(@D)/reference.log 2>&1 \
+	    || { tail -20 $(@D)/reference.log; exit 1; }
+	$(drop_scan_out) $(EQUIVALENCE_NETLIST) $(@D)/in/net.v
+	cp -r $(BUILD_ROOT)/marne_lane/stages $(@D)/in/stages
+	$(call equivalence_job,$(@D),marne_lane)
+	( $(call equivalence,$(@D)) ) > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	tail -3 $(@D)/run.log
+	touch $@
+
+equivalence: $(EQUIVALENCE_DIR)/pass
+
+$(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
+	@test -f $@
+
+# Continuous integration
+# Each step runs on its own; the summary line counts them and any failure fails the target.
+CI_STEPS := ci-lock ci-function-marne_lane ci-function-marne ci-layout ci-layout-check-bad \
+    ci-early-marne_lane ci-early-marne
+CI_LOG := $(BUILD_ROOT)/ci
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED ($(CI_LOG)/$$step.log)"; tail -25 $(CI_LOG)/$$step.log; \
+	    fi; \
+	    grep -h "^SIGNOFF " $(CI_LOG)/$$step.log || true; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-lock:
+	signoff lock
+
+# Bench, mutants and the design check on the RTL of each level
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_ROOT)/signoff/ci-$*
+
+ci-layout: $(BUILD_ROOT)/marne_lane/placed.def equivalence layout-check
+
+ci-layout-check-bad: layout-check-bad
+
+# Constraints and taps of each level before routing
+ci-early-marne_lane: $(BUILD_ROOT)/marne_lane/placed.def
+	signoff run signoff/marne_lane.toml --early $(BUILD_ROOT)/marne_lane/placed.def -j $(THREADS)
+
+ci-early-marne: $(BUILD_ROOT)/marne/synth.v
+	signoff run signoff/marne.toml --early $(BUILD_ROOT)/marne/synth.v -j $(THREADS)
+
+# Sign-off
+signoff: synth layout
+	for level in $(LEVELS); do signoff run signoff/$$level.toml; done
+
+clean:
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) lags sim stamps)

@@ -1,0 +1,56 @@
+# Lane partition sign-off configuration
+include = "signoff/marne_lane.limits.toml"
+design = "designs/marne_lane.json"
+
+[files]
+synth = "build/marne_lane/synth.v"
+def = "build/marne_lane/final.def"
+gds = "build/marne_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/marne_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/marne_lane.sdc"]
+
+# Drivers and loads of the block's ports
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Lane to top boundary: registers on both sides, 1,000 ps of the clk_h period to the top
+[[timing.port]]
+name = ["dig_*"]
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["ctl_*", "rst_h_n"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["rst_s_n"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["rec_*", "est_*"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+# Scan shift: every port on its chain's clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement"
