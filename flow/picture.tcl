@@ -17,5 +17,8 @@ read_def $build/placed.def
 
 # Cells, macros and regions, with the wires and the supply grid left out
 set width [expr {$level eq "marne" ? 1600 : 1000}]
+set picture $build/layout.png
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+if {[info exists ::env(PICTURE)]} { set picture $::env(PICTURE) }
 save_image -width $width -display_option {Layers/* false} -display_option {Instances/Physical/* false} \
-    $build/layout.png
+    $picture
