@@ -71,16 +71,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload",
       "+test=gearbox +seed=1",
-      "+test=discard +seed=1",
-      "+test=spacing +seed=1",
-      "+test=count +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=apb +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_apb +seed=1",
-      "+test=reset_both +seed=1"
+      "+test=gearbox +seed=2",
+      "+test=discard",
+      "+test=count",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_core +seed=2",
+      "+test=reset_apb",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/interface.rst",

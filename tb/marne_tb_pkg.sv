@@ -1,0 +1,120 @@
+// Stimulus helpers for the top testbench
+package marne_tb_pkg;
+    import marne_model_pkg::*;
+
+    localparam int LAGS = 24;
+
+    // register map
+    localparam bit [11:0] REG_CTRL       = 12'h000;
+    localparam bit [11:0] REG_ACQ_COUNT  = 12'h004;
+    localparam bit [11:0] REG_STATUS     = 12'h008;
+    localparam bit [11:0] REG_DISCARDS   = 12'h00C;
+    localparam bit [11:0] REG_LAST_ACQ   = 12'h010;
+    localparam bit [11:0] REG_IRQ_STATUS = 12'h020;
+    localparam bit [11:0] REG_IRQ_ENABLE = 12'h024;
+    localparam bit [11:0] REG_ID         = 12'h028;
+    localparam bit [11:0] REG_TEMPLATE   = 12'h400;
+    localparam bit [31:0] ID_VALUE       = 32'h4D52_4E45;
+
+    // trigger outcomes
+    localparam int OUTCOME_AUTO   = 0;
+    localparam int OUTCOME_ACCEPT = 1;
+    localparam int OUTCOME_IGNORE = 2;
+    localparam int OUTCOME_FREE   = 3;
+
+    localparam int NO_BEAT = -1000;
+
+    typedef struct {
+        int  wanted;
+        real delay [0:7];
+        int  start_delay [0:7];
+        int  invalid_beat [0:7];
+        bit  mark_only;
+        int  discard_expect;
+    } trigger_cfg_t;
+
+    // xorshift generator, so that every simulator sees the same sequence
+    class marne_random;
+        int unsigned state;
+
+        function new(int unsigned seed);
+            state = seed * 32'h9E37_79B9 + 32'h1234_5677;
+            if (state == 0)
+                state = 1;
+        endfunction
+
+        function int unsigned next();
+            state ^= state << 13;
+            state ^= state >> 17;
+            state ^= state << 5;
+            return state;
+        endfunction
+
+        function int range(int low, int high);
+            return low + int'(next() % $unsigned(high - low + 1));
+        endfunction
+
+        function bit chance(int percent);
+            return (next() % 100) < percent;
+        endfunction
+    endclass
+
+    function automatic int unsigned mix(int unsigned x);
+        x ^= x >> 16;
+        x *= 32'h7FEB_352D;
+        x ^= x >> 15;
+        x *= 32'h846C_A68B;
+        x ^= x >> 16;
+        return x;
+    endfunction
+
+    function automatic sample_t clamp_sample(int value);
+        if (value > 127)
+            return 8'sd127;
+        if (value < -127)
+            return -8'sd127;
+        return sample_t'(value);
+    endfunction
+
+    // Gaussian pulse, cosine-modulated higher in frequency for higher bands
+    function automatic real pulse_shape(int band, real x);
+        real sigma;
+        real frequency;
+        sigma = 7.0;
+        frequency = real'(band) / 128.0;
+        return $exp(-(x * x) / (2.0 * sigma * sigma)) * $cos(2.0 * 3.14159265358979 * frequency * x);
+    endfunction
+
+    function automatic sample_t template_sample(int band, int index);
+        return clamp_sample($rtoi(100.0 * pulse_shape(band, real'(index) - 32.0) + 1000.5) - 1000);
+    endfunction
+
+    // small noise inside a window, wide content elsewhere
+    function automatic int small_noise(int unsigned seed, int band, longint beat, int index);
+        return int'(mix(seed ^ mix(32'(beat) * 4 + index) ^ (band << 24)) % 5) - 2;
+    endfunction
+
+    function automatic int content_sample(int unsigned seed, int band, longint beat, int index);
+        return int'(mix(seed ^ 32'h5A5A_0000 ^ mix(32'(beat) * 4 + index + 32'h0100_0000 * band)) % 121) - 60;
+    endfunction
+
+    function automatic sample_t window_sample(int unsigned seed, int band, real delay, longint beat,
+                                              int relative_sample, int index);
+        real value;
+        value = 90.0 * pulse_shape(band, real'(relative_sample) - 32.0 - delay);
+        return clamp_sample($rtoi(value + 1000.5) - 1000 + small_noise(seed, band, beat, index));
+    endfunction
+
+    function automatic trigger_cfg_t plain_trigger();
+        trigger_cfg_t cfg;
+        cfg.wanted = OUTCOME_AUTO;
+        for (int b = 0; b < 8; b++) begin
+            cfg.delay[b] = 0.0;
+            cfg.start_delay[b] = 0;
+            cfg.invalid_beat[b] = NO_BEAT;
+        end
+        cfg.mark_only = 1'b0;
+        cfg.discard_expect = -1;
+        return cfg;
+    endfunction
+endpackage
