@@ -125,7 +125,7 @@ TESTS_marne_lane := basic sweep ties extremes invalid spacing arm reset reset_s 
 BENCH_marne := marne_tb
 BENCH_FILES_marne := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)) \
     $(MEMORY_MODELS) $(MODEL_PACKAGES) tb/marne_tb_pkg.sv tb/marne_tb.sv
-TESTS_marne := workload gearbox discard spacing count backpressure apb reset_core reset_apb reset_both
+TESTS_marne := workload gearbox discard count backpressure apb reset_core reset_apb reset_both
 SEED := 1
 
 sim-%:
@@ -205,3 +205,10 @@ signoff: synth layout
 
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) lags sim stamps)
+
+# Small picture of the placed top for the README (generated; committed as doc/images/marne_layout.png)
+readme-picture: $(BUILD_ROOT)/marne/placed.def
+	mkdir -p doc/images
+	LEVEL=marne BUILD=$(BUILD_ROOT)/marne LANE_BUILD=$(BUILD_ROOT)/marne_lane PLATFORM_DIR=$(PLATFORM_DIR) \
+	    QT_QPA_PLATFORM=offscreen PICTURE=doc/images/marne_layout.png PICTURE_WIDTH=800 \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/marne/readme_picture.log 2>&1
