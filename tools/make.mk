@@ -28,7 +28,7 @@ equivalence_job = sed -e 's|@TOP@|$(2)|g' \
     tools/equivalence_job.yaml > $(1)/job.yaml
 
 # $(call equivalence,FOLDER) runs the job; only exit 0 is a proof.
-equivalence = cd $$(realpath $(1)) && equivalence --config job.yaml
+equivalence = cd $$(realpath $(1)) && eqcheck --config job.yaml
 
 # Scan outputs are taken off a copy of the netlist, as they are off the reference.
 drop_scan_out = tclsh tools/hooks/drop_port.tcl scan_out
