@@ -733,8 +733,13 @@ same clk_s cycle. While either is asserted the lane starts no record, gives no
 estimate and is not armed. Template writes are ignored while ``rst_h_n`` is
 asserted, and ``rst_s_n`` alone does not block them. Either one alone returns
 its own domain's control to reset at its next clock edge, and a record or
-estimate in progress may then end early or be marked bad. After both are
-released the lane is idle and not armed.
+estimate in progress may then end early or be marked bad. After either reset
+alone, every ``est_valid`` pulse still belongs to a record sent on
+``rec_valid`` and comes within 59 clk_h cycles of its first word, and a trigger
+that arrives while a record is still being sent is ignored as during any
+record. After both are released the lane is idle and not armed, and a trigger
+in the first clk_s beat after ``rst_h_n`` is released is ignored, because the
+arm register is then still clear.
 
 
 Resets

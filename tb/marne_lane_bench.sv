@@ -60,6 +60,7 @@ module marne_lane_bench #(
         bit taint_wrong;
         bit estimate_wrong;
         bit delivered_good;
+        bit last_seen;
         bit phantom;
     } record_t;
 
@@ -79,6 +80,7 @@ module marne_lane_bench #(
     bit seen_arm [0:MAX_BEATS-1];
     bit lenient [0:MAX_BEATS-1];
     bit reset_release [0:MAX_BEATS-1];
+    bit release_disarmed [0:MAX_BEATS-1];
     int record_of_trigger [0:MAX_BEATS-1];
 
     // Planned stimulus
@@ -284,6 +286,7 @@ module marne_lane_bench #(
         rst_s_n = 1'b1;
         rst_h_n = 1'b1;
         reset_release[first + length] = 1'b1;
+        release_disarmed[first + length] = domain_h;
     endtask
 
     // Template over ctl_tpl_*, words in random order, with idle cycles carrying junk
@@ -406,6 +409,9 @@ module marne_lane_bench #(
         reset_clear = 1;
         if (t - 8 < 1)
             return MAY;
+        // the lane leaves a clk_h reset disarmed, so a trigger in the first beat after it is ignored
+        if (release_disarmed[t])
+            return MUST_NOT;
         for (int b = t - 8; b <= t + 6; b++) begin
             bit effective;
             effective = seen_rst_h[b] && seen_arm[b];
@@ -500,6 +506,7 @@ module marne_lane_bench #(
         record.taint_wrong = 0;
         record.estimate_wrong = 0;
         record.delivered_good = 0;
+        record.last_seen = 0;
         record.phantom = 0;
         if (chosen < 0) begin
             fail($sformatf("record word %h with no trigger beat in the last %0d beats", rec_data, LATENCY_MAX));
@@ -579,6 +586,7 @@ module marne_lane_bench #(
         count_words++;
         records[r].words = w + 1;
         if (expect_last || rec_last === 1'b1) begin
+            records[r].last_seen = (rec_last === 1'b1);
             records[r].words_done = 1;
             active = -1;
         end
@@ -616,6 +624,13 @@ module marne_lane_bench #(
             count_end_flags++;
         if (est_flags[1] === 1'b1)
             count_invalid_flags++;
+        // a reset may drop an estimate or leave it wrong, but never move it past the record's bound
+        if (e - records[target].first_edge > ESTIMATE_MAX_BEATS || records[target].last_seen)
+            fail($sformatf("record from beat %0d: estimate %0d flags %b %0d clk_h cycles after the first word%s",
+                           records[target].start, $signed(est_offset), est_flags,
+                           (e - records[target].first_edge) / 2,
+                           records[target].last_seen ? ", after rec_last" : ""));
+
         // after a reset the estimate may be wrong only if the record is dropped or marked bad
         if (records[target].tainted) begin
             if (est_flags === 2'b00 && !estimate_matches(target, offset, flags)) begin
@@ -626,9 +641,6 @@ module marne_lane_bench #(
             end
             return;
         end
-        if (e - records[target].first_edge > ESTIMATE_MAX_BEATS)
-            fail($sformatf("record from beat %0d: estimate %0d clk_h cycles after the first word",
-                           records[target].start, (e - records[target].first_edge) / 2));
         if (!estimate_matches(target, offset, flags))
             fail($sformatf("record from beat %0d: estimate %0d flags %b, expected %0d flags %b",
                            records[target].start, $signed(est_offset), est_flags, offset, flags));
@@ -755,6 +767,7 @@ module marne_lane_bench #(
             plan_invalid[b] = 0;
             lenient[b] = 0;
             reset_release[b] = 0;
+            release_disarmed[b] = 0;
             seen_rst_s[b] = 0;
             seen_rst_h[b] = 0;
             seen_arm[b] = 0;
@@ -955,6 +968,44 @@ module marne_lane_bench #(
         end
     endtask
 
+    // A peak on every inner lag, with neighbours large and positive, large and negative, or small
+    task automatic run_neighbours();
+        sample_t values [0:63];
+        sample_t window [0:63];
+        int t;
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int i = 0; i < 64; i++)
+                case (kind)
+                    0: values[i] = 127;
+                    1: values[i] = (i % 2 == 0) ? 127 : -127;
+                    default: values[i] = (i == 20) ? 127 : 0;
+                endcase
+            wait_beat(last_planned + 300);
+            write_template(values);
+            t = beat + 40;
+            for (int peak = LOW_LAG + 1; peak < HIGH_LAG; peak++) begin
+                for (int j = 0; j < 64; j++) begin
+                    bit overlap;
+                    overlap = (j >= peak) && (j <= 63 + peak);
+                    case (kind)
+                        // a step at the peak lag against a flat template
+                        0: window[j] = overlap ? 127 : -127;
+                        // the template's alternation, inverted outside the peak lag's overlap
+                        1: window[j] = (((j - peak) % 2 == 0) == overlap) ? 127 : -127;
+                        default: window[j] = sample_t'(random_range(-128, 100));
+                    endcase
+                end
+                if (kind == 2) begin
+                    window[20 + peak] = 127;
+                    window[19 + peak] = sample_t'(random_range(-128, -1));
+                    window[21 + peak] = sample_t'(random_range(-128, -1));
+                end
+                plan_window(t, window);
+                t += 128 + random_range(0, 1);
+            end
+        end
+    endtask
+
     // Invalid beats in the window, after it, at beat 120 and at the ends of a record
     task automatic run_invalid();
         int t;
@@ -1041,6 +1092,7 @@ module marne_lane_bench #(
     task automatic run_reset(input bit domain_s, input bit domain_h);
         int points [0:15];
         int t;
+        sample_t values [0:63];
         points = '{0, 1, 2, 3, 8, 15, 16, 17, 40, 63, 64, 100, 126, 127, 140, 200};
         for (int i = 0; i < 16; i++) begin
             int length;
@@ -1055,22 +1107,45 @@ module marne_lane_bench #(
             plan_record(release_beat, random_range(16 * LOW_LAG + 8, 16 * HIGH_LAG - 8), 90.0, 0.11, 7.0);
             plan_record(release_beat + 300, random_range(16 * LOW_LAG + 8, 16 * HIGH_LAG - 8), 90.0, 0.11, 7.0);
             wait_beat(t + points[i] - 2);
-            // a template write during a clk_h reset is ignored
-            if (i % 4 == 2 && domain_h) begin
+            // a template write during a clk_h reset is ignored, and one during a clk_s reset alone is taken
+            if (i % 4 == 2) begin
                 fork
                     begin
                         repeat (4)
                             @(negedge clk_s);
-                        wait_h_middle();
-                        ctl_tpl_we = 1'b1;
-                        ctl_tpl_addr = 4'(i);
-                        ctl_tpl_data = next_random();
-                        wait_h_middle();
-                        ctl_tpl_we = 1'b0;
+                        if (domain_h) begin
+                            wait_h_middle();
+                            ctl_tpl_we = 1'b1;
+                            ctl_tpl_addr = 4'(i);
+                            ctl_tpl_data = next_random();
+                            wait_h_middle();
+                            ctl_tpl_we = 1'b0;
+                        end else begin
+                            values = template_now;
+                            for (int k = 0; k < 4; k++)
+                                values[4 * i + k] = sample_t'(random_range(-60, 60));
+                            write_template_word(i, values);
+                        end
                     end
                 join_none
             end
             reset_pulse(domain_s, domain_h, length);
+
+            // a template write in the first clk_h cycle after the release is taken
+            if (i % 4 == 3) begin
+                int w;
+                w = random_range(0, 15);
+                values = template_now;
+                for (int k = 0; k < 4; k++)
+                    values[4 * w + k] = sample_t'(random_range(-60, 60));
+                ctl_tpl_we = 1'b1;
+                ctl_tpl_addr = 4'(w);
+                ctl_tpl_data = {values[4 * w + 3], values[4 * w + 2], values[4 * w + 1], values[4 * w]};
+                template_now = values;
+                wait_h_middle();
+                ctl_tpl_we = 1'b0;
+                ctl_tpl_data = next_random();
+            end
         end
     endtask
 
@@ -1147,7 +1222,10 @@ module marne_lane_bench #(
             "basic": run_basic();
             "sweep": run_sweep();
             "ties": run_ties();
-            "extremes": run_extremes();
+            "extremes": begin
+                run_extremes();
+                run_neighbours();
+            end
             "invalid": run_invalid();
             "spacing": run_spacing();
             "arm": run_arm();

@@ -46,6 +46,7 @@ module marne_lane #(
 
     wire               armed;
     wire               record_start;
+    wire               record_dropped;
     wire               load;
     wire               load_invalid;
 
@@ -104,6 +105,7 @@ module marne_lane #(
         .beat2_valid  (beat2_valid),
         .beat2_start  (beat2_start),
         .record_start (record_start),
+        .record_dropped (record_dropped),
         .rec_valid    (rec_valid),
         .rec_data     (rec_data),
         .rec_last     (rec_last),
@@ -116,6 +118,7 @@ module marne_lane #(
         .rst_h_n        (rst_h_n),
         .ctl_arm        (ctl_arm),
         .record_start   (record_start),
+        .record_dropped (record_dropped),
         .window_full    (window_full),
         .window_invalid (window_invalid),
         .armed          (armed),

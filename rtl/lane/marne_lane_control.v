@@ -9,6 +9,7 @@ module marne_lane_control (
     input  wire rst_h_n,
     input  wire ctl_arm,
     input  wire record_start,
+    input  wire record_dropped,
     input  wire window_full,
     input  wire window_invalid,
     output reg  armed,
@@ -40,7 +41,7 @@ module marne_lane_control (
             pending <= 1'b0;
         else if (record_start)
             pending <= 1'b1;
-        else if (load)
+        else if (load | record_dropped)
             pending <= 1'b0;
     end
 

@@ -17,6 +17,7 @@ module marne_lane_gearbox (
     input  wire        beat2_valid,
     input  wire        beat2_start,
     output wire        record_start,
+    output wire        record_dropped,
     output reg         rec_valid,
     output reg  [63:0] rec_data,
     output reg         rec_last,
@@ -59,6 +60,10 @@ module marne_lane_gearbox (
 
     // pairing select
     assign record_start = ~recording & (middle_start | oldest_start);
+
+    // A start that meets a record in progress follows a clk_s reset alone, which cut that
+    // record's window. The start is dropped, and so is the window that it would load.
+    assign record_dropped = recording & (middle_start | oldest_start);
 
     wire use_late = recording ? late_pairing : ~middle_start;
     wire [31:0] low_beat = use_late ? oldest_data : middle_data;
