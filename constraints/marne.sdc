@@ -87,10 +87,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram*]
 
+# Mean clock arrivals
+# Each is taken once here and reused, because after the clock tree every call walks the
+# arrival of every register of the clock.
+foreach clock {clk_s clk_h clk_q pclk} {
+    set mean_arrival($clock) [at_mean_arrival $clock]
+}
+
 # Digitizer interface
 set digitizer [get_ports {dig*_data[*] dig*_valid dig*_trig}]
-set_input_delay {*}[at_mean_arrival clk_s] -min 0 $digitizer
-set_input_delay {*}[at_mean_arrival clk_s] -max 330 $digitizer
+set_input_delay {*}$mean_arrival(clk_s) -min 0 $digitizer
+set_input_delay {*}$mean_arrival(clk_s) -max 330 $digitizer
 
 # Readout interface
 # The outputs are timed against axis_aclk at its pin. axis_tready comes back from the memory
@@ -99,16 +106,16 @@ set_input_delay {*}[at_mean_arrival clk_s] -max 330 $digitizer
 set readout [get_ports {axis_tdata[*] axis_tvalid axis_tlast}]
 set_output_delay -clock axis_aclk -min 0 $readout
 set_output_delay -clock axis_aclk -max 1650 $readout
-set_input_delay {*}[at_mean_arrival clk_q] -min 0 [get_ports axis_tready]
-set_input_delay {*}[at_mean_arrival clk_q] -max 1650 [get_ports axis_tready]
+set_input_delay {*}$mean_arrival(clk_q) -min 0 [get_ports axis_tready]
+set_input_delay {*}$mean_arrival(clk_q) -max 1650 [get_ports axis_tready]
 
 # APB interface
 set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*] pprot[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
-set_input_delay {*}[at_mean_arrival pclk] -min 0 $apb_inputs
-set_input_delay {*}[at_mean_arrival pclk] -max 5000 $apb_inputs
-set_output_delay {*}[at_mean_arrival pclk] -min 0 $apb_outputs
-set_output_delay {*}[at_mean_arrival pclk] -max 5000 $apb_outputs
+set_input_delay {*}$mean_arrival(pclk) -min 0 $apb_inputs
+set_input_delay {*}$mean_arrival(pclk) -max 5000 $apb_inputs
+set_output_delay {*}$mean_arrival(pclk) -min 0 $apb_outputs
+set_output_delay {*}$mean_arrival(pclk) -max 5000 $apb_outputs
 
 # APB crossings
 # pclk is asynchronous to the core clocks. Requests, answers and the bank-done flag cross
@@ -144,14 +151,14 @@ for {set lane 0} {$lane < 8} {incr lane} {
 lappend chain_clocks clk_s clk_h clk_q pclk
 for {set chain 0} {$chain < 36} {incr chain} {
     set chain_clock [lindex $chain_clocks $chain]
-    set_input_delay {*}[at_mean_arrival $chain_clock] -min 0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}[at_mean_arrival $chain_clock] -max 3000 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $chain_clock] -min 0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $chain_clock] -max 3000 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$mean_arrival($chain_clock) -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$mean_arrival($chain_clock) -max 3000 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$mean_arrival($chain_clock) -min 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$mean_arrival($chain_clock) -max 3000 [get_ports "scan_out\[$chain\]"]
 }
 if {$marne_mode eq "shift"} {
-    set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk_s] -max 3000 [get_ports scan_en]
+    set_input_delay {*}$mean_arrival(clk_s) -min 0 [get_ports scan_en]
+    set_input_delay {*}$mean_arrival(clk_s) -max 3000 [get_ports scan_en]
 } else {
     # Scan data moves only while scan_en is high, in shift mode, which times these ports.
     set_false_path -from [get_ports {scan_in[*]}]

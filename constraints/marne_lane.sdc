@@ -76,10 +76,17 @@ if {$marne_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Mean clock arrivals
+# Each is taken once here and reused, because after the clock tree every call walks the
+# arrival of every register of the clock.
+foreach clock {clk_s clk_h} {
+    set mean_arrival($clock) [at_mean_arrival $clock]
+}
+
 # Digitizer interface
 set digitizer [get_ports {dig_data[*] dig_valid dig_trig}]
-set_input_delay {*}[at_mean_arrival clk_s] -min 0 $digitizer
-set_input_delay {*}[at_mean_arrival clk_s] -max 330 $digitizer
+set_input_delay {*}$mean_arrival(clk_s) -min 0 $digitizer
+set_input_delay {*}$mean_arrival(clk_s) -max 330 $digitizer
 
 # Control interface
 # Registers sit on both sides of every lane port. Of the 1,617 ps that clk_h leaves after
@@ -87,35 +94,35 @@ set_input_delay {*}[at_mean_arrival clk_s] -max 330 $digitizer
 # controller) and the lane 617 ps (port buffer, route to its register, setup). rst_s_n splits
 # its 808 ps on clk_s evenly, because its source stage stands beside the lane.
 set control [get_ports {ctl_arm ctl_tpl_we ctl_tpl_addr[*] ctl_tpl_data[*] rst_h_n}]
-set_input_delay {*}[at_mean_arrival clk_h] -min 0 $control
-set_input_delay {*}[at_mean_arrival clk_h] -max 1000 $control
-set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports rst_s_n]
-set_input_delay {*}[at_mean_arrival clk_s] -max 400 [get_ports rst_s_n]
+set_input_delay {*}$mean_arrival(clk_h) -min 0 $control
+set_input_delay {*}$mean_arrival(clk_h) -max 1000 $control
+set_input_delay {*}$mean_arrival(clk_s) -min 0 [get_ports rst_s_n]
+set_input_delay {*}$mean_arrival(clk_s) -max 400 [get_ports rst_s_n]
 
 # Record and estimate interface
 # The same split: the lane keeps 617 ps from its register to the pin and the top 1,000 ps to its
 # boundary register, which stands beside the lane's inner edge.
 set results [get_ports {rec_valid rec_data[*] rec_last rec_bad est_valid est_offset[*] est_flags[*]}]
-set_output_delay {*}[at_mean_arrival clk_h] -min 0 $results
-set_output_delay {*}[at_mean_arrival clk_h] -max 1000 $results
+set_output_delay {*}$mean_arrival(clk_h) -min 0 $results
+set_output_delay {*}$mean_arrival(clk_h) -max 1000 $results
 
 # Scan interface
 # The layout stitches chains 0 to 2 on clk_h and chain 3 on clk_s, so each chain's ports are
 # timed on its own clock. scan_mode is unread in the lane and has a delay only so that no
 # input is left without one.
 set chain_clocks {clk_h clk_h clk_h clk_s}
-set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports scan_mode]
-set_input_delay {*}[at_mean_arrival clk_s] -max 3000 [get_ports scan_mode]
+set_input_delay {*}$mean_arrival(clk_s) -min 0 [get_ports scan_mode]
+set_input_delay {*}$mean_arrival(clk_s) -max 3000 [get_ports scan_mode]
 for {set chain 0} {$chain < 4} {incr chain} {
     set chain_clock [lindex $chain_clocks $chain]
-    set_input_delay {*}[at_mean_arrival $chain_clock] -min 0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}[at_mean_arrival $chain_clock] -max 3000 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $chain_clock] -min 0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $chain_clock] -max 3000 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$mean_arrival($chain_clock) -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$mean_arrival($chain_clock) -max 3000 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$mean_arrival($chain_clock) -min 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$mean_arrival($chain_clock) -max 3000 [get_ports "scan_out\[$chain\]"]
 }
 if {$marne_mode eq "shift"} {
-    set_input_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival clk_s] -max 3000 [get_ports scan_en]
+    set_input_delay {*}$mean_arrival(clk_s) -min 0 [get_ports scan_en]
+    set_input_delay {*}$mean_arrival(clk_s) -max 3000 [get_ports scan_en]
 } else {
     # Scan data moves only while scan_en is high, in shift mode, which times these ports.
     set_false_path -from [get_ports {scan_in[*]}]
