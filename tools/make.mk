@@ -12,6 +12,11 @@ PNR = laypnr -no_init -no_splash -exit
 # $(call simulate,BENCH,FILES,PLUSARGS); the kit's cell models are library files, never tops.
 simulate = poppy sim --threads 1 --seed 1 --timescale 1ns/1ps $(addprefix -v ,$(CELL_MODELS)) --top $(1) $(2) $(3)
 
+# Cell models for netlist simulation
+# $(call cell_models,OUTPUT) writes delay-free models of the kit's cells from the slow Liberty of
+# every flavour. Clock gates get none.
+cell_models = gatesyn models $(addprefix --lib ,$(LIBERTY_SS)) -o $(1)
+
 # Equivalence of the lane's placed netlist with its RTL
 # The checker refuses paths through a link and inputs in its working folder, so the job runs in
 # the real build folder and reads its inputs from the folder below.
