@@ -19,6 +19,7 @@ space := $(empty) $(empty)
 comma := ,
 
 # Kit views
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 KIT_VTS := RVT LVT SLVT
@@ -212,3 +213,6 @@ readme-picture: $(BUILD_ROOT)/marne/placed.def
 	LEVEL=marne BUILD=$(BUILD_ROOT)/marne LANE_BUILD=$(BUILD_ROOT)/marne_lane PLATFORM_DIR=$(PLATFORM_DIR) \
 	    QT_QPA_PLATFORM=offscreen PICTURE=doc/images/marne_layout.png PICTURE_WIDTH=800 \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/marne/readme_picture.log 2>&1
+
+# Own checks: four-state, scan shift, latency, cell mix, slack table, clock tree
+include checks/checks.mk
