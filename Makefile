@@ -166,7 +166,7 @@ $(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
 # Continuous integration
 # Each step runs on its own; the summary line counts them and any failure fails the target.
 CI_STEPS := ci-lock ci-function-marne_lane ci-function-marne ci-layout ci-layout-check-bad \
-    ci-early-marne_lane ci-early-marne
+    ci-early-marne_lane ci-early-marne ci-checks ci-checks-bad
 CI_LOG := $(BUILD_ROOT)/ci
 
 ci:
@@ -192,6 +192,13 @@ ci-function-%:
 ci-layout: $(BUILD_ROOT)/marne_lane/placed.def equivalence layout-check
 
 ci-layout-check-bad: layout-check-bad
+
+# Own checks that need no routed layout, and their failing cases
+ci-checks: $(BUILD_ROOT)/marne_lane/placed.def
+	$(MAKE) --no-print-directory check-four-state check-latency check-scan-shift-marne_lane check-cell-mix-marne_lane
+
+ci-checks-bad:
+	$(MAKE) --no-print-directory check-four-state-bad check-latency-bad check-scan-shift-bad check-cell-mix-bad
 
 # Constraints and taps of each level before routing
 ci-early-marne_lane: $(BUILD_ROOT)/marne_lane/placed.def
