@@ -2,6 +2,9 @@
 include = "signoff/marne_lane.limits.toml"
 design = "designs/marne_lane.json"
 
+# clk_h is the top's divide-by-2 of clk_s, so the two keep a fixed phase
+related_clocks = [["clk_s", "clk_h"]]
+
 [files]
 synth = "build/marne_lane/synth.v"
 def = "build/marne_lane/final.def"
@@ -54,3 +57,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's test interface carries scan_mode for the top; the lane has no divider or test mux to bypass, so nothing inside reads it"
