@@ -76,6 +76,7 @@
       "+test=gearbox +seed=2",
       "+test=discard",
       "+test=count",
+      "+test=spacing",
       "+test=backpressure",
       "+test=apb",
       "+test=reset_core",

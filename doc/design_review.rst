@@ -30,15 +30,18 @@ cover each finding.
        with words outside the record read as zero. A three-level shifter takes
        the 0 to 7 sample residual and a delay of up to two words lines the
        bands up.
-     - ``marne_tb +test=range_ends``, ``marne_lane_tb +test=range_ends``
+     - ``marne_tb +test=discard`` and the lag-wide triggers of
+       ``+test=workload``, ``+test=gearbox`` and ``+test=spacing``;
+       ``marne_lane_tb +test=sweep``, ``+test=extremes``; the lane bench at
+       LAGS 12 and 24 (``tests/marne_lane_lags_tb.sv``)
    * - DR-02
      - A trigger in the second beat of a clk_h word makes a record span 65
        words, so samples 508 to 511 are lost or the port needs 129 cycles.
      - high
      - The lane gearbox frames each record at its trigger beat with a 2:1
        select held for the record.
-     - ``marne_tb +test=gearbox_phases``, ``marne_lane_tb
-       +test=gearbox_phases``
+     - ``marne_tb +test=gearbox`` (seeds 1 and 2, after reset and after a
+       scan shift), ``marne_lane_tb`` at ``+hphase=0`` and ``+hphase=1``
    * - DR-03
      - With the hold-buffer port always busy, an arm and read start sent from
        the clk_q sequencer miss the next trigger for half the trigger phases,
@@ -54,7 +57,7 @@ cover each finding.
      - high
      - An 88-bit word register with a 2:1 select before the clk_q gearbox
        keeps samples 16j to 16j+15 in one beat.
-     - ``marne_tb +test=workload``, ``marne_tb +test=gearbox_phases``
+     - ``marne_tb +test=workload``, ``marne_tb +test=gearbox``
    * - DR-05
      - With two acquisitions in flight, the aligners and accumulate take the
        next acquisition's phase and shifts from the combiner.
@@ -79,15 +82,16 @@ cover each finding.
      - high
      - After every core reset the sequencer writes zero to all 256 words of
        the 16 macros before arming.
-     - ``marne_tb +test=resets``, four-state gate simulation from random
-       memory contents
+     - ``marne_tb +test=reset_core`` (seeds 1 and 2) and
+       ``+test=reset_both``, in mid-accumulation and mid-readout, with the
+       final bank checked; the four-state check (``make check-four-state``)
    * - DR-08
      - The estimate leaves the lane before the record ends, so an invalid beat
        in the last ten words is never flagged and is accumulated.
      - high
      - The lane marks such a record with ``rec_bad`` on its last word and the
        top discards it.
-     - ``marne_tb +test=discards``, ``marne_lane_tb +test=discards``
+     - ``marne_tb +test=discard``, ``marne_lane_tb +test=invalid``
    * - DR-09
      - Two separate dividers can be left by a scan shift with clk_q rising one
        clk_s after clk_h, so clk_h to clk_q paths get 808 ps. Leaving shift
@@ -95,7 +99,8 @@ cover each finding.
      - high
      - One 2-bit counter gives both clocks and stays out of the chains.
        ``scan_mode`` changes only while rst_n is asserted.
-     - ``marne_tb +test=scan_shift``, flat timing slack table
+     - ``marne_tb +test=gearbox`` (scan shift, then data through both
+       gearboxes), flat timing slack table (``make check-slack-table``)
    * - DR-10
      - clk_h reaches every lane 100 to 160 ps after clk_s at SS, which breaks
        the skew limit and fails hold at FF on about 580 endpoints a lane,
@@ -103,7 +108,7 @@ cover each finding.
      - high
      - clk_s to the lanes passes a replica of the divider's output path, and
        the lane constraints carry the remaining lag as clk_h source latency.
-     - flat timing slack table, skew script
+     - flat timing slack table, clock-tree check (``make check-clock-tree``)
    * - DR-11
      - Top registers that exchange data with the lanes, and the reset
        pipelines' last stages, are balanced to the lane pins only and sit 260
@@ -111,7 +116,7 @@ cover each finding.
      - medium
      - These sinks are balanced to the lanes' internal latency from the lane
        Liberty views.
-     - flat timing slack table, skew script at port registers
+     - flat timing slack table, clock-tree check at port registers
    * - DR-12
      - The SRAMs' 55 ps derated hold at 1,768 macro inputs needs 5,000 to
        9,000 hold buffers, which breaks the top's size and fills the pin
@@ -145,7 +150,8 @@ cover each finding.
      - high
      - Each record is read directly after its own write, ``rec_bad`` cancels
        its accumulation, and the timeout is removed.
-     - ``marne_tb +test=spacing200``
+     - ``marne_tb +test=spacing`` (200 clk_h apart at all four clk_s phases
+       against clk_q, then 129 to 250)
    * - SR-3
      - Forcing the divider to 0 at the reset release can give clk_q, and so
        ``axis_aclk``, a 2.5 ns period, which the memory controller is not
@@ -153,8 +159,9 @@ cover each finding.
      - high
      - The counter runs on to 0 and holds there until the release, so a phase
        can only lengthen.
-     - ``marne_tb +test=resets`` from every counter state, with a check of
-       every ``axis_aclk`` period
+     - an assertion in every ``marne_tb`` run that each ``axis_aclk`` phase
+       lasts at least two clk_s periods, with ``rst_n`` released at all four
+       clk_q phases (``+test=reset_core``, ``+test=reset_both``)
    * - SR-4
      - The 330 ps digitizer budget assumed front ends launching as late as the
        lane input registers, about 500 ps after the clk_s pin. Counted from
@@ -163,4 +170,5 @@ cover each finding.
      - Input delays count from the mean clk_s arrival at the lane input
        registers, reported per corner in the timing views, and the front ends
        launch from a clock balanced to it.
-     - flat timing slack table, skew script on the lane input registers
+     - the clocks check of the sign-off command (port registers near the
+       mean arrival), flat timing slack table

@@ -876,11 +876,12 @@ No port accepts a transfer while the logic behind it is in reset.
 First access after a reset
 --------------------------
 
-The core leaves reset 13 to 15 clk_s cycles after rst_n rises, and the APB
-side sees that 2 to 3 pclk cycles later. An access to a core register that
-starts in the first pclk cycle after rst_n rises therefore ends with
-``pslverr``, and from the fifth pclk cycle on core accesses are served. In
-between the outcome is free. Accesses to the pclk registers are served
+The core leaves reset 17 to 18 clk_s cycles (14.2 to 15.0 ns) after rst_n
+rises, and the APB side sees this at the second pclk rising edge after that.
+Counting pclk cycles from the first rising edge after rst_n rises, a core
+register access whose setup phase lies in the first or second cycle ends with
+``pslverr``, and from the fourth cycle on core accesses are served. In the
+third cycle the outcome is free. Accesses to the pclk registers are served
 throughout. The lanes are armed only after the clear pass and a write of RUN.
 
 The APB side leaves reset 2 to 3 pclk cycles after presetn rises. An access

@@ -100,6 +100,7 @@ module marne_tb;
     marne_random rng_test;
     marne_random rng_ready;
     marne_random rng_apb;
+    marne_tuner  tuner;
 
     int errors = 0;
     bit verbose = 1'b0;
@@ -160,6 +161,7 @@ module marne_tb;
     int           expected_last_phase = 0;
     int           expected_last_mean = 0;
     int           phase_count [0:3] = '{0, 0, 0, 0};
+    int           release_phases [0:3] = '{0, 0, 0, 0};
 
     int triggers_accepted = 0;
     int triggers_ignored = 0;
@@ -197,12 +199,14 @@ module marne_tb;
     bit      apb_busy = 1'b0;
     int      apb_last_cycles = 0;
     int      core_access_cycles = 0;
+    realtime apb_setup_edge_ns = 0.0;
+    realtime apb_release_ns = 0.0;
 
     // reports
     function automatic void fail(string message);
         errors++;
         if (errors <= 30)
-            $display("ERROR %0t ns: %s", $realtime, message);
+            $display("ERROR %0.3f ns: %s", $realtime, message);
     endfunction
 
     function automatic void check(bit condition, string message);
@@ -242,9 +246,9 @@ module marne_tb;
         if (!run_on)
             return OUTCOME_IGNORE;
         distance = beat - last_accepted_beat;
-        if (distance <= 254)
+        if (distance <= 253)
             return OUTCOME_IGNORE;
-        if (distance == 255)
+        if (distance <= 255)
             return OUTCOME_FREE;
         if (readout_active)
             return (READOUT_BEATS - readout_beat >= 8) ? OUTCOME_IGNORE : OUTCOME_FREE;
@@ -476,6 +480,16 @@ module marne_tb;
         return cfg;
     endfunction
 
+    // every band at its own offset anywhere in the lag range, end lags excluded
+    function automatic trigger_cfg_t wide_trigger();
+        trigger_cfg_t cfg;
+        cfg = plain_trigger();
+        for (int b = 0; b < 8; b++)
+            cfg.delay[b] = real'(rng_test.range(-16 * (LAGS / 2 - 2), 16 * (LAGS / 2 - 3))) / 16.0;
+        cfg.discard_expect = 0;
+        return cfg;
+    endfunction
+
     // offsets near both ends of the lag range (all bands at one end, one band at the other)
     function automatic trigger_cfg_t range_trigger(bit high_end);
         trigger_cfg_t cfg;
@@ -648,6 +662,7 @@ module marne_tb;
         pprot = 3'(rng_apb.next());
         @(negedge pclk);
         penable = 1'b1;
+        apb_setup_edge_ns = $realtime - 5.0;
         cycles = 2;
         forever begin
             #4.9;
@@ -746,6 +761,8 @@ module marne_tb;
         int result;
         for (int attempt = 0; attempt < 400; attempt++) begin
             apb_transfer(1'b0, REG_STATUS, 32'd0, 4'd0, status, error, result);
+            if (result == 0 && presetn === 1'b1)
+                judge_first_access(error);
             if (result == 0 && !error && !status[2]) begin
                 clear_known_done = 1'b1;
                 if (arm_ok_beat < drive_beat + 96)
@@ -789,6 +806,7 @@ module marne_tb;
     function automatic void on_core_release();
         core_reset_on = 1'b0;
         core_release_ns = $realtime;
+        release_phases[clock_phase]++;
         axi_settle_beat = drive_beat + 64;
     endfunction
 
@@ -800,7 +818,7 @@ module marne_tb;
         rst_n = 1'b1;
         on_core_release();
         if (verbose)
-            $display("%0t ns: rst_n released after %0d clk_s cycles", $realtime, cycles);
+            $display("%0.3f ns: rst_n released after %0d clk_s cycles", $realtime, cycles);
     endtask
 
     task automatic apb_reset_pulse(int cycles);
@@ -809,6 +827,7 @@ module marne_tb;
         apb_judge = 1'b0;
         repeat (cycles) @(negedge pclk);
         presetn = 1'b1;
+        apb_release_ns = $realtime;
         apb_judge = monitor_on;
     endtask
 
@@ -824,6 +843,7 @@ module marne_tb;
             begin
                 repeat (minimum ? 4 : 8) @(negedge pclk);
                 presetn = 1'b1;
+                apb_release_ns = $realtime;
             end
         join
         monitor_on = 1'b1;
@@ -863,7 +883,8 @@ module marne_tb;
         wait_armed();
         beat = beat_with_phase(next_trigger_beat(0), phase);
         for (int i = 0; i < count; i++) begin
-            cfg = random_trigger(-72, 72, 24);
+            cfg = (i % 2 == 0) ? random_trigger(-72, 72, 24) : wide_trigger();
+            tuner.tune(beat, cfg, i % 4 >= 2, rng_test);
             cfg.wanted = OUTCOME_ACCEPT;
             trigger_at(beat, cfg);
             last_beat = beat;
@@ -947,6 +968,7 @@ module marne_tb;
         on_core_release();
         @(negedge pclk);
         presetn = 1'b1;
+        apb_release_ns = $realtime;
         apb_judge = 1'b1;
         apb_idle_at = $realtime;
         $display("scan shift of %0d cycles done at %0.1f us", shift_cycles, $realtime / 1000.0);
@@ -967,11 +989,13 @@ module marne_tb;
     task automatic test_discard();
         longint first;
         int gaps [0:7] = '{200, 129, 150, 170, 230, 255, 300, 129};
+        int flag_bands [0:3] = '{7, 0, 4, 3};
+        int invalid_bands [0:2] = '{1, 2, 6};
         longint beat;
         trigger_cfg_t cfg;
         power_up(1'b0);
         write_templates();
-        start_bank(10);
+        start_bank(14);
         wait_armed();
         beat = next_trigger_beat(0);
 
@@ -980,23 +1004,18 @@ module marne_tb;
         cfg.wanted = OUTCOME_ACCEPT;
         trigger_at(beat, cfg);
 
-        // peak on the low and the high end lag
-        for (int side = 0; side < 2; side++) begin
+        // Peak on the low and the high end lag, on four bands. A good acquisition follows each,
+        // so that stale flags in a lane would discard it.
+        for (int side = 0; side < 4; side++) begin
             beat = next_trigger_beat(beat + 256);
             cfg = random_trigger(-20, 20, 8);
-            cfg.delay[0] = side == 0 ? -real'(LAGS / 2 + 3) : real'(LAGS / 2 + 3);
+            cfg.delay[flag_bands[side]] = side % 2 == 0 ? -real'(LAGS / 2 + 3) : real'(LAGS / 2 + 3);
             cfg.wanted = OUTCOME_ACCEPT;
             cfg.discard_expect = 1;
             trigger_at(beat, cfg);
-        end
-
-        // invalid beats at record beat 120, 0 and 127
-        for (int which = 0; which < 3; which++) begin
             beat = next_trigger_beat(beat + 256);
             cfg = random_trigger(-40, 40, 16);
-            cfg.invalid_beat[1 + which] = which == 0 ? 120 : (which == 1 ? 0 : 127);
             cfg.wanted = OUTCOME_ACCEPT;
-            cfg.discard_expect = 1;
             trigger_at(beat, cfg);
         end
 
@@ -1008,6 +1027,16 @@ module marne_tb;
         cfg.discard_expect = 1;
         trigger_at(beat, cfg);
 
+        // invalid beats at record beat 120, 127 and 0, the last in the window
+        for (int which = 0; which < 3; which++) begin
+            beat = next_trigger_beat(beat + 256);
+            cfg = random_trigger(-40, 40, 16);
+            cfg.invalid_beat[invalid_bands[which]] = which == 0 ? 120 : (which == 1 ? 127 : 0);
+            cfg.wanted = OUTCOME_ACCEPT;
+            cfg.discard_expect = 1;
+            trigger_at(beat, cfg);
+        end
+
         // invalid beats just outside the record do not discard
         beat = next_trigger_beat(beat + 256);
         cfg = random_trigger(-40, 40, 16);
@@ -1018,10 +1047,10 @@ module marne_tb;
         trigger_at(beat, cfg);
         wait_beats(400);
         apb_expect(REG_DISCARDS, 32'(expected_discards));
-        apb_expect(REG_STATUS, 32'h0002_0000, 32'hFFFF_0000);
+        apb_expect(REG_STATUS, 32'h0006_0000, 32'hFFFF_0000);
 
         // spacing from 129 to 300 clk_h, offsets at both ends of the lag range, and triggers
-        // inside the record or 254 beats after an accepted one, which are ignored
+        // inside the record or 253 beats after an accepted one, which are ignored
         beat = next_trigger_beat(beat + 256);
         for (int i = 0; i < 8; i++) begin
             first = beat;
@@ -1032,7 +1061,7 @@ module marne_tb;
             cfg.mark_only = 1'b1;
             cfg.wanted = OUTCOME_IGNORE;
             trigger_at(first + 2 + rng_test.range(0, 125), cfg);
-            trigger_at(first + 254, cfg);
+            trigger_at(first + 253, cfg);
             beat = first + 2 * gaps[i];
         end
 
@@ -1044,7 +1073,7 @@ module marne_tb;
         apb_expect(REG_DISCARDS, 32'(expected_discards));
         apb_expect(REG_LAST_ACQ, {7'd0, 9'(expected_last_mean), 12'd0, 4'(expected_last_phase)});
         apb_expect(REG_STATUS, 32'd0, 32'hFFFF_0000);
-        check(expected_discards == 6, $sformatf("stimulus: %0d discards predicted, 6 planned", expected_discards));
+        check(expected_discards == 8, $sformatf("stimulus: %0d discards predicted, 8 planned", expected_discards));
         apb_write(REG_DISCARDS, 32'hFFFF_FFFF);
         expected_discards = 0;
         apb_expect(REG_DISCARDS, 32'd0);
@@ -1082,6 +1111,29 @@ module marne_tb;
         wait_readout_done(READOUT_BEATS * 4 + 2000);
         set_run(1'b0);
         apb_expect(REG_STATUS, 32'd0, 32'hFFFF_0006);
+    endtask
+
+    // Triggers 200 clk_h apart, then at other spacings from 129 to 250 clk_h, at every clk_s
+    // phase against clk_q: each record is read right after its own write, so all are accepted.
+    task automatic test_spacing();
+        int spacings [0:11] = '{400, 401, 402, 403, 400, 400, 258, 281, 320, 361, 440, 501};
+        longint beat;
+        trigger_cfg_t cfg;
+        power_up(1'b0);
+        write_templates();
+        start_bank(12);
+        wait_armed();
+        beat = next_trigger_beat(0);
+        for (int i = 0; i < 12; i++) begin
+            cfg = (i % 2 == 0) ? random_trigger(-72, 72, 24) : wide_trigger();
+            tuner.tune(beat, cfg, i % 4 >= 2, rng_test);
+            cfg.wanted = OUTCOME_ACCEPT;
+            trigger_at(beat, cfg);
+            beat += spacings[i];
+        end
+        wait_readout_done(READOUT_BEATS * 4 + 2000);
+        check(triggers_accepted == 12, $sformatf("stimulus: %0d of 12 spaced triggers accepted", triggers_accepted));
+        apb_expect(REG_DISCARDS, 32'd0);
     endtask
 
     task automatic test_backpressure();
@@ -1229,12 +1281,28 @@ module marne_tb;
     endtask
 
     // resets
+    // A core access whose setup phase is sampled in the first two pclk cycles after rst_n rises
+    // is refused, and one sampled from the fourth on is served. Within three pclk cycles of the
+    // presetn release the APB side may take the access up later, so it is not judged there.
+    function automatic void judge_first_access(bit error);
+        realtime since;
+        since = apb_setup_edge_ns - core_release_ns;
+        if (core_reset_on || since <= 0.0 || apb_setup_edge_ns < apb_release_ns + 30.0)
+            return;
+        if (since <= CORE_REFUSED_NS)
+            check(error, $sformatf("apb: core access sampled %0.3f ns after rst_n rose was served", since));
+        else if (since > CORE_SERVED_NS)
+            check(!error, $sformatf("apb: core access sampled %0.3f ns after rst_n rose was refused", since));
+    endfunction
+
     task automatic expect_core_register_after_reset();
         bit [31:0] data;
         bit error;
         int result;
         apb_transfer(1'b0, REG_STATUS, 32'd0, 4'd0, data, error, result);
         check(result == 0, "apb: access right after the core reset did not complete");
+        if (result == 0)
+            judge_first_access(error);
         if (result == 0 && !error)
             check(data[31:16] == 0 && data[1] == 1'b0,
                   $sformatf("apb: STATUS right after the core reset reads %h", data));
@@ -1516,6 +1584,9 @@ module marne_tb;
     endtask
 
     task automatic print_summary();
+        $display("axis_aclk: %0d phases judged, shortest %0.3f ns, rst_n released at clk_q phases %0d/%0d/%0d/%0d",
+                 aclk_phases, aclk_shortest_ns, release_phases[0], release_phases[1], release_phases[2],
+                 release_phases[3]);
         $display("SUMMARY test=%s seed=%0d sim_us=%0.1f banks_read=%0d beats_checked=%0d triggers_accepted=%0d ignored=%0d skipped=%0d acquisitions=%0d discarded=%0d phases=%0d/%0d/%0d/%0d checks=%0d errors=%0d",
                  test_name, seed, $realtime / 1000.0, readouts_done, beats_checked, triggers_accepted,
                  triggers_ignored, triggers_skipped, acquisitions_good, acquisitions_discarded,
@@ -1550,6 +1621,7 @@ module marne_tb;
         for (int b = 0; b < 8; b++)
             for (int i = 0; i < 64; i++)
                 templates[b][i] = template_sample(b, i);
+        tuner = new(seed, templates);
         bank_counter = 0;
         current_bank = new(0);
         $display("marne_tb: test %s seed %0d clk_s period %0d ps", test_name, seed, period_ps);
@@ -1567,6 +1639,7 @@ module marne_tb;
             "discard":      begin watchdog_ns = 60000.0;  test_discard(); end
             "count":        begin watchdog_ns = 80000.0;  test_count(); end
             "backpressure": begin watchdog_ns = 80000.0;  test_backpressure(); end
+            "spacing":      begin watchdog_ns = 80000.0;  test_spacing(); end
             "apb":          begin watchdog_ns = 80000.0;  test_apb(); end
             "reset_core":   begin watchdog_ns = 80000.0;  test_reset_core(); end
             "reset_apb":    begin watchdog_ns = 80000.0;  test_reset_apb(); end
@@ -1609,6 +1682,36 @@ module marne_tb;
     assert property (@(posedge axis_aclk) disable iff (!axi_judge)
                      !$isunknown({axis_tvalid, axis_tlast, axis_tdata}))
         else fail("axis: unknown output");
+
+    // axis_aclk phases
+    // The memory controller is not reset with the core, so every high and low phase of axis_aclk
+    // must last two clk_s periods through every core reset and power-up. Phases that overlap shift
+    // mode or its 100 MHz clocking are not judged, because scan_mode changes only while rst_n is
+    // held and the clock switch at scan entry and exit is left to chip integration.
+    realtime aclk_edge_ns = 0.0;
+    bit      aclk_phase_judged = 1'b0;
+    int      aclk_phases = 0;
+    realtime aclk_shortest_ns = 1.0e9;
+
+    always @(posedge axis_aclk or negedge axis_aclk) begin
+        realtime length;
+        string level;
+        length = $realtime - aclk_edge_ns;
+        level = axis_aclk ? "low" : "high";
+        if (aclk_phase_judged) begin
+            aclk_phases++;
+            if (length < aclk_shortest_ns)
+                aclk_shortest_ns = length;
+            assert (length >= 2.0 * period_ns - 0.01)
+                else fail($sformatf("axis_aclk: %s phase of %0.3f ns, shorter than two clk_s periods",
+                                    level, length));
+        end
+        aclk_edge_ns = $realtime;
+        aclk_phase_judged = !scan_mode && !scan_clocking;
+    end
+
+    always @(scan_mode or scan_clocking)
+        aclk_phase_judged = 1'b0;
 
     // APB4
     assert property (@(posedge pclk) disable iff (!apb_judge)

@@ -24,6 +24,10 @@ package marne_tb_pkg;
 
     localparam int NO_BEAT = -1000;
 
+    // first core access after rst_n rises, by the pclk edge that samples its setup phase
+    localparam real CORE_REFUSED_NS = 30.0;
+    localparam real CORE_SERVED_NS  = 40.0;
+
     typedef struct {
         int  wanted;
         real delay [0:7];
@@ -104,6 +108,60 @@ package marne_tb_pkg;
         value = 90.0 * pulse_shape(band, real'(relative_sample) - 32.0 - delay);
         return clamp_sample($rtoi(value + 1000.5) - 1000 + small_noise(seed, band, beat, index));
     endfunction
+
+    // Lane estimates predicted from the windows a trigger will carry. The delays are nudged
+    // until the offset sum sits on a rounding edge of the mean, so that one lane estimate a step
+    // off in the chosen direction moves the phase and the acquisition lands in another bin.
+    class marne_tuner;
+        sample_t     references [0:7][0:63];
+        int unsigned seed;
+
+        function new(int unsigned run_seed, sample_t templates [0:7][0:63]);
+            seed = run_seed;
+            references = templates;
+        endfunction
+
+        function void predict(longint beat, int band, real delay, output int offset, output logic [1:0] flags);
+            sample_t window [0:63];
+            sample_t reference [0:63];
+            for (int r = 0; r < 16; r++)
+                for (int i = 0; i < 4; i++)
+                    window[4 * r + i] = window_sample(seed, band, delay, beat + r, 4 * r + i, i);
+            for (int i = 0; i < 64; i++)
+                reference[i] = references[band][i];
+            lane_estimate(reference, window, LAGS, 1'b0, offset, flags);
+        endfunction
+
+        function void tune(longint beat, inout trigger_cfg_t cfg, input bit upward, marne_random rng);
+            int offsets [0:7];
+            logic [1:0] flags;
+            int band;
+            int sum;
+            int residue;
+            int target;
+            int offset;
+            real previous;
+            target = upward ? 7 : 0;
+            for (int b = 0; b < 8; b++)
+                predict(beat, b, cfg.delay[b], offsets[b], flags);
+            for (int attempt = 0; attempt < 40; attempt++) begin
+                sum = 0;
+                for (int b = 0; b < 8; b++)
+                    sum += offsets[b];
+                residue = ((sum + 4) % 8 + 8) % 8;
+                if (residue == target)
+                    return;
+                band = rng.range(0, 7);
+                previous = cfg.delay[band];
+                cfg.delay[band] += real'(target - residue) / 16.0;
+                predict(beat, band, cfg.delay[band], offset, flags);
+                if (flags == 2'b00)
+                    offsets[band] = offset;
+                else
+                    cfg.delay[band] = previous;
+            end
+        endfunction
+    endclass
 
     function automatic trigger_cfg_t plain_trigger();
         trigger_cfg_t cfg;
