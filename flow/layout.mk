@@ -7,12 +7,13 @@ OPENROAD ?= openroad
 
 layout_sdc = $(or $(LAYOUT_SDC_$(1)),constraints/$(1).sdc)
 
+# $(call layout_stage,SCRIPT[,ENVIRONMENT,LOG_SUFFIX])
 define layout_stage
 	mkdir -p $(dir $@)
 	cd $(CURDIR) && LEVEL=$(notdir $*) BUILD=$* LANE_BUILD=$(dir $*)marne_lane \
 	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) SIGNOFF_MODE=func \
-	    SDC="$(call layout_sdc,$(notdir $*))" \
-	    $(PNR) flow/$(1).tcl > $*/$(1).log 2>&1 || { tail -40 $*/$(1).log; exit 1; }
+	    SDC="$(call layout_sdc,$(notdir $*))" $(2) \
+	    $(PNR) flow/$(1).tcl > $*/$(1)$(3).log 2>&1 || { tail -40 $*/$(1)$(3).log; exit 1; }
 endef
 
 # A stage also depends on its level's settings, named after the folder.
@@ -40,13 +41,42 @@ LAYOUT_COMMON = flow/setup.tcl flow/layout.mk flow/$$(notdir $$*).tcl
 %/placed.odb %/placed.def: %/stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,detail_place)
 
-# Views of the hardened lane for the top floorplan
-%/marne_lane.lef %/marne_lane.lib: %/placed.odb flow/abstract.tcl $(LAYOUT_COMMON)
+%/cts.odb %/cts.def: %/placed.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,cts)
+
+%/final.odb %/final.def %/final.v %/final.spef: %/cts.odb flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,route)
+
+# GDS
+# The routed DEF with the kit's cell layouts, and the lane's own at the top.
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_blocks = $(if $(filter marne,$(notdir $(1))),$(dir $(1))marne_lane/final.gds $(dir $(1))marne_lane/marne_lane.lef)
+
+%/final.gds: %/final.def flow/gds.py $$(call gds_blocks,$$*)
+	cd $(CURDIR) && $(KLAYOUT) -zz -r flow/gds.py -rd design=$(notdir $*) -rd def=$*/final.def \
+	    -rd platform=$(PLATFORM_DIR) -rd cells="$(CELL_GDS)" -rd blocks="$(call gds_blocks,$*)" \
+	    -rd output=$@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
+
+# Views of the hardened lane for the top
+# The abstract comes from the routed lane, and each corner's timing view from a
+# session with that corner alone.
+VIEW_CORNERS := SS TT FF
+
+%/marne_lane.lef: %/final.odb flow/abstract.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,abstract)
+
+define timing_view_rule
+%/marne_lane_$(1).lib: %/final.odb %/final.spef flow/timing_view.tcl $$(LAYOUT_COMMON)
+	$$(call layout_stage,timing_view,CORNER=$(1),_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view_rule,$(corner))))
+
+LANE_VIEWS = $(1)marne_lane.lef $(foreach corner,$(VIEW_CORNERS),$(1)marne_lane_$(corner).lib)
 
 # The top needs the lane's views before its floorplan
 LAYOUT_TOPS ?= $(BUILD_ROOT)/marne
-$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(dir $(top))marne_lane/marne_lane.lef $(dir $(top))marne_lane/marne_lane.lib))
+$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(call LANE_VIEWS,$(dir $(top))marne_lane/)))
 
 %/layout.png: %/placed.def flow/picture.tcl
 	cd $(CURDIR) && LEVEL=$(notdir $*) BUILD=$* LANE_BUILD=$(dir $*)marne_lane \
@@ -54,12 +84,13 @@ $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(dir $(top))marne_lan
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $*/picture.log 2>&1 || { tail -20 $*/picture.log; exit 1; }
 
 .PHONY: layout layout-lane layout-top layout-pictures layout-check layout-check-top layout-check-bad
-layout-lane: $(BUILD_ROOT)/marne_lane/placed.def $(BUILD_ROOT)/marne_lane/marne_lane.lef
-layout-top: $(BUILD_ROOT)/marne/placed.def
+layout-lane: $(BUILD_ROOT)/marne_lane/final.gds $(call LANE_VIEWS,$(BUILD_ROOT)/marne_lane/)
+layout-top: $(BUILD_ROOT)/marne/final.gds
 layout: layout-lane layout-top
 layout-pictures: $(BUILD_ROOT)/marne_lane/layout.png $(BUILD_ROOT)/marne/layout.png
 
-.PRECIOUS: %/floorplan.odb %/grid.odb %/taps.odb %/scan.odb %/global_place.odb %/stitch.odb %/placed.odb %/placed.def
+.PRECIOUS: %/floorplan.odb %/grid.odb %/taps.odb %/scan.odb %/global_place.odb %/stitch.odb %/placed.odb %/placed.def \
+    %/cts.odb %/cts.def %/final.odb %/final.def %/final.v %/final.spef
 
 # Floorplan and scan check
 # $(call layout_check,LEVEL,DESIGN,SETTINGS,SDC,LANE_BUILD)

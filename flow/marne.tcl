@@ -61,3 +61,18 @@ set scan_clock_chains {clk_s 32 clk_h 33 clk_q 34 pclk 35}
 set scan_chain_ports {scan_in[%d] scan_out[%d]}
 set scan_excluded {u_crg.u_divider.*}
 set sync_first_stages {*sync.stage1 *sync.stage1$*}
+
+# Clock tree
+# The lanes' clock pins are sinks with the insertion delay of their timing
+# views, so the top's registers that exchange data with a lane are balanced to
+# the lane's own registers.
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_max_skew 40
+set balanced_clocks {}
+set clock_early_pins {u_crg.u_divider.phase_h$_DFF_P_/CLK u_crg.u_divider.phase_q$_DFF_P_/CLK
+    u_crg.u_divider.u_replica_delay/A}
+
+# Repair
+set setup_margin 10
+set hold_margin 5

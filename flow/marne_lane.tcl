@@ -29,3 +29,17 @@ set scan_chains 4
 set scan_chain_ports {scan_in[%d] scan_out[%d]}
 set scan_excluded {}
 set sync_first_stages {*sync.stage1 *sync.stage1$*}
+
+# Clock tree
+# clk_s and clk_h enter at separate pins and are balanced to one latency.
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_max_skew 30
+set balanced_clocks {clk_s clk_h}
+set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_balance_tolerance 5
+set clock_pin_buffer BUFx6f_ASAP7_75t_R
+
+# Repair
+set setup_margin 10
+set hold_margin 5

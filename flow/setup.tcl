@@ -14,17 +14,48 @@ if {[info exists block_master]} {
     set block_views [list $::env(LANE_BUILD)/$block_master.lef $::env(LANE_BUILD)/$block_master.lib]
 }
 
-# Slow corner Liberty
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+# Liberty by corner
+# Stages time the slow corner alone unless they set stage_corners before this
+# file, to repair at several corners in one session. The memories have one
+# typical view for every corner, and a hardened block one view per corner.
+if {![info exists stage_corners]} {
+    set stage_corners {SS}
+}
+proc corner_liberty {corner} {
+    global platform memory_masters block_views
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+        }
+    }
+    foreach memory $memory_masters {
+        lappend files $platform/lib/NLDM/$memory.lib
+    }
+    if {[llength $block_views]} {
+        lappend files [file rootname [lindex $block_views 1]]_$corner.lib
+    }
+    return $files
+}
+# With several corners each one is a scene with a mode of its own, so that the
+# constraints give each corner its own clock lag window, as sign-off reads them.
+# The kit's fast SIMPLE library gives XOR and XNOR cells an unconditional arc
+# beside the conditional ones of the slow library, which the timer notes and
+# passes by; the note would otherwise fail the constraint check.
+if {[llength $stage_corners] > 1} {
+    suppress_message STA 1122
+}
+set corner_files {}
+foreach corner $stage_corners {
+    foreach file [corner_liberty $corner] {
+        if {[lsearch [concat {*}[dict values $corner_files]] $file] < 0} {
+            read_liberty $file
+        }
+        dict lappend corner_files $corner $file
     }
 }
-foreach memory $memory_masters {
-    read_liberty $platform/lib/NLDM/$memory.lib
-}
-if {[llength $block_views]} {
-    read_liberty [lindex $block_views 1]
+if {[llength $stage_corners] == 1} {
+    set ::SIGNOFF_CORNER [lindex $stage_corners 0]
 }
 
 proc read_physical_views {} {
@@ -41,17 +72,58 @@ proc read_physical_views {} {
     }
 }
 
-# Constraints must load without a warning, because a warning from read_sdc means a
-# command that matched nothing or was dropped.
+# Modes and scenes
+# A stage with several corners times every mode of stage_modes at each corner,
+# each pair as a scene of its own: SS and FF in the functional mode, SS_shift
+# and FF_shift in scan shift.
+if {![info exists stage_modes]} {
+    set stage_modes {func}
+}
+set stage_scenes {}
+if {[llength $stage_corners] > 1} {
+    foreach mode $stage_modes {
+        foreach corner $stage_corners {
+            lappend stage_scenes [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
+        }
+    }
+}
+
 proc read_constraints {} {
-    foreach sdc $::env(SDC) {
-        tee -variable ::sdc_messages [list read_sdc $sdc]
-        set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $::sdc_messages]
-        if {[llength $faults]} {
-            fail "constraints in $sdc do not load cleanly" $faults
+    if {![llength $::stage_scenes]} {
+        foreach sdc $::env(SDC) {
+            read_clean_sdc $sdc
+        }
+    } else {
+        foreach mode $::stage_modes {
+            foreach corner $::stage_corners {
+                set scene [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
+                if {[lsearch [lmap known [sta::scenes] {$known name}] $scene] < 0} {
+                    set_mode $scene
+                    define_scene $scene -mode $scene -liberty [dict get $::corner_files $corner]
+                }
+            }
+        }
+        foreach mode $::stage_modes {
+            foreach corner $::stage_corners {
+                set ::SIGNOFF_MODE $mode
+                set ::SIGNOFF_CORNER $corner
+                foreach sdc $::env(SDC) {
+                    read_clean_sdc $sdc -mode [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
+                }
+            }
         }
     }
     source $::platform/setRC.tcl
+}
+
+# Constraints must load without a warning, because a warning from read_sdc means a
+# command that matched nothing or was dropped.
+proc read_clean_sdc {sdc args} {
+    tee -variable ::sdc_messages [list read_sdc {*}$args $sdc]
+    set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $::sdc_messages]
+    if {[llength $faults]} {
+        fail "constraints in $sdc do not load cleanly" $faults
+    }
 }
 
 proc fail {what {details {}}} {
@@ -83,7 +155,8 @@ proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# A chain head's scan input comes from a scan_in port, through buffers at most
+# A chain head's scan input comes from a scan_in port, through buffers or
+# inverters at most. Setup repair may rebuild a port's buffer as an inverter pair.
 proc chain_head {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -97,7 +170,7 @@ proc chain_head {name} {
             }
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
             return 0
         }
         set net [[[$driver getInst] getFirstInput] getNet]
@@ -189,4 +262,86 @@ proc check_design_rules {legal} {
     if {[llength $faults]} {
         fail "placement rules broken" $faults
     }
+}
+
+# Slack by corner and clock
+# Worst and total negative slack of setup and hold for every clock, with the
+# number of failing ends, at each corner of the session.
+proc report_corner_slack {name} {
+    set report [open $::build/$name w]
+    puts $report [format "%-8s %-10s %-6s %10s %12s %8s" scene clock check wns_ps tns_ps failing]
+    foreach corner $::stage_scenes {
+        foreach clock [get_clocks *] {
+            set group [get_name $clock]
+            foreach {check delay} {setup max hold min} {
+                set paths [find_timing_paths -path_group $group -path_delay $delay -corner $corner \
+                    -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+                if {![llength $paths]} {
+                    puts $report [format "%-8s %-10s %-6s %10s %12s %8s" $corner $group $check - - -]
+                    continue
+                }
+                set tns 0.0
+                set failing 0
+                foreach path $paths {
+                    set slack [get_property $path slack]
+                    if {$slack < 0} {
+                        set tns [expr {$tns + $slack}]
+                        incr failing
+                    }
+                }
+                puts $report [format "%-8s %-10s %-6s %10.1f %12.1f %8d" $corner $group $check \
+                    [get_property [lindex $paths 0] slack] $tns $failing]
+            }
+        }
+    }
+    close $report
+}
+
+# Clock arrival at the registers
+# Earliest, mean and latest arrival of each clock at its registers, midway
+# between the early and late edge and with the source latency of the
+# constraints, then the gap between the means of the clocks that are balanced
+# to one latency.
+proc clock_arrivals {clock} {
+    set arrivals {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set times [dict values $pins]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set arrivals $corner [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
+    }
+    return $arrivals
+}
+
+proc report_clock_tree {name {balanced {}}} {
+    set report [open $::build/$name w]
+    puts $report [format "%-6s %-10s %8s %8s %8s %8s %7s" corner clock min_ps mean_ps max_ps spread registers]
+    set means {}
+    foreach clock [get_clocks *] {
+        set clock_name [get_name $clock]
+        dict for {corner values} [clock_arrivals $clock_name] {
+            lassign $values low mean high count
+            dict set means $corner $clock_name $mean
+            puts $report [format "%-6s %-10s %8.1f %8.1f %8.1f %8.1f %7d" $corner $clock_name $low $mean $high \
+                [expr {$high - $low}] $count]
+        }
+    }
+    if {[llength $balanced] > 1} {
+        puts $report ""
+        dict for {corner clocks} $means {
+            set first [lindex $balanced 0]
+            foreach other [lrange $balanced 1 end] {
+                if {[dict exists $clocks $first] && [dict exists $clocks $other]} {
+                    puts $report [format "%-6s %s - %s mean gap %.1f ps" $corner $other $first \
+                        [expr {[dict get $clocks $other] - [dict get $clocks $first]}]]
+                }
+            }
+        }
+    }
+    puts $report ""
+    foreach corner $::stage_corners {
+        with_output_to_variable setup_skew {report_clock_skew -corner $corner}
+        with_output_to_variable hold_skew {report_clock_skew -hold -corner $corner}
+        puts $report "Setup skew at $corner\n$setup_skew\nHold skew at $corner\n$hold_skew"
+    }
+    close $report
 }

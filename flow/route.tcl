@@ -1,0 +1,61 @@
+set stage_corners {SS FF}
+set stage_modes {func shift}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_stage cts
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_wire_rc -clock -layer M5
+
+# Global route
+# The route stops on any overflow, before repair or detailed routing.
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack global_route_timing.rpt
+
+# Repair on global routes
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_slack global_route_repaired_timing.rpt
+report_clock_tree global_route_clocks.rpt $balanced_clocks
+save_stage global_route
+
+# Antennas
+# The kit's technology LEF states no antenna rules, so this finds nothing today.
+if {[check_antennas -report_file $build/antenna_global_route.rpt] > 0} {
+    fail "antenna violations on global routes, see antenna_global_route.rpt"
+}
+
+# Detailed route
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# Fill
+# Plain fillers only: decaps placed after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+set antennas [check_antennas -report_file $build/antenna.rpt]
+check_design_rules 1
+
+# Final views
+# The database and DEF are written before extraction, which drops the router's
+# patches.
+save_stage final
+write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_corner_slack route_timing.rpt
+report_clock_tree route_clocks.rpt $balanced_clocks
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner FF > $build/route_hold_paths.rpt
+puts "route: $antennas antenna violations"
