@@ -73,11 +73,10 @@ foreach clock [get_clocks *] {
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/placed_paths.rpt
 
-# Congestion
-# A trial global route of a copy; the design itself stays unrouted.
-if {![check_routability -report_file $build/placed_congestion.rpt]} {
-    puts "placed: global routing would overflow, see placed_congestion.rpt"
-}
-
 save_stage placed
 write_verilog $build/placed.v
+
+# Congestion
+# A trial global route after the stage is saved, so the saved design stays unrouted.
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+global_route -allow_congestion -verbose -congestion_report_file $build/placed_congestion.rpt
