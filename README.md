@@ -10,34 +10,48 @@ The bins are streamed out over AXI4-Stream, and the block is controlled over APB
 
 ![Placed top level](doc/images/marne_layout.png)
 
-The picture shows the placed top (run 005): two rows of four lanes, the sixteen accumulator
+The picture shows the placed top (run 005, made by `flow/picture.tcl` through `make readme-picture`): two rows of four lanes, the sixteen accumulator
 macros in face-to-face pairs along the south side of the center band, and the eight hold
 buffers above them.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size at
-1.2 GHz. Clock trees, routing, GDS and the sign-off runs of both levels are the next work.
-The figures below come from commit `@FIGURES_COMMIT@`; each names the run that made it
-(`runs/runs.csv`).
+The design is **not signed off**. The lane partition is routed to GDS and passes every check of
+its whole sign-off run except the record of its figures (run 009; a run with `--record` follows
+it). The top is placed and has a clock tree and a global route without overflow (run 008), but
+misses hold on the digitizer ports and the insertion-delay limit, and has no detailed route,
+GDS or sign-off run yet. Open items stand in `signoff/pending`, each with its figure.
+
+The figures below come from the layout scripts and RTL of commit `690ece8`; each names its run
+in `runs/runs.csv` or the project's own check that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_s period, setup slack at SS | 833.333 ps, >= 0 | lane +274.6 ps, top +241.5 ps (placed, ideal clocks) | 004, 005 |
-| clk_h period, setup slack at SS | 1,666.667 ps, >= 0 | lane -26.3 ps, top +209.9 ps (placed, ideal clocks) | 004, 005 |
-| clk_q period, setup slack at SS | 3,333.333 ps, >= 0 | top +321.5 ps (placed, ideal clocks) | 005 |
+| Setup at SS, lane (sign-off, extracted) | >= 0 | +95.2 ps | 009 |
+| Hold, lane (sign-off, all corners and modes) | >= 0 | +5.7 ps | 009 |
+| Setup at SS, top (global route) | >= 0 | clk_s +198.6, clk_h +209.3, clk_q +254.8 ps | 008 |
+| Hold at SS, top (global route) | >= 0 | -336.9 ps on the 272 digitizer ports; other clocks met | 008 |
 | Throughput | 128 clk_h per acquisition | 128 (`FIGURE acq_interval_cycles`) | top bench, workload run |
-| Lane size | about 22,000 cells | 15,861 synthesized at LAGS 24 | 004 |
-| Top size, own cells | about 17,000 | 23,074 synthesized | 002 |
-| SLVT share | at most 35% of cells | lane 2.8%, top 0.5% (synthesized) | 001, 002 |
+| Trigger to offset latency | at most 100 clk_h | 67.5 to 69 clk_h | `make check-latency` |
+| Insertion delay from clk_s | at most 700 ps | lane 214.6 (clk_s) and 223.8 ps (clk_h); top clk_h 909 ps | 009, 008 |
+| Skew | at most 100 ps | lane 10.5 ps within a clock, 9.2 ps clk_s to clk_h at SS; top not measured | 009 |
+| SLVT share | at most 35% of cells | lane 1.9% (routed), top 0.07% (placed) | 009, `make check-cell-mix` |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.20%; top not measured | 009 |
 | Starting utilization | lane 56%, top 52% | lane 57.9%, top 55.8% (placed) | 004, 005 |
-| Trigger to offset latency | at most 100 clk_h | not measured yet | |
-| Insertion delay from clk_s pin | at most 700 ps | not measured yet (no clock tree) | |
-| Skew within and between clocks | at most 100 ps | not measured yet (no clock tree) | |
-| Static IR drop | 1.0% lane, 2.0% top | not measured yet | |
-| Slack table, SS and FF | no negative slack | not made yet | |
+| Lane size | about 22,000 cells | 15,765 synthesized at LAGS 24 (the accepted maximum) | 009 |
+| Top size, own cells | about 17,000 | 23,074 synthesized | 002 |
+| Slack table, SS and FF | no negative slack | placed stage only: FF hold -7.0 and -8.1 ps into SRAM inputs | `doc/slack_table.rst` |
 
-Open items stand in `signoff/pending` and `tb/pending`, each with its figure.
+The lane is smaller than planned because a lag unit synthesizes to about 500 cells against the
+plan's 840, so even the largest accepted lag count (24) stays under 22,000 cells. The top's own
+logic is larger than planned, mostly in the eight aligners.
+
+Both benches pass: lane 12 runs, top 12 runs. Coverage is 100% of lines and branches at the
+lane, and 100% of lines and 99.7% of branches at the top. Mutants caught: lane 29 of 30 and
+19 of 20 in control, top 29 of 30 and 20 of 20. Known weaknesses: the surviving top mutant (a
+lost reset of one lane's `ctl_arm` boundary register) and two lane survivors change no port,
+and the top's 29 of 30 depends on the bench's random draw; other draws were not tried.
+Gate-level simulation of the top has not been run.
 
 ## Documents
 
