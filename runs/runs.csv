@@ -8,3 +8,4 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 007,2026-12-23,marne_lane,route,103.7,0.0,4.4,0,0,2972.4,sign-off slack; shift scenes and port buffers added after the first sign-off (shift hold -93.3 ps); fails only rtl/gatesim (RTL changed) structure crossings record
 008,2026-12-23,marne,global route,198.6,0.0,-336.9,0,,,functional mode only; port buffers on the digitizer nets overflowed 2846 tracks until taken off; hold misses are the 272 digitizer ports; clk_h insertion 909 ps at SS
 009,2026-12-23,marne_lane,route,95.2,0.0,5.7,0,0,2968.8,changed RTL laid out again with the same scripts; sign-off passes all but record
+010,2026-12-23,marne_lane,sign-off,95.2,0.0,5.7,0,0,2968.8,SIGNOFF PASS (whole run with --record) on run 009's layout

@@ -1,0 +1,13 @@
+name,figure,value
+marne_lane,cell_area_um2,2968.84
+marne_lane,core_area_um2,4855.14
+marne_lane,die_area_um2,5163.65
+marne_lane,excepted_endpoints,8
+marne_lane,exceptions,3
+marne_lane,hold_slack_ns,0.005707
+marne_lane,period_ns,0.833333
+marne_lane,power_mw,4.10597
+marne_lane,setup_slack_ns,0.095154
+marne_lane,synth_cells,15765
+marne_lane,timed_endpoints,18350
+marne_lane,wire_length_um,90786
