@@ -16,9 +16,8 @@ buffers above them.
 
 ## Status
 
-The design is **not signed off**. The lane partition is routed to GDS and passes every check of
-its whole sign-off run except the record of its figures (run 009; a run with `--record` follows
-it). The top is placed and has a clock tree and a global route without overflow (run 008), but
+The design is **not signed off**. The lane partition is routed to GDS and signed off: its whole
+sign-off run gives SIGNOFF PASS (run 010, on the layout of run 009). The top is placed and has a clock tree and a global route without overflow (run 008), but
 misses hold on the digitizer ports and the insertion-delay limit, and has no detailed route,
 GDS or sign-off run yet. Open items stand in `signoff/pending`, each with its figure.
 
