@@ -4,7 +4,9 @@
 // the divider, three stages later the divider starts from state 0, and nine stages after that the
 // domain resets are released through two-stage pipelines, one per lane and clock. The release
 // tap changes on a clk_s edge that is neither a clk_h nor a clk_q rising edge, so every domain
-// leaves reset in a fixed cycle in silicon and in zero-delay simulation alike.
+// leaves reset in a fixed cycle in silicon and in zero-delay simulation alike. Only the divider
+// takes clk_s from the pin: every other clk_s register, here and in the lanes, takes it from the
+// divider's replica output, so that one tree balances them all to the lanes' registers.
 module marne_crg (
     input  wire       clk_s,
     input  wire       pclk,
@@ -30,12 +32,12 @@ module marne_crg (
 
     // Core reset release
     marne_reset_sync u_rst_sync (
-        .clk         (clk_s),
+        .clk         (clk_s_lane),
         .rst_async_n (rst_n),
         .rst_sync_n  (rst_s_sync_n)
     );
 
-    always @(posedge clk_s) begin
+    always @(posedge clk_s_lane) begin
         if (!rst_s_sync_n) begin
             release_pipe <= {(RELEASE_STAGE + 1){1'b0}};
         end else begin
@@ -64,7 +66,7 @@ module marne_crg (
             reg [1:0] stage_s;
             reg [1:0] stage_h;
 
-            always @(posedge clk_s) begin
+            always @(posedge clk_s_lane) begin
                 stage_s <= {stage_s[0], release_s};
             end
 
