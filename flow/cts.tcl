@@ -80,10 +80,24 @@ if {[info exists clock_early_pins]} {
     set_cts_config -skip_nets [$early_net getName]
 }
 
+# Trunk, tree nets and memory clock pins of a top
+set tree_options {}
+if {[info exists clock_trunk]} {
+    source [file join $flow_dir clock_trunk.tcl]
+    set macro_clocks [take_off_macro_clocks $memory_masters $memory_clock_pin]
+    build_clock_trunk {*}$clock_trunk
+    set tree_options [list -clk_nets [clock_root_nets $clock_tree_roots]]
+}
+
 # Trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
+if {[info exists clock_trunk]} {
+    set report [open $build/cts_macro_clocks.rpt w]
+    puts $report [join [hang_macro_clocks $macro_clocks $memory_clock_pin] \n]
+    close $report
+}
 
 # One latency for the balanced clocks
 # Their trees start at separate pins. Every pin first gets the same input
@@ -141,6 +155,14 @@ if {[llength $balanced_clocks] > 1} {
 read_constraints
 estimate_parasitics -placement
 
+# Lane clock lag and the top's registers against the lanes' (top only)
+if {[info exists clock_trunk]} {
+    set report [open $build/cts_clock_trims.rpt w]
+    puts $report [join [trim_block_clock_lags $block_clock_pins $block_clock_lag_windows $clock_delay_cells] \n]
+    puts $report [join [balance_port_registers {*}$port_balance $clock_delay_cells] \n]
+    close $report
+}
+
 # Repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -150,6 +172,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_clock_tree cts_clocks.rpt $balanced_clocks
+if {[info exists clock_trunk]} {
+    set report [open $build/cts_block_clocks.rpt w]
+    puts $report [join [block_clock_pin_arrivals $block_clock_pins] \n]
+    close $report
+}
 report_corner_slack cts_timing.rpt
 check_design_rules 1
 save_stage cts

@@ -16,35 +16,41 @@ define layout_stage
 	    $(PNR) flow/$(1).tcl > $*/$(1)$(3).log 2>&1 || { tail -40 $*/$(1)$(3).log; exit 1; }
 endef
 
+# Script stamps
+# Stages depend on the content of their scripts, not on the dates of a checkout.
+FLOW_SCRIPTS := $(wildcard flow/*.tcl flow/*.py) flow/layout.mk
+$(foreach script,$(FLOW_SCRIPTS),$(eval $(call content_stamp,flow-$(notdir $(script)),$(script),)))
+flow_stamp = $(foreach script,$(1),$(STAMPS)/flow-$(notdir $(script)).sha256)
+
 # A stage also depends on its level's settings, named after the folder.
 .SECONDEXPANSION:
-LAYOUT_COMMON = flow/setup.tcl flow/layout.mk flow/$$(notdir $$*).tcl
+LAYOUT_COMMON = $(call flow_stamp,flow/setup.tcl flow/layout.mk) $$(call flow_stamp,flow/$$(notdir $$*).tcl)
 
-%/floorplan.odb: %/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
+%/floorplan.odb: %/synth.v $(call flow_stamp,flow/floorplan.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,floorplan)
 
-%/grid.odb: %/floorplan.odb flow/grid.tcl $(LAYOUT_COMMON)
+%/grid.odb: %/floorplan.odb $(call flow_stamp,flow/grid.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,grid)
 
-%/taps.odb: %/grid.odb flow/taps.tcl $(LAYOUT_COMMON)
+%/taps.odb: %/grid.odb $(call flow_stamp,flow/taps.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,taps)
 
-%/scan.odb: %/taps.odb flow/scan.tcl $(LAYOUT_COMMON)
+%/scan.odb: %/taps.odb $(call flow_stamp,flow/scan.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,scan)
 
-%/global_place.odb: %/scan.odb flow/global_place.tcl $(LAYOUT_COMMON)
+%/global_place.odb: %/scan.odb $(call flow_stamp,flow/global_place.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,global_place)
 
-%/stitch.odb: %/global_place.odb flow/stitch.tcl $(LAYOUT_COMMON)
+%/stitch.odb: %/global_place.odb $(call flow_stamp,flow/stitch.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,stitch)
 
-%/placed.odb %/placed.def: %/stitch.odb flow/detail_place.tcl $(LAYOUT_COMMON)
+%/placed.odb %/placed.def: %/stitch.odb $(call flow_stamp,flow/detail_place.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,detail_place)
 
-%/cts.odb %/cts.def: %/placed.odb flow/cts.tcl $(LAYOUT_COMMON)
+%/cts.odb %/cts.def: %/placed.odb $(call flow_stamp,flow/cts.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,cts)
 
-%/final.odb %/final.def %/final.v %/final.spef: %/cts.odb flow/route.tcl $(LAYOUT_COMMON)
+%/final.odb %/final.def %/final.v %/final.spef: %/cts.odb $(call flow_stamp,flow/route.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,route)
 
 # GDS
@@ -53,7 +59,7 @@ KLAYOUT ?= klayout
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds_blocks = $(if $(filter marne,$(notdir $(1))),$(dir $(1))marne_lane/final.gds $(dir $(1))marne_lane/marne_lane.lef)
 
-%/final.gds: %/final.def flow/gds.py $$(call gds_blocks,$$*)
+%/final.gds: %/final.def $(call flow_stamp,flow/gds.py) $$(call gds_blocks,$$*)
 	cd $(CURDIR) && $(KLAYOUT) -zz -r flow/gds.py -rd design=$(notdir $*) -rd def=$*/final.def \
 	    -rd platform=$(PLATFORM_DIR) -rd cells="$(CELL_GDS)" -rd blocks="$(call gds_blocks,$*)" \
 	    -rd output=$@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
@@ -63,22 +69,29 @@ gds_blocks = $(if $(filter marne,$(notdir $(1))),$(dir $(1))marne_lane/final.gds
 # session with that corner alone.
 VIEW_CORNERS := SS TT FF
 
-%/marne_lane.lef: %/final.odb flow/abstract.tcl $(LAYOUT_COMMON)
+%/marne_lane.lef: %/final.odb $(call flow_stamp,flow/abstract.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,abstract)
 
 define timing_view_rule
-%/marne_lane_$(1).lib: %/final.odb %/final.spef flow/timing_view.tcl $$(LAYOUT_COMMON)
+%/marne_lane_$(1).lib: %/final.odb %/final.spef $$(call flow_stamp,flow/timing_view.tcl) $$(LAYOUT_COMMON)
 	$$(call layout_stage,timing_view,CORNER=$(1),_$(1))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view_rule,$(corner))))
 
 LANE_VIEWS = $(1)marne_lane.lef $(foreach corner,$(VIEW_CORNERS),$(1)marne_lane_$(corner).lib)
 
-# The top needs the lane's views before its floorplan
+# The top needs the lane's views before its floorplan, and is laid out again
+# when their content changes, not their dates. It builds its clock trunk in the
+# tree stage.
 LAYOUT_TOPS ?= $(BUILD_ROOT)/marne
-$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(call LANE_VIEWS,$(dir $(top))marne_lane/)))
+$(STAMPS)/views-%.sha256: $$(call LANE_VIEWS,$(BUILD_ROOT)/%/)
+	@mkdir -p $(@D)
+	@cd $(dir $<) && sha256sum $(notdir $^) > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(STAMPS)/views-marne_lane.sha256))
+$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/cts.odb: $(call flow_stamp,flow/clock_trunk.tcl)))
 
-%/layout.png: %/placed.def flow/picture.tcl
+%/layout.png: %/placed.def $(call flow_stamp,flow/picture.tcl)
 	cd $(CURDIR) && LEVEL=$(notdir $*) BUILD=$* LANE_BUILD=$(dir $*)marne_lane \
 	    PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $*/picture.log 2>&1 || { tail -20 $*/picture.log; exit 1; }

@@ -63,15 +63,34 @@ set scan_excluded {u_crg.u_divider.*}
 set sync_first_stages {*sync.stage1 *sync.stage1$*}
 
 # Clock tree
-# The lanes' clock pins are sinks with the insertion delay of their timing
-# views, so the top's registers that exchange data with a lane are balanced to
-# the lane's own registers.
+# clk_s runs from its east pin to the clock unit on a trunk of buffers, which
+# clocks only the divider. The tree builder takes the nets below the divider's
+# output cells, the lanes' clk_s among them, and pclk. The lanes' clock pins are
+# sinks with the insertion delay of their timing views, so the top's registers
+# are balanced to the lane's own registers. The memories' clock pins are hung on
+# the tree afterwards, one buffer above their launching registers.
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_max_skew 40
 set balanced_clocks {}
-set clock_early_pins {u_crg.u_divider.phase_h$_DFF_P_/CLK u_crg.u_divider.phase_q$_DFF_P_/CLK
-    u_crg.u_divider.u_replica_delay/A}
+set clock_trunk {clk_s BUFx16f_ASAP7_75t_R 90.0}
+set clock_tree_roots {u_crg.u_divider.u_clk_s_mux/Y u_crg.u_divider.u_clk_h_mux/Y u_crg.u_divider.u_clk_q_mux/Y pclk}
+set memory_clock_pin clk
+set block_clock_pins {clk_s clk_h}
+# After the tree, each lane's clk_h lag behind its clk_s is trimmed into the
+# windows that the lane's constraints allow at each scene. The top's own clk_s
+# registers, whose mean arrival the digitizer budgets count from, are then held
+# back until the digitizer ports meet hold with the margin at every scene. The
+# counter, the reset synchronizer and the release stages up to the one that
+# starts the counter keep their place: the counter takes clk_s from the trunk,
+# hundreds of ps ahead of the tree, and the stages that drive it must not be
+# later still. Hold repair pads the step from the last of them to the next.
+set block_clock_lag_windows {SS {-30 30} FF {-15 15} SS_shift {-115 -60} FF_shift {-55 -30}}
+set clock_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+    HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_balance {u_crg.u_divider.u_clk_s_mux/Y {u_crg.u_divider. u_crg.u_rst_sync. u_crg.release_pipe[0]$
+    u_crg.release_pipe[1]$ u_crg.release_pipe[2]$ u_crg.release_pipe[3]$}
+    {dig*_data[*] dig*_valid dig*_trig} 10.0}
 
 # Repair
 set setup_margin 10

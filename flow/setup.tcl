@@ -45,6 +45,12 @@ proc corner_liberty {corner} {
 if {[llength $stage_corners] > 1} {
     suppress_message STA 1122
 }
+# A hardened lane's timing view cannot tell that its clk_s and clk_h pins switch
+# together, which the timer notes whenever the clocks are propagated to them.
+# The paths between the two inside the lane are judged by flat timing instead.
+if {[llength $block_views]} {
+    suppress_message STA 3792
+}
 set corner_files {}
 foreach corner $stage_corners {
     foreach file [corner_liberty $corner] {
@@ -206,6 +212,12 @@ proc check_design_rules {legal} {
             continue
         }
         if {[regexp {unconstrained endpoints?\.} $line]} {
+            continue
+        }
+        # An input that no cell reads has no path to constrain
+        set port [$block findBTerm $item]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [$port getNet] ne "NULL" &&
+            ![llength [[$port getNet] getITerms]]} {
             continue
         }
         if {[string trim $line] ne ""} {

@@ -1,0 +1,423 @@
+# Clock trunk, tree nets and memory clock pins of a top
+#
+# The clock pin's net runs to the clock unit on a chain of buffers spaced along
+# the line from the pin to its loads. The tree builder then gets only the nets
+# below the divider's output cells and the other clock pins, so it builds no
+# second trunk. The memories' clock pins stay off the tree while it is built and
+# are then driven from one buffer level above the leaves of the registers that
+# feed them, so that they lead those registers by one buffer.
+
+# Trunk
+# Buffers stand at equal steps from just inside the pin to the centre of the
+# loads, inserted from the load end so that each one drives the one after it.
+proc build_clock_trunk {port_name cell spacing} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL"} {
+        fail "clock trunk: no port $port_name"
+    }
+    set net [$port getNet]
+    set box [$port getBBox]
+    set px [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set py [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set sx 0.0
+    set sy 0.0
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+        fail "clock trunk: $port_name drives no cell"
+    }
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + [microns $x]}]
+        set sy [expr {$sy + [microns $y]}]
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    set length [expr {hypot($cx - $px, $cy - $py)}]
+    set steps [expr {max(1, int(ceil($length / $spacing)))}]
+    # The first buffer stands 3 um inside the die
+    set inset [expr {min(3.0, $length) / max($length, 1e-3)}]
+    set names {}
+    for {set k $steps} {$k >= 0} {incr k -1} {
+        set t [expr {$k == 0 ? $inset : double($k) / $steps}]
+        set x [expr {$px + ($cx - $px) * $t}]
+        set y [expr {$py + ($cy - $py) * $t}]
+        set name ${port_name}_trunk_$k
+        # The buffer's and the net's names get a number appended
+        set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell $cell -location [list $x $y] \
+            -buffer_name $name -net_name $name]
+        set inst [$block findInst [get_full_name $buffer]]
+        if {$inst eq "NULL"} {
+            fail "clock trunk: buffer $name was not inserted"
+        }
+        set name [$inst getName]
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        lappend names $name
+        puts [format "clock trunk: %s at (%.1f, %.1f)" $name $x $y]
+    }
+    [$port getNet] setSigType CLOCK
+    puts [format "clock trunk: %d buffers over %.1f um from %s" [llength $names] $length $port_name]
+    estimate_parasitics -placement
+    return $names
+}
+
+# Tree nets
+# A root is a port or an instance pin; its net is one the tree builder builds.
+proc clock_root_nets {roots} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach root $roots {
+        if {[regexp {^(.+)/([^/]+)$} $root -> inst_name pin_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                fail "clock tree root $root: no instance"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+        } else {
+            set port [$block findBTerm $root]
+            if {$port eq "NULL"} {
+                fail "clock tree root $root: no port"
+            }
+            set net [$port getNet]
+        }
+        if {$net eq "NULL"} {
+            fail "clock tree root $root drives no net"
+        }
+        lappend nets [$net getName]
+    }
+    return $nets
+}
+
+# Memory clock pins
+# Taken off before the tree: {instance net} for each memory of the masters.
+proc take_off_macro_clocks {masters pin_name} {
+    set taken {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} {
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail "memory [$inst getName] has no clock net"
+        }
+        lappend taken [list [$inst getName] [$net getName]]
+        $iterm disconnect
+    }
+    puts "clock tree: [llength $taken] memory clock pins taken off the tree"
+    return $taken
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+}
+
+# Registers behind a memory's signal inputs, through at most three cells of
+# logic or buffering.
+proc launching_registers {inst} {
+    set found {}
+    set front {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend front [$iterm getNet]
+        }
+    }
+    set seen {}
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set cell [$driver getInst]
+            if {[is_register $cell]} {
+                dict set found [$cell getName] $cell
+            } elseif {![[$cell getMaster] isBlock]} {
+                foreach input [$cell getITerms] {
+                    if {[$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $found]
+}
+
+# Each memory's clock pin goes to the net one buffer above the leaf nets of
+# most of its launching registers, or back to its own clock net where the
+# registers hang on the tree's root.
+proc hang_macro_clocks {taken pin_name} {
+    set block [ord::get_db_block]
+    set lines {}
+    foreach item $taken {
+        lassign $item inst_name old_net_name
+        set inst [$block findInst $inst_name]
+        set votes {}
+        set registers [launching_registers $inst]
+        foreach register $registers {
+            set leaf [[$register findITerm CLK] getNet]
+            if {$leaf eq "NULL"} {
+                continue
+            }
+            set driver [$leaf getFirstOutput]
+            set upper $leaf
+            if {$driver ne "NULL"} {
+                set buffer [$driver getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$buffer getMaster] getName]]} {
+                    set input [[$buffer findITerm A] getNet]
+                    if {$input ne "NULL"} {
+                        set upper $input
+                    }
+                }
+            }
+            dict incr votes [$upper getName]
+        }
+        if {[dict size $votes]} {
+            set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+            set net_name [lindex $ranked 0]
+        } else {
+            set net_name $old_net_name
+        }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            fail "memory $inst_name: clock net $net_name not found"
+        }
+        [$inst findITerm $pin_name] connect $net
+        lappend lines [format "%s: %d launching registers, clock from %s" $inst_name [llength $registers] $net_name]
+    }
+    estimate_parasitics -placement
+    return $lines
+}
+
+# Clock pins of hardened blocks
+# Arrival of each clock at each block clock pin, midway between early and late,
+# and the lag of the second clock behind the first in each block.
+proc block_clock_pin_arrivals {pins} {
+    set block [ord::get_db_block]
+    set lines {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm [lindex $pins 0]] eq "NULL"} {
+            continue
+        }
+        foreach corner [lmap scene [sta::scenes] {$scene name}] {
+            set mids {}
+            foreach pin $pins {
+                if {[catch {with_output_to_variable text [list report_arrival -scene $corner -digits 3 \
+                    [get_pins [$inst getName]/$pin]]} message]} {
+                    fail "arrival at [$inst getName]/$pin in $corner: $message"
+                }
+                if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                    lappend mids [expr {($early + $late) / 2.0}]
+                } else {
+                    lappend mids nan
+                }
+            }
+            set line [format "%-6s %-10s" $corner [$inst getName]]
+            foreach pin $pins mid $mids {
+                append line [format "  %s %7s" $pin [expr {$mid eq "nan" ? "-" : [format %.1f $mid]}]]
+            }
+            if {[llength $mids] > 1 && "nan" ni [lrange $mids 0 1]} {
+                append line [format "  lag %6.1f" [expr {[lindex $mids 1] - [lindex $mids 0]}]]
+            }
+            lappend lines $line
+        }
+    }
+    return $lines
+}
+
+# Lane clock lag
+# Each lane's constraints allow clk_h to lag its clk_s by a window at each scene.
+# Per lane, a delay cell goes ahead of the pin that leads, of the kind that
+# brings the lag nearest the middle of every window, or none.
+proc block_clock_lags {inst pins} {
+    set lags {}
+    foreach scene [lmap known [sta::scenes] {$known name}] {
+        set mids {}
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins [$inst getName]/$pin]]
+            if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                fail "no rising clock edge at [$inst getName]/$pin in $scene"
+            }
+            lappend mids [expr {($early + $late) / 2.0}]
+        }
+        dict set lags $scene [expr {[lindex $mids 1] - [lindex $mids 0]}]
+    }
+    return $lags
+}
+
+proc lag_cost {lags windows} {
+    set cost 0.0
+    dict for {scene lag} $lags {
+        if {![dict exists $windows $scene]} {
+            continue
+        }
+        lassign [dict get $windows $scene] low high
+        set cost [expr {max($cost, abs($lag - ($low + $high) / 2.0) / (($high - $low) / 2.0))}]
+    }
+    return $cost
+}
+
+proc trim_block_clock_lags {pins windows cells} {
+    set block [ord::get_db_block]
+    set lines {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm [lindex $pins 0]] eq "NULL"} {
+            continue
+        }
+        set before [block_clock_lags $inst $pins]
+        set best [list [lag_cost $before $windows] {} {}]
+        foreach pin $pins {
+            foreach cell $cells {
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/$pin] \
+                    -buffer_name [$inst getName]_${pin}_trim -net_name [$inst getName]_${pin}_trim]
+                set trial [$block findInst [get_full_name $buffer]]
+                estimate_parasitics -placement
+                set cost [lag_cost [block_clock_lags $inst $pins] $windows]
+                take_out_buffer $trial
+                if {$cost < [lindex $best 0]} {
+                    set best [list $cost $pin $cell]
+                }
+            }
+        }
+        lassign $best cost pin cell
+        if {$pin ne ""} {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/$pin] \
+                -buffer_name [$inst getName]_${pin}_trim -net_name [$inst getName]_${pin}_trim
+            estimate_parasitics -placement
+        }
+        set after [block_clock_lags $inst $pins]
+        set line [format "%s: %s" [$inst getName] [expr {$pin eq "" ? "no trim" : "$cell ahead of $pin"}]]
+        dict for {scene lag} $after {
+            append line [format "  %s %.1f (was %.1f)" $scene $lag [dict get $before $scene]]
+        }
+        lappend lines $line
+        puts "clock lag: $line"
+    }
+    return $lines
+}
+
+# Registers balanced to the lanes' input registers
+# The port budgets count from the mean arrival of the top's own registers of a
+# clock, the divider's counter among them, while the lanes' input registers sit
+# behind the lanes' own trees. The top's registers of the clock get a delay cell
+# on each leaf net until the ports' hold slack reaches the margin at every
+# scene. Registers named in skip_prefixes keep their place in the tree.
+proc skipped {name prefixes} {
+    # The database keeps the backslashes of escaped names
+    set name [string map {\\ ""} $name]
+    foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# {net {clock pins}} for each leaf net below the root: the clock pins of its
+# registers that are not skipped, on nets that reach no hardened block.
+proc clock_leaf_pins {root_net skip_prefixes} {
+    set leaves {}
+    set front [list $root_net]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set pins {}
+            set blocks 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[$master isBlock]} {
+                    incr blocks
+                } elseif {[is_register $inst] && ![skipped [$inst getName] $skip_prefixes]} {
+                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            if {[llength $pins] && !$blocks} {
+                lappend leaves [list $net $pins]
+            }
+        }
+        set front $next
+    }
+    return $leaves
+}
+
+proc port_hold_slack {ports} {
+    set worst {}
+    foreach scene [lmap known [sta::scenes] {$known name}] {
+        set path [find_timing_paths -from $ports -path_delay min -scene $scene -group_path_count 1]
+        if {![llength $path]} {
+            continue
+        }
+        dict set worst $scene [expr {[get_property $path slack]}]
+    }
+    return $worst
+}
+
+proc balance_port_registers {root_pin skip_prefixes ports margin cells} {
+    set block [ord::get_db_block]
+    set ports [get_ports $ports]
+    regexp {^(.+)/([^/]+)$} $root_pin -> inst_name pin_name
+    set root_iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set lines {}
+    for {set round 0} {$round < 3} {incr round} {
+        set slacks [port_hold_slack $ports]
+        set worst [tcl::mathfunc::min {*}[dict values $slacks]]
+        lappend lines [format "round %d: hold %s" $round $slacks]
+        if {$worst >= $margin} {
+            break
+        }
+        # Taking a trial buffer out may replace a leaf net, so the leaves are
+        # found again for every trial.
+        set best {}
+        foreach cell $cells {
+            set trials {}
+            foreach leaf [clock_leaf_pins [$root_iterm getNet] $skip_prefixes] {
+                set buffer [insert_buffer -load_pins [get_pins [lindex $leaf 1]] -buffer_cell $cell \
+                    -buffer_name port_balance -net_name port_balance]
+                lappend trials [$block findInst [get_full_name $buffer]]
+            }
+            estimate_parasitics -placement
+            set trial_worst [tcl::mathfunc::min {*}[dict values [port_hold_slack $ports]]]
+            foreach trial $trials {
+                take_out_buffer $trial
+            }
+            if {$trial_worst >= $margin} {
+                set best [list $trial_worst $cell]
+                break
+            }
+            if {![llength $best] || $trial_worst > [lindex $best 0]} {
+                set best [list $trial_worst $cell]
+            }
+        }
+        lassign $best trial_worst cell
+        set leaves [clock_leaf_pins [$root_iterm getNet] $skip_prefixes]
+        foreach leaf $leaves {
+            insert_buffer -load_pins [get_pins [lindex $leaf 1]] -buffer_cell $cell \
+                -buffer_name port_balance -net_name port_balance
+        }
+        estimate_parasitics -placement
+        lappend lines [format "round %d: %s ahead of %d leaf nets" $round $cell [llength $leaves]]
+    }
+    foreach line $lines {
+        puts "port balance: $line"
+    }
+    return $lines
+}
