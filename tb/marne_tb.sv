@@ -1707,7 +1707,8 @@ module marne_tb;
                                     level, length));
         end
         aclk_edge_ns = $realtime;
-        aclk_phase_judged = !scan_mode && !scan_clocking;
+        // A change at time 0 is the netlist's start state, not an edge
+        aclk_phase_judged = !scan_mode && !scan_clocking && $realtime > 0.0;
     end
 
     always @(scan_mode or scan_clocking)
@@ -1726,7 +1727,10 @@ module marne_tb;
                      !(psel && penable && pready && !pwrite) |-> prdata == 32'd0)
         else fail("apb: prdata not zero outside a read's completing cycle");
 
+    // While the chains shift every flop holds scan data, the APB handshake too; the rule holds
+    // again once the reset synchronizer has taken presetn after the shift.
     assert property (@(posedge pclk) disable iff (!monitor_on)
-                     !presetn && $past(!presetn) && $past(!presetn, 2) && $past(!presetn, 3) |-> !pready)
+                     !presetn && $past(!presetn) && $past(!presetn, 2) && $past(!presetn, 3)
+                     && !scan_en && $past(!scan_en) && $past(!scan_en, 2) && $past(!scan_en, 3) |-> !pready)
         else fail("apb: pready high with presetn held");
 endmodule
