@@ -185,9 +185,9 @@ ci:
 ci-lock:
 	signoff lock
 
-# Bench, mutants and the design check on the RTL of each level
+# Bench, coverage, mutants and the design check on the RTL of each level
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_ROOT)/signoff/ci-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_ROOT)/signoff/ci-$*
 
 ci-layout: $(BUILD_ROOT)/marne_lane/placed.def equivalence layout-check
 
@@ -208,8 +208,14 @@ ci-early-marne: $(BUILD_ROOT)/marne/synth.v
 	signoff run signoff/marne.toml --early $(BUILD_ROOT)/marne/synth.v -j $(THREADS)
 
 # Sign-off
+# Every level from its sources to GDS, the sign-off command on each, one at a
+# time, then the project's own checks on the routed layouts and their failing
+# cases. Each runs whatever came before it; any failure fails the target.
 signoff: synth layout
-	for level in $(LEVELS); do signoff run signoff/$$level.toml; done
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) lags sim stamps)

@@ -38,6 +38,13 @@ modes = ["shift"]
 input_ns = [0.0, 0.33]
 output_ns = [0.0, 1.0]
 
+# Scan inputs in functional mode: scan_en is 0, so they reach only the scan selects' unused
+# inputs; the constraints still give them a budget, so that no input is left untimed
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
 # Interrupt, on the APB clock
 [[timing.port]]
 name = ["irq"]
@@ -63,3 +70,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+# Inputs of the APB4 interface that the block does not need
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot", "penable"]
+reason = "registers are whole 32-bit words, so the byte offset in paddr[1:0] is not read; the block has no protection levels, so pprot is not read; a transfer starts in its setup phase on psel and completes with pready in the access phase, so penable carries nothing the block needs"
+
+# Clock domain crossings between the core clocks and pclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_crg.u_rst_sync.u_sync.stage1"]
+reason = "the asynchronous core reset reaches only its two-stage synchronizer in the clock unit"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_crg.u_preset_sync.u_sync.stage1"]
+reason = "the asynchronous APB reset reaches only its two-stage synchronizer in the clock unit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regfile.acknowledge", "u_apb.bank_done_ack", "u_sequencer.bank_done_req", "u_crg.stage_top_h"]
+reason = "toggle handshakes of register accesses and of the bank-done flag, and the core's out-of-reset level, each into a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.command_write", "u_apb.command_wdata", "u_apb.command_strb", "u_apb.command_addr"]
+reason = "the access is held in pclk registers from the request toggle until its acknowledge; the register file reads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.response_rdata", "u_regfile.response_error"]
+reason = "the answer is held in core registers from the acknowledge toggle until the next request; the APB side reads it only on the synchronized acknowledge"
