@@ -5,7 +5,7 @@
 # below the divider's output cells and the other clock pins, so it builds no
 # second trunk. The memories' clock pins stay off the tree while it is built and
 # are then driven from one buffer level above the leaves of the registers that
-# feed them, so that they lead those registers by one buffer.
+# feed them, so that they lead those registers by one buffer level.
 
 # Trunk
 # Buffers stand at equal steps from just inside the pin to the centre of the
@@ -151,10 +151,25 @@ proc launching_registers {inst} {
     return [dict values $found]
 }
 
-# Each memory's clock pin goes to the net one buffer above the leaf nets of
-# most of its launching registers, or back to its own clock net where the
-# registers hang on the tree's root.
-proc hang_macro_clocks {taken pin_name} {
+# The net that drives the buffer on a clock net, or none
+proc net_above {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set buffer [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$buffer getMaster] getName]]} {
+        return NULL
+    }
+    return [[$buffer getFirstInput] getNet]
+}
+
+# Each memory's clock pin is driven by a buffer of its own beside it, whose
+# input taps the tree two levels above the leaf nets of most of its launching
+# registers, so that the memory is clocked one buffer level ahead of them while
+# its wire loads no branch of theirs. Where the tree is shallower, the buffer
+# taps what there is.
+proc hang_macro_clocks {taken pin_name {cell BUFx4_ASAP7_75t_R}} {
     set block [ord::get_db_block]
     set lines {}
     foreach item $taken {
@@ -163,22 +178,18 @@ proc hang_macro_clocks {taken pin_name} {
         set votes {}
         set registers [launching_registers $inst]
         foreach register $registers {
-            set leaf [[$register findITerm CLK] getNet]
-            if {$leaf eq "NULL"} {
+            set tap [[$register findITerm CLK] getNet]
+            if {$tap eq "NULL"} {
                 continue
             }
-            set driver [$leaf getFirstOutput]
-            set upper $leaf
-            if {$driver ne "NULL"} {
-                set buffer [$driver getInst]
-                if {[regexp {^(BUF|INV|HB)} [[$buffer getMaster] getName]]} {
-                    set input [[$buffer findITerm A] getNet]
-                    if {$input ne "NULL"} {
-                        set upper $input
-                    }
+            foreach level {1 2} {
+                set above [net_above $tap]
+                if {$above eq "NULL"} {
+                    break
                 }
+                set tap $above
             }
-            dict incr votes [$upper getName]
+            dict incr votes [$tap getName]
         }
         if {[dict size $votes]} {
             set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
@@ -190,8 +201,15 @@ proc hang_macro_clocks {taken pin_name} {
         if {$net eq "NULL"} {
             fail "memory $inst_name: clock net $net_name not found"
         }
-        [$inst findITerm $pin_name] connect $net
-        lappend lines [format "%s: %d launching registers, clock from %s" $inst_name [llength $registers] $net_name]
+        set clock_pin [$inst findITerm $pin_name]
+        $clock_pin connect $net
+        # The buffer goes in front of the memory's pin alone, beside the pin
+        set box [$clock_pin getBBox]
+        set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $inst_name/$pin_name] -location $location \
+            -buffer_name ${inst_name}_clock -net_name ${inst_name}_clock
+        lappend lines [format "%s: %d launching registers, clock through %s from %s" $inst_name \
+            [llength $registers] $cell $net_name]
     }
     estimate_parasitics -placement
     return $lines

@@ -27,38 +27,29 @@ proc take_out_buffer {inst} {
 
 # Port buffers
 # Every input and output that switches gets a buffer of its own beside the pin.
-# Inputs that the logic does not read keep none, and neither do ports wired
-# straight to a hardened block: the digitizer pins of the top lie over the
-# lanes, where a buffer cannot stand, and the lane buffers them itself.
+# Inputs that the logic does not read keep none.
 proc port_buffer_needed {inst} {
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} {
         return 0
     }
-    set cell_loads 0
     foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $inst && ![[[$iterm getInst] getMaster] isBlock]} {
-            incr cell_loads
+        if {[$iterm getInst] ne $inst} {
+            return 1
         }
     }
-    return [expr {$cell_loads > 0}]
+    return 0
 }
 
 buffer_ports -inputs -outputs
 foreach port [$block getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} {
         continue
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
-        if {[$port getIoType] eq "INPUT" && ![port_buffer_needed $inst]} {
-            take_out_buffer $inst
-        } elseif {[$port getIoType] eq "OUTPUT" && $driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+        if {[string match BUF* [[$inst getMaster] getName]] && ![port_buffer_needed $inst]} {
             take_out_buffer $inst
         }
     }
@@ -159,12 +150,18 @@ estimate_parasitics -placement
 if {[info exists clock_trunk]} {
     set report [open $build/cts_clock_trims.rpt w]
     puts $report [join [trim_block_clock_lags $block_clock_pins $block_clock_lag_windows $clock_delay_cells] \n]
-    puts $report [join [balance_port_registers {*}$port_balance $clock_delay_cells] \n]
+    if {[info exists port_balance]} {
+        puts $report [join [balance_port_registers {*}$port_balance $clock_delay_cells] \n]
+    }
     close $report
 }
 
 # Repair at both corners
-repair_design
+if {[info exists repair_case_ports] && $repair_case_ports} {
+    repair_design -case_ports
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

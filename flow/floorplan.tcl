@@ -99,6 +99,13 @@ if {![llength $blocks]} {
         puts [format "floorplan: band raised to %.1f um for the macro rows" $band_needed]
         set die_height [expr {2 * $block_height + $band_needed}]
     }
+    # Strips of rows between the lane rows and the die edges hold the
+    # digitizer ports' buffers
+    if {[info exists edge_strip]} {
+        set die_height [expr {$die_height + 2 * $edge_strip}]
+    } else {
+        set edge_strip 0.0
+    }
     set die_height [snap $die_height $row_height]
     initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 }
@@ -110,22 +117,23 @@ set die_height [microns [$die yMax]]
 puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
 
 # Lanes
-# Rows of lanes flush with the north and south die edges, west to east.
+# Rows of lanes along the north and south die edges, west to east, each a strip
+# of rows away from its edge.
 if {[llength $blocks]} {
     foreach inst $blocks {
         set index [instance_index $inst $block_name]
         if {[set column [lsearch $north_blocks $index]] >= 0} {
             place_macro -macro_name [$inst getName] -orientation MX -exact \
-                -location [list [expr {$column * $pitch}] [expr {$die_height - $block_height}]]
+                -location [list [expr {$column * $pitch}] [expr {$die_height - $edge_strip - $block_height}]]
         } elseif {[set column [lsearch $south_blocks $index]] >= 0} {
             place_macro -macro_name [$inst getName] -orientation R0 -exact \
-                -location [list [expr {$column * $pitch}] 0]
+                -location [list [expr {$column * $pitch}] $edge_strip]
         } else {
             fail "no place for hardened block [$inst getName]"
         }
     }
-    set band_bottom $block_height
-    set band_top [expr {$die_height - $block_height}]
+    set band_bottom [expr {$edge_strip + $block_height}]
+    set band_top [expr {$die_height - $edge_strip - $block_height}]
 }
 
 # Memories
@@ -351,8 +359,10 @@ if {![llength $blocks]} {
     set_io_pin_constraint -pin_names [port_names $inner_pins] -region $inner_edge:*
     place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 } else {
-    # Top: each digitizer port sits on its lane's pin, at the die edge
+    # Top: each digitizer port sits at the die edge facing its lane's pin,
+    # across the strip that holds its buffer
     foreach inst $blocks {
+        set north [expr {[lsearch $north_blocks [instance_index $inst $block_name]] >= 0}]
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {![string match dig_* $pin] || [$iterm getNet] eq "NULL"} {
@@ -360,10 +370,10 @@ if {![llength $blocks]} {
             }
             set box [$iterm getBBox]
             set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set y [expr {$north ? $die_height : 0.0}]
             set port [[lindex [[$iterm getNet] getBTerms] 0] getName]
             place_pin -pin_name $port -layer $block_pin_layer -location [list $x $y] \
-                -pin_size [list [microns [$box dx]] [microns [$box dy]]]
+                -pin_size [list [microns [$box dx]] [microns [$box dy]]] -force_to_die_boundary
         }
     }
     place_pin -pin_name [lindex $clock_pins 0] -layer $east_pin_layer \

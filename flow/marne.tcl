@@ -11,6 +11,9 @@ set block_channel 10.0
 set north_blocks {0 1 2 3}
 set south_blocks {4 5 6 7}
 set block_name u_lane%d
+# Each lane row stands off its die edge by a strip of rows, which holds the
+# buffers of the digitizer ports between the pins and the lanes.
+set edge_strip 5.4
 
 # Memories
 # Each pair faces its pins into one channel, the left macro mirrored (MY). The
@@ -35,7 +38,8 @@ set lane_reset_size {6.0 2.16}
 # The readout stays out of the east region: it takes its words from the whole
 # accumulator row, and fenced there it overfilled global routing.
 set east_units {u_sequencer u_combiner u_regfile u_apb}
-set east_region_width 60.0
+# It ends short of the lane reset regions of the east lanes, which must not overlap it.
+set east_region_width 54.0
 
 # Pins
 set block_pin_layer M5
@@ -78,20 +82,17 @@ set clock_tree_roots {u_crg.u_divider.u_clk_s_mux/Y u_crg.u_divider.u_clk_h_mux/
 set memory_clock_pin clk
 set block_clock_pins {clk_s clk_h}
 # After the tree, each lane's clk_h lag behind its clk_s is trimmed into the
-# windows that the lane's constraints allow at each scene. The top's own clk_s
-# registers, whose mean arrival the digitizer budgets count from, are then held
-# back until the digitizer ports meet hold with the margin at every scene. The
-# counter, the reset synchronizer and the release stages up to the one that
-# starts the counter keep their place: the counter takes clk_s from the trunk,
-# hundreds of ps ahead of the tree, and the stages that drive it must not be
-# later still. Hold repair pads the step from the last of them to the next.
+# windows that the lane's constraints allow at each scene.
 set block_clock_lag_windows {SS {-30 30} FF {-15 15} SS_shift {-115 -60} FF_shift {-55 -30}}
-set clock_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
-    HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set port_balance {u_crg.u_divider.u_clk_s_mux/Y {u_crg.u_divider. u_crg.u_rst_sync. u_crg.release_pipe[0]$
-    u_crg.release_pipe[1]$ u_crg.release_pipe[2]$ u_crg.release_pipe[3]$}
-    {dig*_data[*] dig*_valid dig*_trig} 10.0}
+# The strong buffers add the least delay, the delay cells the most.
+set clock_delay_cells {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+    BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+    HB4xp67_ASAP7_75t_R}
 
 # Repair
 set setup_margin 10
+set route_repair_design 0
+# scan_mode is held by case analysis in both modes, yet reaches every lane and
+# the divider, so its net is repaired too.
+set repair_case_ports 1
 set hold_margin 5

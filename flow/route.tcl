@@ -16,7 +16,12 @@ estimate_parasitics -global_routing
 report_corner_slack global_route_timing.rpt
 
 # Repair on global routes
-repair_design
+# A level may leave design rules to the placement stages: at the top, nets that
+# global routing leads over the lanes on the top metal alone read as long wires,
+# and buffering them all overfilled the rows.
+if {![info exists route_repair_design] || $route_repair_design} {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
