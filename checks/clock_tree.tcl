@@ -35,13 +35,17 @@ if {"clk_s" ni $present} {
 }
 
 # Arrival at every register clock pin
-# Early and late arrival of each clock's rising edge, derates included. Macros are no
-# registers here, because the memories are clocked early on purpose.
+# Early and late arrival of each clock's rising edge, derates included. Macros and memories
+# are no registers here, because the memories are clocked early on purpose, and neither are
+# the divider's counter flops, which clock the divided clocks from the trunk, ahead of the
+# tree.
+set divider_pattern {u_crg.u_divider.*}
 set arrivals {}
 set register_count 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [string match fakeram* [get_property [get_lib_cells -of_objects $cell] name]]
+        || [string match $divider_pattern [get_full_name $cell]]} {
         continue
     }
     with_output_to_variable text [list report_arrival -digits 3 $pin]

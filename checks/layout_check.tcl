@@ -107,8 +107,8 @@ proc run_check {} {
         read_liberty $platform/lib/NLDM/$memory.lib
     }
     if {$level eq "marne"} {
-        need_file $::env(LANE_BUILD)/marne_lane.lib
-        read_liberty $::env(LANE_BUILD)/marne_lane.lib
+        need_file $::env(LANE_BUILD)/marne_lane_SS.lib
+        read_liberty $::env(LANE_BUILD)/marne_lane_SS.lib
     }
     if {[file extension $design] eq ".odb"} {
         read_db $design
@@ -377,12 +377,15 @@ proc check_macros {block} {
             continue
         }
         set box [$inst getBBox]
+        # Lanes stand a strip of rows off the edge where the settings give one
+        set strip [expr {[info exists ::flow_settings::edge_strip] ?
+            round($::flow_settings::edge_strip * [$block getDbUnitsPerMicron]) : 0}]
         if {$index < 4} {
-            if {[$inst getOrient] ne "MX" || [$box yMax] != [$die yMax]} {
-                fault "u_lane$index is not mirrored (MX) against the north edge"
+            if {[$inst getOrient] ne "MX" || [$box yMax] != [$die yMax] - $strip} {
+                fault "u_lane$index is not mirrored (MX) one strip from the north edge"
             }
-        } elseif {[$inst getOrient] ne "R0" || [$box yMin] != [$die yMin]} {
-            fault "u_lane$index is not upright (R0) against the south edge"
+        } elseif {[$inst getOrient] ne "R0" || [$box yMin] != [$die yMin] + $strip} {
+            fault "u_lane$index is not upright (R0) one strip from the south edge"
         }
         lappend lanes $inst
     }
