@@ -124,7 +124,8 @@ cover each finding.
      - medium
      - Each macro clock pin is driven one buffer level above its launching
        registers' leaves, about 40 ps early. The remaining hold buffers are in
-       the top's size.
+       the top's size. As built, each SRAM has a clock buffer of its own that
+       taps the tree two levels above those leaves.
      - top clock tree and hold repair run, buffer count and FF hold slack
    * - DR-13
      - The first center band reached 48% top utilization, not 52%, under any
@@ -169,6 +170,10 @@ cover each finding.
      - high
      - Input delays count from the mean clk_s arrival at the lane input
        registers, reported per corner in the timing views, and the front ends
-       launch from a clock balanced to it.
+       launch from a clock balanced to it. At the top every clk_s register but
+       the divider's counter takes the replica's output, so one tree balances
+       them with the lanes' registers, and each digitizer port has a buffer in
+       a strip of rows off the die edge, where hold repair pads what the
+       balance leaves.
      - the clocks check of the sign-off command (port registers near the
        mean arrival), flat timing slack table

@@ -83,8 +83,9 @@ clock tree must launch the front ends from a clock balanced to it, at every
 corner, so that a front end launches each beat when the lane input registers
 capture the previous one. The input window of *Marne-ETS interface*, section
 Port timing, then has to hold the front end's clock-to-output, its wiring to
-the pin and the skew between the two clocks. The block cannot add input hold
-delay itself, because its lanes are flush with the die edge.
+the pin and the skew between the two clocks. Each digitizer port has a
+buffer in a strip of rows between the die edge and its lane, where the top's
+hold repair adds what the port budget needs.
 
 
 Resets

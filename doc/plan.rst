@@ -703,16 +703,16 @@ are a first estimate and are recomputed from the first synthesis.
 Lanes
 -----
 
-The lanes sit in two rows of four, flush with the north and south die edges
-and with the west and east ends, so lane n (n = 0 to 3) is placed at
+The lanes sit in two rows of four, 5.4 um off the north and south die edges
+and flush with the west and east ends, so lane n (n = 0 to 3) is placed at
 x = 92n um in the north row and lane n+4 at the same x in the south row. The
 channels between them are 10 um wide, 2 um inside the 12 um limit, which
 leaves room to adjust the columns when the die is recomputed. The north row
 is placed mirrored (MX), so every lane has its 34 digitizer pins on its outer
 edge and its 131 other pins on its inner edge facing the band. The inner-edge
 pins are on M5, 0.48 um apart, and take about 63 um of the 82 um edge, with
-the clock pins at the middle. The top's digitizer pins lie on the die edge at
-the lane's own pins, so the input path has no top wiring.
+the clock pins at the middle. The top's digitizer pins lie on the die edge
+facing the lane's own pins, and the strip between holds each port's buffer.
 
 Center band
 -----------
@@ -818,6 +818,35 @@ level above the leaves of the registers that feed it, so that it is about
 
 We allow about 100 ps at SS for the trunk, 140 ps for the divider or its
 replica, 80 ps for the H-tree and 180 ps for a lane's own tree.
+
+As built
+--------
+
+The layout builds the tree in these steps, each in the clock tree stage:
+
+* The trunk is three buffers from the clk_s pin to the clock unit, on the line
+  from the pin to the divider. It clocks only the divider's counter, the
+  replica and the bypass inputs of the output cells; every other clk_s
+  register, the reset synchronizer and pipelines included, takes the replica's
+  output, so that one tree balances them with the lanes' clk_s pins.
+* The tree builder gets only the nets below the three output cells and the
+  pclk pin. It takes each lane clock pin as a sink with the insertion delay of
+  the lane's timing view, so the top's registers are balanced to the lanes'
+  registers. The lane spines are therefore built by the tree builder, not as
+  the matched H-trees above.
+* The lanes' clk_h then still lags their clk_s by 35 to 50 ps at SS, mostly
+  because the replica's delay cell is faster than the counter flop and its
+  inverter. Each lane gets one buffer ahead of its clk_s pin, of the cell that
+  brings the lag nearest the middle of the windows that the lane constraints
+  allow in both modes at SS and FF.
+* The SRAM clock pins are off the tree while it is built. Each is then driven
+  by a buffer of its own beside the pin, which taps the tree two levels above
+  the leaves of most of its launching registers, so that the SRAM is clocked
+  one buffer level ahead of them and its wire loads none of their branches.
+
+The digitizer ports are not wired straight into the lanes: each lane row
+stands 5.4 um off its die edge, and that strip of rows holds one buffer for
+every digitizer port, and the hold buffers that its port budget needs.
 
 
 Verification and sign-off
