@@ -439,3 +439,82 @@ proc balance_port_registers {root_pin skip_prefixes ports margin cells} {
     }
     return $lines
 }
+
+# Inputs held by case analysis
+# buffer_ports may give such a port a small buffer, and repair leaves nets that
+# case analysis holds alone, so the net behind the port's buffers gets a chain
+# of buffers here: one for each column of loads, from the pin's side across the
+# die, each driving its column and the next buffer.
+proc fanout_net {net} {
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return $net
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+proc buffer_case_ports {names cell column_width} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            fail "case port $name not found"
+        }
+        set net [fanout_net [$port getNet]]
+        set box [$port getBBox]
+        set port_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        # Columns of loads, nearest the pin last
+        set columns {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+            set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+            set key [expr {int(floor($x / $column_width))}]
+            dict lappend columns $key [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+        set keys [lsort -integer [dict keys $columns]]
+        if {$port_x < [microns [[$block getDieArea] xMax]] / 2} {
+            set keys [lreverse $keys]
+        }
+        set previous ""
+        foreach key $keys {
+            set pins {}
+            set sx 0.0
+            set sy 0.0
+            foreach load [dict get $columns $key] {
+                lassign $load pin x y
+                lappend pins $pin
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set count [llength $pins]
+            if {$previous ne ""} {
+                lappend pins $previous/A
+            }
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+                -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
+                -buffer_name ${name}_column -net_name ${name}_column]
+            set previous [get_full_name $buffer]
+        }
+        puts "case port: $name drives [llength $keys] columns of loads through a chain of $cell"
+    }
+    estimate_parasitics -placement
+}
+
+if {[info exists case_port_buffers]} {
+    buffer_case_ports {*}$case_port_buffers
+}

@@ -157,11 +157,16 @@ if {[info exists clock_trunk]} {
 }
 
 # Repair at both corners
+# A level may keep a margin under the slew limits for what routing adds where
+# no repair follows on global routes.
+set design_options {}
 if {[info exists repair_case_ports] && $repair_case_ports} {
-    repair_design -case_ports
-} else {
-    repair_design
+    lappend design_options -case_ports
 }
+if {[info exists repair_slew_margin]} {
+    lappend design_options -slew_margin $repair_slew_margin
+}
+repair_design {*}$design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

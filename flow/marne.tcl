@@ -92,7 +92,11 @@ set clock_delay_cells {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R B
 # Repair
 set setup_margin 10
 set route_repair_design 0
+# So the placement stages keep a margin under the slew limits: the routed top
+# broke the 320 ps limit by up to 16 ps at two pins without one.
+set repair_slew_margin 15
 # scan_mode is held by case analysis in both modes, yet reaches every lane and
-# the divider, so its net is repaired too.
+# the divider, so its net is repaired, and is buffered by lane column.
 set repair_case_ports 1
+set case_port_buffers {scan_mode BUFx4_ASAP7_75t_R 46.0}
 set hold_margin 5

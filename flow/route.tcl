@@ -49,6 +49,53 @@ check_placement -verbose
 set antennas [check_antennas -report_file $build/antenna.rpt]
 check_design_rules 1
 
+# Rows at every height
+# The placement checker of the sign-off's tools fails on a die whose rows leave
+# whole heights out, as the lane rows do at the top, where the channels between
+# lanes have no rows. Each such height gets an empty row in a channel, under the
+# channel's placement blockage, so that no cell can use it.
+proc fill_row_heights {} {
+    set block [ord::get_db_block]
+    set rows [$block getRows]
+    if {![llength $rows]} {
+        return
+    }
+    set first [lindex $rows 0]
+    set site [$first getSite]
+    set height [$site getHeight]
+    set width [$site getWidth]
+    lassign [$first getOrigin] x0 y0
+    set have {}
+    foreach row $rows {
+        dict set have [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+    set base_orient [$first getOrient]
+    set other_orient [expr {$base_orient eq "R0" ? "MX" : "R0"}]
+    set added 0
+    set die [$block getDieArea]
+    for {set y [expr {$y0 % $height}]} {$y + $height <= [$die yMax]} {incr y $height} {
+        if {[dict exists $have $y]} {
+            continue
+        }
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$box yMin] <= $y && $y + $height <= [$box yMax] && [$box dx] >= 2 * $width} {
+                set x [expr {$x0 + (([$box xMin] - $x0 + $width - 1) / $width) * $width}]
+                set sites [expr {([$box xMax] - $x) / $width}]
+                set orient [expr {(($y - $y0) / $height) % 2 ? $other_orient : $base_orient}]
+                odb::dbRow_create $block height_row_$y $site $x $y $orient HORIZONTAL $sites $width
+                incr added
+                break
+            }
+        }
+    }
+    if {$added} {
+        puts "route: $added empty rows in lane channels for the row heights that had none"
+    }
+}
+fill_row_heights
+check_placement -verbose
+
 # Final views
 # The database and DEF are written before extraction, which drops the router's
 # patches.
