@@ -9,3 +9,10 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 008,2026-12-23,marne,global route,198.6,0.0,-336.9,0,,,functional mode only; port buffers on the digitizer nets overflowed 2846 tracks until taken off; hold misses are the 272 digitizer ports; clk_h insertion 909 ps at SS
 009,2026-12-23,marne_lane,route,95.2,0.0,5.7,0,0,2968.8,changed RTL laid out again with the same scripts; sign-off passes all but record
 010,2026-12-23,marne_lane,sign-off,95.2,0.0,5.7,0,0,2968.8,SIGNOFF PASS (whole run with --record) on run 009's layout
+011,2026-12-23,marne,route,101.8,0.0,5.8,0,0,5513.1,"first detailed route and GDS of the top: buffered clk_s trunk, lag trim, SRAM clocks hung on the tree, digitizer nets straight into the lanes; whole sign-off FAIL (nets with no wire or port buffer, overlapping regions, scan_mode slew, crossings not listed, two bench rules under gate-level simulation)"
+012,2026-12-23,marne,route,151.3,0.0,2.8,0,0,5586.0,"lanes 5.4 um off the die edges with the digitizer port buffers in the strip, own SRAM clock buffers, strong trim cells; flat digitizer hold +37.2 ps at SS"
+013,2026-12-23,marne_lane,sign-off,95.2,0.0,5.7,0,0,2968.8,"SIGNOFF PASS with --record on the lane laid out again by the changed scripts; figures equal to run 010"
+014,2026-12-23,marne,sign-off,147.3,0.0,5.0,0,0,5586.0,"whole run on run 012: 27 checks pass; placement fails (the sign-off's placement checker crashes on rows that leave whole heights out) and electrical (scan_mode slew 1.05 ns)"
+015,2026-12-23,marne,route,142.4,0.0,3.3,0,0,,"scan_mode chained by lane column, 15% slew margin at the placement stages, empty rows under the channel blockages for the row heights the lanes leave out; own checks: insertion clk_h 752.2 ps (over 700), flat hold -9.9 ps at FF inside lane 6"
+016,2026-12-23,marne_lane,sign-off,95.2,0.0,5.7,0,0,2968.8,"SIGNOFF PASS with --record on the lane laid out again for run 015; figures equal to run 010"
+017,2026-12-23,marne,sign-off,139.3,0.0,4.9,0,0,5568.9,"SIGNOFF PASS with --record on run 015 and the lane of run 016: 29 checks pass; IR 0.95%, 115.2 mW"

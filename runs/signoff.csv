@@ -1,4 +1,18 @@
 name,figure,value
+marne,bench_acq_interval_cycles,128
+marne,cell_area_um2,5568.92
+marne,core_area_um2,79867.6
+marne,die_area_um2,79867.6
+marne,excepted_endpoints,380
+marne,exceptions,17
+marne,hold_slack_ns,0.004904
+marne,max_delays_ns,15.8333
+marne,period_ns,0.833333
+marne,power_mw,115.2
+marne,setup_slack_ns,0.139321
+marne,synth_cells,23092
+marne,timed_endpoints,36188
+marne,wire_length_um,636294
 marne_lane,cell_area_um2,2968.84
 marne_lane,core_area_um2,4855.14
 marne_lane,die_area_um2,5163.65
