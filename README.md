@@ -8,49 +8,65 @@ eight offsets into the acquisition's phase and per-band shifts, aligns and adds 
 accumulates the stitched 512-sample record into one of sixteen phase bins in sixteen SRAMs.
 The bins are streamed out over AXI4-Stream, and the block is controlled over APB4.
 
-![Placed top level](doc/images/marne_layout.png)
+![Top level floorplan](doc/images/marne_layout.png)
 
-The picture shows the placed top (run 005, made by `flow/picture.tcl` through `make readme-picture`): two rows of four lanes, the sixteen accumulator
-macros in face-to-face pairs along the south side of the center band, and the eight hold
-buffers above them.
+The picture shows the top's floorplan as placed in run 015 (made by `flow/picture.tcl` through
+`make readme-picture`): two rows of four lanes, each a 5.4 um strip off its die edge, the
+sixteen accumulator macros in face-to-face pairs along the south side of the center band, the
+eight hold buffers above them with the clock unit between the middle pairs, and the east region
+of the sequencer, combiner, register file and APB.
 
 ## Status
 
-The design is **not signed off**. The lane partition is routed to GDS and signed off: its whole
-sign-off run gives SIGNOFF PASS (run 010, on the layout of run 009). The top is placed and has a clock tree and a global route without overflow (run 008), but
-misses hold on the digitizer ports and the insertion-delay limit, and has no detailed route,
-GDS or sign-off run yet. Open items stand in `signoff/pending`, each with its figure.
+The lane partition is signed off: its whole sign-off run gives SIGNOFF PASS (run 016, with `--record`).
+The top is routed to GDS on the routed lane; its whole sign-off run gives SIGNOFF PASS (run 017,
+with `--record`). Both levels are therefore signed off by the sign-off command.
+Two of the project's own targets are missed and stand in `signoff/pending`: the clock insertion
+delay (752 ps against 700 at SS) and one hold path, 9.9 ps short at FF in flat timing inside a
+lane, that neither level's sign-off times. The RTL is frozen (below).
 
-The figures below come from the layout scripts and RTL of commit `690ece8`; each names its run
+The figures below come from the layout scripts and RTL of commit `7d4b19d`; each names its run
 in `runs/runs.csv` or the project's own check that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, lane (sign-off, extracted) | >= 0 | +95.2 ps | 009 |
-| Hold, lane (sign-off, all corners and modes) | >= 0 | +5.7 ps | 009 |
-| Setup at SS, top (global route) | >= 0 | clk_s +198.6, clk_h +209.3, clk_q +254.8 ps | 008 |
-| Hold at SS, top (global route) | >= 0 | -336.9 ps on the 272 digitizer ports; other clocks met | 008 |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, setup +95.2 ps at SS, hold +5.7 ps at FF | 016 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, setup +139.3 ps, hold +4.9 ps, 115.2 mW | 017 |
+| Flat timing, both levels, SS and FF | no negative slack | worst setup +79.2 ps (clk_h, SS); hold -9.9 ps clk_s to clk_h at FF inside lane 6, all other pairs met | `make slack-table-doc`, `doc/slack_table.rst` |
 | Throughput | 128 clk_h per acquisition | 128 (`FIGURE acq_interval_cycles`) | top bench, workload run |
 | Trigger to offset latency | at most 100 clk_h | 67.5 to 69 clk_h | `make check-latency` |
-| Insertion delay from clk_s | at most 700 ps | lane 214.6 (clk_s) and 223.8 ps (clk_h); top clk_h 909 ps | 009, 008 |
-| Skew | at most 100 ps | lane 10.5 ps within a clock, 9.2 ps clk_s to clk_h at SS; top not measured | 009 |
-| SLVT share | at most 35% of cells | lane 1.9% (routed), top 0.07% (placed) | 009, `make check-cell-mix` |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.20%; top not measured | 009 |
-| Starting utilization | lane 56%, top 52% | lane 57.9%, top 55.8% (placed) | 004, 005 |
-| Lane size | about 22,000 cells | 15,765 synthesized at LAGS 24 (the accepted maximum) | 009 |
-| Top size, own cells | about 17,000 | 23,074 synthesized | 002 |
-| Slack table, SS and FF | no negative slack | placed stage only: FF hold -7.0 and -8.1 ps into SRAM inputs | `doc/slack_table.rst` |
+| Insertion delay from clk_s at SS | at most 700 ps | lane alone 279.8 ps; top with lanes: clk_h 752.2, clk_q 734.0, clk_s 706.3 ps | `make check-clock-tree` |
+| Skew | at most 100 ps | within a clock 64.1 ps, between clocks where they meet 74.5 ps (top with lanes); lane 10.5 ps | `make check-clock-tree` |
+| SLVT share | at most 35% of cells | lane 1.85%, top 0.09% (routed) | `make check-cell-mix` |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.20%; top 0.95% | 016, 017 |
+| Starting utilization | lane 56%, top 52% | routed: lane 61.6%, top 51.5% | `make check-cell-mix` |
+| Lane size | about 22,000 cells | 15,765 synthesized at LAGS 24 (the accepted maximum) | 016 |
+| Top size, own cells | about 17,000 | 23,092 synthesized | 017 |
+| Scan shift | every chain | all 36 top chains through the routed netlists of both levels, longest 4,576 flops | `make check-scan-shift` |
 
 The lane is smaller than planned because a lag unit synthesizes to about 500 cells against the
 plan's 840, so even the largest accepted lag count (24) stays under 22,000 cells. The top's own
 logic is larger than planned, mostly in the eight aligners.
 
-Both benches pass: lane 12 runs, top 12 runs. Coverage is 100% of lines and branches at the
-lane, and 100% of lines and 99.7% of branches at the top. Mutants caught: lane 29 of 30 and
-19 of 20 in control, top 29 of 30 and 20 of 20. Known weaknesses: the surviving top mutant (a
-lost reset of one lane's `ctl_arm` boundary register) and two lane survivors change no port,
-and the top's 29 of 30 depends on the bench's random draw; other draws were not tried.
-Gate-level simulation of the top has not been run.
+The insertion delay is spent as 149 ps of trunk from the east pin to the clock unit, 150 ps
+through the divider, about 210 ps of tree to the lane pins and 224 ps inside the lanes; the top's
+registers are balanced to the lanes' registers. The flat hold miss is on a clk_s to clk_h path
+inside a lane: the lane's constraints allow clk_h to lag clk_s by 15 ps at FF, and flat timing
+adds the derate on the top's separate clk_s and clk_h paths. Widening that window in the lane
+constraints, so that the lane's own hold repair covers it, is the next step; it was not run.
+
+Both benches pass: lane 12 runs, top 12 runs, and the top's bench also on the routed netlist
+(gate-level, 24 runs, in runs 016 and 017). Coverage is 100% of lines and branches at the lane, and 100% of lines and
+99.7% of branches at the top, checked in CI. Mutants caught: lane 29 of 30 and 19 of 20 in
+control, top 29 of 30 and 20 of 20. Known weaknesses: the surviving top mutant (a lost reset of
+one lane's `ctl_arm` boundary register) and two lane survivors change no port, and the top's
+29 of 30 depends on the bench's random draw; other draws were not tried.
+
+### RTL freeze
+
+The RTL is frozen at commit `338aab0` (the clock unit's clk_s registers on the replica output).
+From there on, an RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Documents
 
@@ -78,9 +94,9 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, benches and mutants of both levels, the lane through placement with its equivalence proof and floorplan check, and the early sign-off of both levels. Ends with `N passed, N failed`. |
+| `make ci` | The test command: lock, benches, coverage and mutants of both levels, the lane through placement with its equivalence proof and floorplan check, and the early sign-off of both levels. Ends with `N passed, N failed`. |
 | `make synth` | Synthesis of both levels |
-| `make layout` | Both levels through detailed placement |
+| `make layout` | Both levels to GDS, with the lane's abstract and timing views for the top |
 | `make sim` | Every bench run of both levels in the simulator |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
