@@ -76,3 +76,9 @@ macro_mw.fakeram7_128x64 = 1.5
 [[goal]]
 figure = "bench_acq_interval_cycles"
 max = 128
+
+# Outline at RTL freeze: the 52% starting utilization of the top around eight
+# lane footprints gives a die of 79,868 um2
+[[goal]]
+figure = "die_area_um2"
+max = 80000

@@ -30,3 +30,8 @@ ir_drop_pct = 1.0                  # the lane's share of the 3% per rail
 
 [routing]
 top_layer = "M6"
+
+# Outline at RTL freeze: the 56% starting utilization gives a die of 5,164 um2
+[[goal]]
+figure = "die_area_um2"
+max = 5200
