@@ -61,6 +61,64 @@ proc build_clock_trunk {port_name cell spacing} {
     return $names
 }
 
+# Low-Vt clock path
+# The divider's output cells and every cell behind their clock inputs, up to and
+# including the counter flops and the replica, take the low-Vt twin of their
+# cell. The swap keeps each cell's footprint and function.
+proc low_vt_twin {inst suffix} {
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_[A-Z]+$} [$master getName] "_ASAP7_75t_$suffix" twin_name]} {
+        fail "low-Vt clock path: [$inst getName] is no kit cell"
+    }
+    if {$twin_name eq [$master getName]} {
+        return 0
+    }
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} {
+        fail "low-Vt clock path: no cell $twin_name for [$inst getName]"
+    }
+    $inst swapMaster $twin
+    return 1
+}
+
+proc low_vt_clock_path {output_cells clock_inputs suffix} {
+    set block [ord::get_db_block]
+    set swapped {}
+    foreach name $output_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "low-Vt clock path: no instance $name"
+        }
+        if {[low_vt_twin $inst $suffix]} {
+            lappend swapped $name
+        }
+        foreach pin_name $clock_inputs {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            # Back through buffers and inverters to the first flop or delay cell
+            set driver [[$iterm getNet] getFirstOutput]
+            while {$driver ne "NULL"} {
+                set cell [$driver getInst]
+                set master_name [[$cell getMaster] getName]
+                if {![regexp {^(BUF|INV|HB|DFF)} $master_name]} {
+                    break
+                }
+                if {[low_vt_twin $cell $suffix]} {
+                    lappend swapped [$cell getName]
+                }
+                if {[regexp {^(DFF|HB)} $master_name]} {
+                    break
+                }
+                set driver [[[$cell getFirstInput] getNet] getFirstOutput]
+            }
+        }
+    }
+    puts "low-Vt clock path: [llength $swapped] cells swapped: [join $swapped {, }]"
+    return $swapped
+}
+
 # Tree nets
 # A root is a port or an instance pin; its net is one the tree builder builds.
 proc clock_root_nets {roots} {
@@ -114,19 +172,21 @@ proc is_register {inst} {
 }
 
 # Registers behind a memory's signal inputs, through at most three cells of
-# logic or buffering.
+# logic. Buffers and inverters, which repair adds between the wrapper's ports and
+# the logic, do not count.
 proc launching_registers {inst} {
     set found {}
     set front {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-            lappend front [$iterm getNet]
+            lappend front [list [$iterm getNet] 0]
         }
     }
     set seen {}
-    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    while {[llength $front]} {
         set next {}
-        foreach net $front {
+        foreach item $front {
+            lassign $item net depth
             if {[dict exists $seen [$net getName]]} {
                 continue
             }
@@ -138,11 +198,20 @@ proc launching_registers {inst} {
             set cell [$driver getInst]
             if {[is_register $cell]} {
                 dict set found [$cell getName] $cell
-            } elseif {![[$cell getMaster] isBlock]} {
-                foreach input [$cell getITerms] {
-                    if {[$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" && [$input getNet] ne "NULL"} {
-                        lappend next [$input getNet]
-                    }
+                continue
+            }
+            if {[[$cell getMaster] isBlock]} {
+                continue
+            }
+            if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+                incr depth
+            }
+            if {$depth > 3} {
+                continue
+            }
+            foreach input [$cell getITerms] {
+                if {[$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL" && [$input getNet] ne "NULL"} {
+                    lappend next [list [$input getNet] $depth]
                 }
             }
         }
@@ -253,32 +322,44 @@ proc block_clock_pin_arrivals {pins} {
 
 # Lane clock lag
 # Each lane's constraints allow clk_h to lag its clk_s by a window at each scene.
-# Per lane, a delay cell goes ahead of the pin that leads, of the kind that
-# brings the lag nearest the middle of every window, or none.
+# The lag is judged as flat timing sees it: from the last common point of the two
+# clocks (the trunk's end), with early against late arrivals on the separate
+# paths, so a lane's lag is a range. Per lane, a delay cell goes ahead of the pin
+# that leads, of the kind that brings the range nearest the middle of every
+# window, or none.
+proc rising_arrival {scene pin} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        fail "no rising clock edge at [get_full_name $pin] in $scene"
+    }
+    return [list $early $late]
+}
+
 proc block_clock_lags {inst pins} {
     set lags {}
     foreach scene [lmap known [sta::scenes] {$known name}] {
-        set mids {}
-        foreach pin $pins {
-            with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins [$inst getName]/$pin]]
-            if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-                fail "no rising clock edge at [$inst getName]/$pin in $scene"
-            }
-            lappend mids [expr {($early + $late) / 2.0}]
-        }
-        dict set lags $scene [expr {[lindex $mids 1] - [lindex $mids 0]}]
+        lassign [rising_arrival $scene [get_pins $::clock_common_pin]] common_early common_late
+        lassign [rising_arrival $scene [get_pins [$inst getName]/[lindex $pins 0]]] first_early first_late
+        lassign [rising_arrival $scene [get_pins [$inst getName]/[lindex $pins 1]]] second_early second_late
+        set low [expr {($second_early - $common_early) - ($first_late - $common_late)}]
+        set high [expr {($second_late - $common_late) - ($first_early - $common_early)}]
+        dict set lags $scene [list $low $high]
     }
     return $lags
 }
 
 proc lag_cost {lags windows} {
     set cost 0.0
-    dict for {scene lag} $lags {
+    dict for {scene range} $lags {
         if {![dict exists $windows $scene]} {
             continue
         }
         lassign [dict get $windows $scene] low high
-        set cost [expr {max($cost, abs($lag - ($low + $high) / 2.0) / (($high - $low) / 2.0))}]
+        set middle [expr {($low + $high) / 2.0}]
+        set half [expr {($high - $low) / 2.0}]
+        foreach lag $range {
+            set cost [expr {max($cost, abs($lag - $middle) / $half)}]
+        }
     }
     return $cost
 }
@@ -313,11 +394,58 @@ proc trim_block_clock_lags {pins windows cells} {
         }
         set after [block_clock_lags $inst $pins]
         set line [format "%s: %s" [$inst getName] [expr {$pin eq "" ? "no trim" : "$cell ahead of $pin"}]]
-        dict for {scene lag} $after {
-            append line [format "  %s %.1f (was %.1f)" $scene $lag [dict get $before $scene]]
+        dict for {scene range} $after {
+            append line [format "  %s %.1f to %.1f (was %.1f to %.1f)" $scene {*}$range {*}[dict get $before $scene]]
         }
         lappend lines $line
         puts "clock lag: $line"
+    }
+    return $lines
+}
+
+# Divided clocks balanced to each other
+# The clk_h tree reaches the lanes' registers, so its top registers are held back to
+# the lanes' latency, while the clk_q tree has only the top's own registers. Delay
+# cells go behind the divider's clk_q output until the mean arrivals at the slow
+# corner meet within the tolerance or no cell narrows the gap.
+proc balance_clock_root {reference clock root_pin cells tolerance} {
+    set block [ord::get_db_block]
+    lassign [split $root_pin /] inst_name pin_name
+    set root [$block findInst $inst_name]
+    if {$root eq "NULL"} {
+        fail "clock balance: no instance $inst_name"
+    }
+    lassign [$root getLocation] x y
+    set location [list [microns $x] [microns $y]]
+    set lines {}
+    set gap [expr {[mean_clock_arrival $reference SS] - [mean_clock_arrival $clock SS]}]
+    lappend lines [format "%s leads %s by %.1f ps at SS" $clock $reference $gap]
+    for {set added 0} {$added < 6 && $gap > $tolerance} {incr added} {
+        set best {}
+        foreach cell $cells {
+            set net [[$root findITerm $pin_name] getNet]
+            set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
+                -buffer_name ${clock}_balance -net_name ${clock}_balance]
+            set trial [$block findInst [get_full_name $buffer]]
+            estimate_parasitics -placement
+            set next [expr {[mean_clock_arrival $reference SS] - [mean_clock_arrival $clock SS]}]
+            take_out_buffer $trial
+            if {![llength $best] || abs($next) < abs([lindex $best 0])} {
+                set best [list $next $cell]
+            }
+        }
+        if {abs([lindex $best 0]) >= abs($gap)} {
+            break
+        }
+        set net [[$root findITerm $pin_name] getNet]
+        insert_buffer -net [$net getName] -buffer_cell [lindex $best 1] -location $location \
+            -buffer_name ${clock}_balance -net_name ${clock}_balance
+        estimate_parasitics -placement
+        set gap [lindex $best 0]
+        lappend lines [format "%s added, %s leads %s by %.1f ps at SS" [lindex $best 1] $clock $reference $gap]
+    }
+    foreach line $lines {
+        puts "clock balance: $line"
     }
     return $lines
 }

@@ -75,8 +75,13 @@ if {[info exists clock_early_pins]} {
 set tree_options {}
 if {[info exists clock_trunk]} {
     source [file join $flow_dir clock_trunk.tcl]
+    if {[info exists clock_low_vt_path]} {
+        low_vt_clock_path {*}$clock_low_vt_path
+    }
     set macro_clocks [take_off_macro_clocks $memory_masters $memory_clock_pin]
-    build_clock_trunk {*}$clock_trunk
+    set trunk_buffers [build_clock_trunk {*}$clock_trunk]
+    # The trunk's last buffer, next to the loads, is where the lanes' clk_s and clk_h part
+    set ::clock_common_pin [lindex $trunk_buffers 0]/Y
     set tree_options [list -clk_nets [clock_root_nets $clock_tree_roots]]
 }
 
@@ -86,7 +91,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 if {[info exists clock_trunk]} {
     set report [open $build/cts_macro_clocks.rpt w]
-    puts $report [join [hang_macro_clocks $macro_clocks $memory_clock_pin] \n]
+    puts $report [join [hang_macro_clocks $macro_clocks $memory_clock_pin $memory_clock_buffer] \n]
     close $report
 }
 
@@ -149,6 +154,9 @@ estimate_parasitics -placement
 # Lane clock lag and the top's registers against the lanes' (top only)
 if {[info exists clock_trunk]} {
     set report [open $build/cts_clock_trims.rpt w]
+    if {[info exists clock_root_balance]} {
+        puts $report [join [balance_clock_root {*}$clock_root_balance $clock_delay_cells $clock_balance_tolerance] \n]
+    }
     puts $report [join [trim_block_clock_lags $block_clock_pins $block_clock_lag_windows $clock_delay_cells] \n]
     if {[info exists port_balance]} {
         puts $report [join [balance_port_registers {*}$port_balance $clock_delay_cells] \n]

@@ -67,48 +67,45 @@ foreach inst [$block getInsts] {
 set placed_area [expr {$cell_area + $macro_area}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, %d hardened blocks" $cell_area $macro_area [llength $blocks]]
 
+# Outline
+# The die is fixed in the settings, so that a new netlist cannot move the outline
+# that chip integration receives. The plan derives it from the starting
+# utilization; the log gives the utilization that this netlist reaches in it.
+lassign $die_size die_width die_height
 if {![llength $blocks]} {
-    # Partition: core from area and aspect, margin in whole rows
-    set core_area [expr {$placed_area / $utilization}]
-    set rows [expr {int(ceil(sqrt($core_area * $aspect_ratio) / $row_height))}]
-    set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-    initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
+    initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+        -site asap7sc7p5t
+    set free_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
 } else {
-    # Top: die width from the lane rows, height from the area left between them
     set block_inst [lindex $blocks 0]
     set block_width [microns [[$block_inst getMaster] getWidth]]
     set block_height [microns [[$block_inst getMaster] getHeight]]
     # Lane columns step on the M5 pitch, so lane pins meet the top's tracks.
-    # Where the accumulator row is longer than a lane row, the die grows to the
-    # east and the lanes keep their channels.
     set pitch [snap [expr {$block_width + $block_channel}] 0.432]
     set accumulator_master [[wrapper_macro [format $accumulator_name 0]] getMaster]
     set pair_width [expr {2 * [microns [$accumulator_master getWidth]] + $pin_channel}]
     set accumulator_row [expr {[llength $accumulator_pairs] * ($pair_width + $pair_gap_min)}]
-    set die_width [expr {max(($block_columns - 1) * $pitch + $block_width, $accumulator_row)}]
-    set die_width [snap $die_width $site_width]
-    set block_area [expr {[llength $blocks] * $block_width * $block_height}]
-    set die_height [expr {($placed_area / $utilization + $block_area) / $die_width}]
+    set width_needed [expr {max(($block_columns - 1) * $pitch + $block_width, $accumulator_row)}]
 
-    # The centre band must also hold both macro rows, the strips of rows along
-    # both lane rows, and the keep-outs between the macro rows
+    # The centre band must hold both macro rows, the strips of rows along both
+    # lane rows and the keep-outs between the macro rows, and strips of rows
+    # between the lane rows and the die edges hold the digitizer ports' buffers.
     set hold_master [[wrapper_macro [format $hold_name 0]] getMaster]
     set band_needed [expr {2 * $lane_strip + [microns [$accumulator_master getHeight]] \
         + [microns [$hold_master getHeight]] + 2 * $halo}]
-    if {$die_height < 2 * $block_height + $band_needed} {
-        puts [format "floorplan: band raised to %.1f um for the macro rows" $band_needed]
-        set die_height [expr {2 * $block_height + $band_needed}]
+    set height_needed [expr {2 * $block_height + $band_needed + 2 * $edge_strip}]
+    if {$die_width < $width_needed - 1e-6 || $die_height < $height_needed - 1e-6} {
+        fail [format "die %.3f x %.3f um is smaller than the %.3f x %.3f um that the lanes and macros need" \
+            $die_width $die_height $width_needed $height_needed]
     }
-    # Strips of rows between the lane rows and the die edges hold the
-    # digitizer ports' buffers
-    if {[info exists edge_strip]} {
-        set die_height [expr {$die_height + 2 * $edge_strip}]
-    } else {
-        set edge_strip 0.0
-    }
-    set die_height [snap $die_height $row_height]
     initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+    set block_area [expr {[llength $blocks] * $block_width * $block_height}]
+    # The plan counts the band between the lane rows, not the edge strips
+    set free_area [expr {$die_width * ($die_height - 2 * $edge_strip) - $block_area}]
 }
+puts [format "floorplan: starting utilization %.1f%% (plan %.0f%%)" [expr {100.0 * $placed_area / $free_area}] \
+    [expr {100.0 * $utilization}]]
 source $platform/openRoad/make_tracks.tcl
 
 set die [$block getDieArea]

@@ -1,7 +1,10 @@
 # Top level settings
 
 # Floorplan
+# The die is the plan's outline: four lane columns wide, and as high as the
+# starting utilization of 52% makes the band between the lane rows.
 set utilization 0.52
+set die_size {359.424 222.21}
 set max_routing_layer M7
 set block_master marne_lane
 set block_columns 4
@@ -73,19 +76,27 @@ set sync_first_stages {*sync.stage1 *sync.stage1$*}
 # sinks with the insertion delay of their timing views, so the top's registers
 # are balanced to the lane's own registers. The memories' clock pins are hung on
 # the tree afterwards, one buffer above their launching registers.
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Every clock cell is low-Vt (SLVT), which cuts the insertion delay by about a
+# third at SS for a few hundred cells.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_max_skew 40
 set balanced_clocks {}
-set clock_trunk {clk_s BUFx16f_ASAP7_75t_R 90.0}
+set clock_trunk {clk_s BUFx16f_ASAP7_75t_SL 90.0}
+set clock_low_vt_path {{u_crg.u_divider.u_clk_s_mux u_crg.u_divider.u_clk_h_mux u_crg.u_divider.u_clk_q_mux} {A1 B1} SL}
 set clock_tree_roots {u_crg.u_divider.u_clk_s_mux/Y u_crg.u_divider.u_clk_h_mux/Y u_crg.u_divider.u_clk_q_mux/Y pclk}
+set memory_clock_buffer BUFx4_ASAP7_75t_SL
 set memory_clock_pin clk
+# The clk_q tree, which has no lane sinks, is held back to the mean clk_h arrival.
+set clock_root_balance {clk_h clk_q u_crg.u_divider.u_clk_q_mux/Y}
+set clock_balance_tolerance 10
 set block_clock_pins {clk_s clk_h}
 # After the tree, each lane's clk_h lag behind its clk_s is trimmed into the
 # windows that the lane's constraints allow at each scene.
-set block_clock_lag_windows {SS {-30 30} FF {-15 15} SS_shift {-115 -60} FF_shift {-55 -30}}
+set block_clock_lag_windows {SS {-37 33} FF {-27 23} SS_shift {-99 -42} FF_shift {-61 -19}}
 # The strong buffers add the least delay, the delay cells the most.
-set clock_delay_cells {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+    BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
     BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
     HB4xp67_ASAP7_75t_R}
 

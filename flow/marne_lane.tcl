@@ -1,8 +1,10 @@
 # Lane partition settings
 
 # Floorplan
+# The die is the plan's outline. At the starting utilization of 56% the first
+# netlist filled a core of 82 x 62 um, with a margin of four rows all round.
 set utilization 0.56
-set aspect_ratio [expr {62.0 / 82.0}]
+set die_size {82.08 62.91}
 set core_margin 1.08
 set max_routing_layer M6
 
@@ -32,13 +34,15 @@ set sync_first_stages {*sync.stage1 *sync.stage1$*}
 
 # Clock tree
 # clk_s and clk_h enter at separate pins and are balanced to one latency.
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Clock cells are low-Vt (SLVT) for a short insertion delay.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_max_skew 30
 set balanced_clocks {clk_s clk_h}
-set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_delay_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_balance_tolerance 5
-set clock_pin_buffer BUFx6f_ASAP7_75t_R
+set clock_pin_buffer BUFx6f_ASAP7_75t_SL
 
 # Repair
 set setup_margin 10
