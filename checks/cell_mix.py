@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells and utilization of one placed or routed level, from its DEF."""
+"""Share of SLVT cells and utilization of one level, from its placed and checked DEFs."""
 import argparse
+import os
 import re
 import sys
 
@@ -79,29 +80,15 @@ def read_def(path):
     return per_micron, rows, components
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--block", default="", help="master of the hardened blocks placed at this level")
-    parser.add_argument("--slvt-max", type=float, required=True, help="percent")
-    parser.add_argument("--utilization-target", type=float, required=True, help="percent")
-    args = parser.parse_args()
-
-    try:
-        sizes, classes, sites = read_lef_sizes(args.lef)
-        per_micron, rows, components = read_def(args.def_file)
-    except (OSError, CheckError) as error:
-        print(f"CHECK FAIL: {error}")
-        return 1
+def measure(def_file, sizes, classes, sites, block):
+    """Flavour counts and utilization of one DEF."""
+    per_micron, rows, components = read_def(def_file)
 
     # Rows
     boxes = []
     for site, x, y, count_x, count_y, step_x, step_y in rows:
         if site not in sites:
-            print(f"CHECK FAIL: no LEF size for site {site}")
-            return 1
+            raise CheckError(f"{def_file}: no LEF size for site {site}")
         site_width, site_height = sites[site]
         left = int(x) / per_micron
         bottom = int(y) / per_micron
@@ -123,13 +110,12 @@ def main():
         area = width * height
         if classes.get(master) == "BLOCK":
             if location is None:
-                print(f"CHECK FAIL: block {name} is not placed")
-                return 1
+                raise CheckError(f"{def_file}: block {name} is not placed")
             left, bottom, orient = location
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             boxes.append((left, bottom, left + width, bottom + height))
-            if args.block and master == args.block:
+            if block and master == block:
                 block_area += area
             else:
                 macro_area += area
@@ -146,26 +132,53 @@ def main():
         counts[flavour] += 1
         cell_area += area
     if unknown:
-        print(f"CHECK FAIL: masters without a LEF size or flavour: {' '.join(sorted(unknown)[:10])}")
-        return 1
+        raise CheckError(f"{def_file}: masters without a LEF size or flavour: {' '.join(sorted(unknown)[:10])}")
+    if sum(counts.values()) == 0:
+        raise CheckError(f"{def_file}: no logic cells")
 
-    logic_cells = sum(counts.values())
-    if logic_cells == 0:
-        print("CHECK FAIL: no logic cells")
-        return 1
-    slvt_pct = 100.0 * counts["SLVT"] / logic_cells
     # Utilization counts against the core less the hardened blocks. At the top the lanes sit
     # flush with the die edge outside the rows, so the core is the box around rows and blocks.
     core_area = (max(box[2] for box in boxes) - min(box[0] for box in boxes)) * \
         (max(box[3] for box in boxes) - min(box[1] for box in boxes))
-    free_area = core_area - block_area
-    utilization = 100.0 * (cell_area + macro_area) / free_area
+    utilization = 100.0 * (cell_area + macro_area) / (core_area - block_area)
+    return counts, physical, utilization
 
-    print(f"level {args.level}, {args.def_file}")
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, help="stage under check")
+    parser.add_argument("--stage", required=True, help="name of the stage under check")
+    parser.add_argument("--placed-def", required=True, help="placed stage, for the starting utilization")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--block", default="", help="master of the hardened blocks placed at this level")
+    parser.add_argument("--slvt-max", type=float, required=True, help="percent")
+    parser.add_argument("--utilization-target", type=float, required=True, help="percent")
+    args = parser.parse_args()
+
+    # Starting utilization is taken at placement, before the clock tree, repair and
+    # routing stages add their cells.
+    try:
+        sizes, classes, sites = read_lef_sizes(args.lef)
+        counts, physical, utilization = measure(args.def_file, sizes, classes, sites, args.block)
+        placed_utilization = utilization
+        if os.path.realpath(args.placed_def) != os.path.realpath(args.def_file):
+            placed_utilization = measure(args.placed_def, sizes, classes, sites, args.block)[2]
+    except (OSError, CheckError) as error:
+        print(f"CHECK FAIL: {error}")
+        return 1
+
+    logic_cells = sum(counts.values())
+    slvt_pct = 100.0 * counts["SLVT"] / logic_cells
+    print(f"level {args.level}, {args.stage} stage {args.def_file}"
+          + ("" if args.stage == "placed" else f", placed stage {args.placed_def}"))
     print(f"cells {logic_cells} (RVT {counts['RVT']}, LVT {counts['LVT']}, SLVT {counts['SLVT']}), "
           f"{physical} taps, fillers and decaps left out")
     print(f"FIGURE slvt_pct {slvt_pct:.2f}")
-    print(f"FIGURE utilization_pct {utilization:.1f} (starting target {args.utilization_target:g}, not judged)")
+    print(f"FIGURE utilization_placed_pct {placed_utilization:.1f} "
+          f"(starting target {args.utilization_target:g}, not judged)")
+    if args.stage != "placed":
+        print(f"FIGURE utilization_{args.stage}_pct {utilization:.1f}")
     if slvt_pct > args.slvt_max:
         print(f"CHECK FAIL: SLVT {slvt_pct:.2f}% of cells, limit {args.slvt_max:g}%")
         return 1

@@ -70,8 +70,8 @@ budget). Every instance uses the module's default, with no parameter override.
 
 .. note::
 
-   After the first synthesis, LAGS is set to *(value to be entered)*, which
-   gives a lane of *(cell count to be entered)* cells.
+   After the first synthesis, LAGS is set to 24, the accepted maximum, which
+   gives a lane of 15,765 cells.
 
 
 Clocks, resets and modes
@@ -626,6 +626,11 @@ depend on LAGS. The sign-off limits allow twice the planned count at each
 level (44,000 a lane and 34,000 for the top). At most 35% of the cells at each
 level may be SLVT.
 
+The built design differs from this budget. A lag unit synthesizes to about 500
+cells, so even at LAGS 24 the lane is 15,765 cells after synthesis. The top's
+own logic is 23,092 cells, more than planned, mostly in the eight aligners.
+The floorplan below is sized from these counts.
+
 The SRAM hold buffers are kept few by clocking each macro early (DR-12).
 Without that, the 55 ps hold at the 1,768 macro inputs would take 5,000 to
 9,000 buffers.
@@ -654,8 +659,13 @@ Sizes
 
 Utilization at a level is the area of the cells and macros placed at that
 level over its core area less the lane footprints, 56% in the lane and 52% at
-the top (DR-13). We take about 0.36 um2 for a scan flop and 0.09 um2 for any
-other cell.
+the top (DR-13). The outline was derived once from the synthesized netlists
+(LAGS 24) and is now fixed in the floorplan settings (``die_size`` in
+``flow/marne_lane.tcl`` and ``flow/marne.tcl``), so a new netlist cannot move
+the outline that chip integration receives. The specification limits the die
+to 5,200 um2 for the lane and 80,000 um2 for the top. Cell areas are those the
+floorplan stage reports (``floorplan: cells ... um2``), with every flop counted
+as the scan flop that replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -665,70 +675,96 @@ other cell.
      - Derivation
      - Value
    * - Lane cell area
-     - 22,000 cells, about 3,200 of them scan flops
-     - about 2,850 um2
-   * - Lane footprint
-     - 2,850 / 0.56 = 5,090 um2
-     - 82 x 62 um
+     - 15,765 cells synthesized
+     - 2,718.5 um2
+   * - Lane core
+     - 2,718.5 / 0.56 = 4,854.5 um2 at the planned aspect of 62:82, rounded
+       up to 225 rows of 0.27 um and 1,480 sites of 0.054 um
+     - 79.92 x 60.75 um
+   * - Lane die
+     - core and a 1.08 um margin (four rows) on every side, 5,163.65 um2
+     - 82.08 x 62.91 um
+   * - Lane starting utilization
+     - 2,718.5 / 4,855.1
+     - 56.0%
    * - Top cell area
-     - about 17,600 cells
-     - about 2,800 um2
+     - 23,092 cells synthesized
+     - 3,905.3 um2
    * - Macro area
      - 8 x 16.72 x 21.60 + 16 x 16.72 x 42.00
-     - 14,125 um2
-   * - Top area needed
-     - (2,800 + 14,125) / 0.52
-     - 32,550 um2
-   * - Accumulator row
-     - 8 pairs x (2 x 16.72 + 10)
-     - 347.5 um
+     - 14,125.1 um2
+   * - Lane column pitch
+     - 82.08 + 10 um channel, rounded up to the 0.432 um M5 pitch
+     - 92.448 um
    * - Die width
-     - 4 x 82 + 3 x 10, at least the accumulator row
-     - 358 um
-   * - Center band height
-     - (32,550 - 6 x 10 x 62) / 358 = 80.5
-     - 81 um
+     - 3 x 92.448 + 82.08, at least the accumulator row of
+       8 x (2 x 16.72 + 10 + 0.864) = 354.4 um
+     - 359.424 um
+   * - Height at 52%
+     - ((3,905.3 + 14,125.1) / 0.52 + 8 x 5,163.65) / 359.424
+       = (34,673.8 + 41,309.2) / 359.424
+     - 211.40 um
    * - Die height
-     - 2 x 62 + 81
-     - 205 um
-   * - Top area provided
-     - 358 x 205 - 8 x 82 x 62 = 32,718 um2
-     - 51.7% utilized
+     - 211.40 + 2 x 5.4 um edge strips, rounded up to 823 rows of 0.27 um
+     - 222.21 um
+   * - Top die
+     - 359.424 x 222.21
+     - 79,867.6 um2
+   * - Center band height
+     - 222.21 - 2 x 5.4 - 2 x 62.91, at least the 80.56 um that the macro
+       rows need (2 x 6.48 + 42.00 + 21.60 + 2 x 2.0)
+     - 85.59 um
+   * - Top starting utilization
+     - 18,030.4 / (359.424 x 211.41 - 41,309.2)
+     - 52.0%
 
-The accumulator row sets the die width, and the lane width of 82 um follows
-from four columns and three channels spanning it. The lane height of 62 um
-follows from the lane's area, and the band height from the top's. These sizes
-are a first estimate and are recomputed from the first synthesis.
+Four lane columns and their channels set the die width, and the accumulator
+row fits within it. The lane height follows from the lane's area, and the band
+height from the top's. The edge strips between the lane rows and the die edges
+hold only the digitizer ports' buffers and are added outside the area at 52%.
+The floorplan stage logs the utilization of the synthesized netlist in this
+fixed outline on the same terms (``floorplan: starting utilization``); counted
+with the strips, the top would be 46.8%. ``make check-cell-mix`` measures the
+utilization on the placed layout of each level (strips included), with the
+port and repair buffers and the taps, beside the utilization after routing.
 
 Lanes
 -----
 
 The lanes sit in two rows of four, 5.4 um off the north and south die edges
 and flush with the west and east ends, so lane n (n = 0 to 3) is placed at
-x = 92n um in the north row and lane n+4 at the same x in the south row. The
-channels between them are 10 um wide, 2 um inside the 12 um limit, which
-leaves room to adjust the columns when the die is recomputed. The north row
+x = 92.448n um in the north row and lane n+4 at the same x in the south row.
+The channels between them are 10.368 um wide (10 um rounded up to the M5
+pitch), 1.6 um inside the 12 um limit. The north row
 is placed mirrored (MX), so every lane has its 34 digitizer pins on its outer
 edge and its 131 other pins on its inner edge facing the band. The inner-edge
 pins are on M5, 0.48 um apart, and take about 63 um of the 82 um edge, with
 the clock pins at the middle. The top's digitizer pins lie on the die edge
 facing the lane's own pins, and the strip between holds each port's buffer.
 
+.. figure:: images/marne_lane_layout.png
+   :width: 70%
+
+   The routed lane, south (digitizer) edge at the bottom: standard cells in
+   gray (fillers and taps left out), M5 and M6 supply straps in amber, signal
+   pins in blue. The picture is a generated file, drawn from the routed
+   layout by ``make layout-picture``.
+
 Center band
 -----------
 
-The band between the rows is 358 x 81 um. Along its south side runs one row
+The band between the rows is 359.424 x 85.59 um. Along its south side runs one row
 of the 16 accumulator macros in face-to-face pairs, with macro j placed MY on
 the west and macro j+8 placed R0 on the east of a 10 um pin channel, at a
-pitch of 44.75 um and about 347.5 um long. Each pin channel holds its pair's read-modify-write
+pitch of 44.93 um, spread over the die width. Each pin channel holds its pair's read-modify-write
 logic, about 100 flops and two 32-bit adders, which fills under a quarter of
 its 420 um2 and leaves room for the pair's 148 M4 pins and its hold buffers.
 Because one macro of each pair is read while the other is written, the pair
 shares its logic.
 
 Above the accumulator row, in the middle of the band, sit the 8 hold buffers
-in one row of four face-to-face pairs oriented in the same way, about 174 um
-long. Pair k holds bands k and k+4, the two lanes of column k. The boundary registers, aligners and
+in one row of four face-to-face pairs oriented in the same way, two pairs on
+each side of a 14 um gap for the clock unit, 196.4 um long in all. Pair k holds bands k and k+4, the two lanes of column k. The boundary registers, aligners and
 stitch tree sit around them, so the record buses of all lanes converge on the
 center. The stitched stream drops into the accumulator row below, and the
 readout chain runs east along it. The south lanes' buses cross the
@@ -741,7 +777,8 @@ Pins
 ----
 
 All top pins other than the digitizer pins are on the east edge of the band,
-235 of them on its 81 um, on M4 and M6 about 0.69 um apart on each layer. The
+235 of them on M4 along its 81.6 um less 2 um at each end, on average
+0.35 um apart. The
 clk_s pin is at the middle of the east edge.
 
 Routing layers
@@ -749,10 +786,10 @@ Routing layers
 
 Lanes route on M1 to M6 and the top on M1 to M7. Routing blockages cover one
 third of the M7 tracks, which are left for chip buses over the block. M7 runs
-north-south at a 64 nm pitch, and we block stripes of 63 tracks (4.032 um) at
-a pitch of 189 tracks (12.096 um) from the west edge, one third of the 5,594
-tracks across the die. The top's M7 straps and its north-south wires use the
-other two thirds.
+north-south at a 64 nm pitch, and we block bands of 125 tracks (8.0 um) at
+a period of 375 tracks (24.0 um) from the west edge, 15 bands and 120 um of
+the 359.4 um die width. The top's M7 straps, between the bands at the same
+period, and its north-south wires use the other two thirds.
 
 Power grid
 ----------
