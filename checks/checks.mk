@@ -35,11 +35,12 @@ endef
 
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad \
     check-latency check-latency-bad check-cell-mix check-cell-mix-bad check-slack-table check-slack-table-bad \
-    slack-table-doc check-clock-tree check-clock-tree-bad
+    slack-table-doc check-clock-tree check-clock-tree-bad check-lane-boundary check-lane-boundary-bad
 
-checks: check-four-state check-scan-shift check-latency check-cell-mix check-slack-table check-clock-tree
+checks: check-four-state check-scan-shift check-latency check-cell-mix check-slack-table check-clock-tree \
+    check-lane-boundary check-handoff-models
 checks-bad: check-four-state-bad check-scan-shift-bad check-latency-bad check-cell-mix-bad \
-    check-slack-table-bad check-clock-tree-bad
+    check-slack-table-bad check-clock-tree-bad check-lane-boundary-bad check-handoff-models-bad
 
 # Four-state reset
 # The top's RTL from an unknown state, with both resets at their minimum length. The bad case
@@ -122,23 +123,26 @@ check-scan-shift-bad: $(CELL_MODELS_FILE)
 	    SCAN_NETLISTS_marne_lane=$(SCAN_BAD_CASE)/marne_lane.v CHECKS_BUILD=$(CHECKS_BUILD)/scan_bad,$(CHECKS_BUILD)/scan_shift_bad.log,SCAN SHIFT FAIL)
 
 # SLVT share and utilization
-# Taps, fillers and decaps are left out of the cell count. Utilization is reported against the
-# floorplan's starting figure and not judged here.
+# Taps, fillers and decaps are left out of the cell count. Utilization is reported at
+# placement, against the floorplan's starting figure, and at the stage under check; neither
+# is judged here.
+CELL_MIX_STAGE = $(if $(filter final,$(CHECK_STAGE)),routed,$(CHECK_STAGE))
 cell_mix_lef = $(LEF_FILES) $(if $(filter marne,$(1)),$(BUILD_ROOT)/marne_lane/marne_lane.lef)
-cell_mix = $(PYTHON) checks/cell_mix.py --def $(2) --lef $(call cell_mix_lef,$(1)) --level $(1) --block marne_lane \
-    --slvt-max $(SLVT_LIMIT_PCT) --utilization-target $(UTILIZATION_TARGET_$(1))
+# $(call cell_mix,LEVEL,DEF,STAGE,PLACED_DEF)
+cell_mix = $(PYTHON) checks/cell_mix.py --def $(2) --stage $(3) --placed-def $(4) --lef $(call cell_mix_lef,$(1)) \
+    --level $(1) --block marne_lane --slvt-max $(SLVT_LIMIT_PCT) --utilization-target $(UTILIZATION_TARGET_$(1))
 
 check-cell-mix: check-cell-mix-marne_lane check-cell-mix-marne
 
 check-cell-mix-%:
 	mkdir -p $(CHECKS_BUILD)/cell_mix
-	$(call run_logged,$(call cell_mix,$*,$(BUILD_ROOT)/$*/$(CHECK_STAGE).def),$(CHECKS_BUILD)/cell_mix/$*.log)
+	$(call run_logged,$(call cell_mix,$*,$(BUILD_ROOT)/$*/$(CHECK_STAGE).def,$(CELL_MIX_STAGE),$(BUILD_ROOT)/$*/placed.def),$(CHECKS_BUILD)/cell_mix/$*.log)
 	cat $(CHECKS_BUILD)/cell_mix/$*.log
 
 # The bad lane has four SLVT cells in ten
 check-cell-mix-bad:
 	mkdir -p $(CHECKS_BUILD)/cell_mix
-	$(call must_fail,$(call cell_mix,marne_lane,tests/cases/slvt_bad/marne_lane.def),$(CHECKS_BUILD)/cell_mix/bad.log,SLVT 40.00%)
+	$(call must_fail,$(call cell_mix,marne_lane,tests/cases/slvt_bad/marne_lane.def,placed,tests/cases/slvt_bad/marne_lane.def),$(CHECKS_BUILD)/cell_mix/bad.log,SLVT 40.00%)
 
 # Flat slack table
 # Before routing, each level's parasitics are estimated from its placement and the clocks
@@ -214,3 +218,33 @@ check-clock-tree-%:
 check-clock-tree-bad:
 	$(call must_fail,$(CHECK_MAKE) check-clock-tree-marne_lane CLOCK_SDC=tests/cases/clock_tree_bad/marne_lane.sdc \
 	    CLOCK_BUILD=$(CHECKS_BUILD)/clock_tree_bad,$(CHECKS_BUILD)/clock_tree_bad.log,clk_s insertion [0-9.]* ps over)
+
+# Lane boundary
+# The lane's constraints assume a window for the lag of clk_h behind clk_s and a minimum
+# input delay on the control ports. Flat timing of the routed top, at each corner and mode,
+# must deliver both. The bad case narrows the window to nothing and asks 200 ps of the
+# control ports.
+BOUNDARY_BUILD := $(CHECKS_BUILD)/lane_boundary
+BOUNDARY_LANE_SDC := constraints/marne_lane.sdc
+BOUNDARY_SCENES := SS,func TT,func FF,func SS,shift TT,shift FF,shift
+lane_boundary = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) MODE=$(2) LANE_SDC=$(3) \
+    SDC=constraints/marne.sdc TOP_NETLIST=$(BUILD_ROOT)/marne/final.v LANE_NETLIST=$(BUILD_ROOT)/marne_lane/final.v \
+    TOP_SPEF=$(BUILD_ROOT)/marne/final.spef LANE_SPEF=$(BUILD_ROOT)/marne_lane/final.spef $(PNR) checks/lane_boundary.tcl
+
+check-lane-boundary:
+	rm -rf $(BOUNDARY_BUILD)
+	mkdir -p $(BOUNDARY_BUILD)
+	@for scene in $(BOUNDARY_SCENES); do \
+	    corner=$${scene%,*}; mode=$${scene#*,}; \
+	    timeout $(CHECK_TIMEOUT_S) env $(call lane_boundary,$$corner,$$mode,$(BOUNDARY_LANE_SDC)) \
+	        > $(BOUNDARY_BUILD)/$$corner-$$mode.log 2>&1 & \
+	done; wait
+	@status=0; for scene in $(BOUNDARY_SCENES); do \
+	    log=$(BOUNDARY_BUILD)/$${scene%,*}-$${scene#*,}.log; \
+	    grep -h -e "^LANE SDC" -e "^SPREAD" -e "^CHECK" $$log || true; \
+	    grep -q "^CHECK PASS" $$log || { echo "CHECK FAIL: $$log"; status=1; }; \
+	done; exit $$status
+
+check-lane-boundary-bad:
+	$(call must_fail,$(CHECK_MAKE) check-lane-boundary BOUNDARY_LANE_SDC=tests/cases/lane_boundary_bad/marne_lane.sdc \
+	    BOUNDARY_SCENES=FF$(comma)func BOUNDARY_BUILD=$(CHECKS_BUILD)/lane_boundary_bad,$(CHECKS_BUILD)/lane_boundary_bad.log,outside the lane window)

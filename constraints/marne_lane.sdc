@@ -41,17 +41,24 @@ set_clock_uncertainty -setup $setup_h [get_clocks clk_h]
 set_clock_uncertainty -hold 10 [get_clocks clk_h]
 
 # clk_h leaves the divider behind its flop and output cell, and clk_s behind a replica of that
-# path. The replica's delay cell tracks the flop only roughly, so clk_h may lag or lead by a few
-# tens of ps. Until the top's layout measures it, each corner gets a window sized from the cell
-# delays (SS flop and inverter 89 to 104 ps against 67 to 112 ps for the replica). In shift mode
-# the divider flop is bypassed while the replica stays, so clk_h leads by the replica's delay.
+# path, so clk_h may lag or lead clk_s at the lane pins by a few tens of ps. Each window is the
+# lag range that flat timing of the routed top gave over all eight lanes at that corner and mode
+# (make check-lane-boundary), early against late arrivals from the trunk's end with the derate
+# on both paths, widened by 5 ps on each side. In shift mode the divider flop is bypassed while
+# the replica stays, so clk_h leads by the replica's delay.
+#
+# The control ports come from the top's boundary registers and reset stages beside the lane.
+# Their minimum input delay is the earliest control data that the same flat timing gave after
+# the lane's mean clk_h arrival, plus the window's width, less 15 ps. The width is added back
+# because the lane's own analysis shifts the reference early and the capture late by the
+# window, while the top launches these ports on clk_h itself.
 switch -glob -- $marne_mode,$marne_corner {
-    func,FF* - func,BC*   { set lag {-15 15} }
-    func,TT* - func,TC*   { set lag {-20 20} }
-    func,*                { set lag {-30 30} }
-    shift,FF* - shift,BC* { set lag {-55 -30} }
-    shift,TT* - shift,TC* { set lag {-75 -40} }
-    shift,*               { set lag {-115 -60} }
+    func,FF* - func,BC*   { set lag {-27 23};  set control_min 60 }
+    func,TT* - func,TC*   { set lag {-29 27};  set control_min 80 }
+    func,*                { set lag {-37 33};  set control_min 120 }
+    shift,FF* - shift,BC* { set lag {-61 -19}; set control_min 55 }
+    shift,TT* - shift,TC* { set lag {-73 -27}; set control_min 75 }
+    shift,*               { set lag {-99 -42}; set control_min 115 }
 }
 if {!$marne_views} {
     set_clock_latency -source -early [lindex $lag 0] [get_clocks clk_h]
@@ -94,7 +101,7 @@ set_input_delay {*}$mean_arrival(clk_s) -max 330 $digitizer
 # controller) and the lane 617 ps (port buffer, route to its register, setup). rst_s_n splits
 # its 808 ps on clk_s evenly, because its source stage stands beside the lane.
 set control [get_ports {ctl_arm ctl_tpl_we ctl_tpl_addr[*] ctl_tpl_data[*] rst_h_n}]
-set_input_delay {*}$mean_arrival(clk_h) -min 0 $control
+set_input_delay {*}$mean_arrival(clk_h) -min $control_min $control
 set_input_delay {*}$mean_arrival(clk_h) -max 1000 $control
 set_input_delay {*}$mean_arrival(clk_s) -min 0 [get_ports rst_s_n]
 set_input_delay {*}$mean_arrival(clk_s) -max 400 [get_ports rst_s_n]
@@ -102,8 +109,12 @@ set_input_delay {*}$mean_arrival(clk_s) -max 400 [get_ports rst_s_n]
 # Record and estimate interface
 # The same split: the lane keeps 617 ps from its register to the pin and the top 1,000 ps to its
 # boundary register, which stands beside the lane's inner edge.
+# The top's boundary registers sample these ports on clk_h itself, clocked with the lane's
+# registers, and the top times their hold on the lane's timing view. The lane's own analysis
+# moves the launch early and the reference late by the lag window, so the window's width is
+# given back here as the minimum output delay.
 set results [get_ports {rec_valid rec_data[*] rec_last rec_bad est_valid est_offset[*] est_flags[*]}]
-set_output_delay {*}$mean_arrival(clk_h) -min 0 $results
+set_output_delay {*}$mean_arrival(clk_h) -min [expr {[lindex $lag 1] - [lindex $lag 0]}] $results
 set_output_delay {*}$mean_arrival(clk_h) -max 1000 $results
 
 # Scan interface

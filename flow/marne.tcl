@@ -92,8 +92,11 @@ set clock_root_balance {clk_h clk_q u_crg.u_divider.u_clk_q_mux/Y}
 set clock_balance_tolerance 10
 set block_clock_pins {clk_s clk_h}
 # After the tree, each lane's clk_h lag behind its clk_s is trimmed into the
-# windows that the lane's constraints allow at each scene.
-set block_clock_lag_windows {SS {-37 33} FF {-27 23} SS_shift {-99 -42} FF_shift {-61 -19}}
+# windows that the lane's constraints allow at each scene. The trims see
+# estimated wires, and routing then moved every lane's lag 2 to 8 ps down (a
+# trial with the lane's windows as targets), so the targets stand 5 ps above
+# the lane's windows.
+set block_clock_lag_windows {SS {-32 38} FF {-22 28} SS_shift {-94 -37} FF_shift {-56 -14}}
 # The strong buffers add the least delay, the delay cells the most.
 set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
     BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
@@ -110,4 +113,7 @@ set repair_slew_margin 15
 # the divider, so its net is repaired, and is buffered by lane column.
 set repair_case_ports 1
 set case_port_buffers {scan_mode BUFx4_ASAP7_75t_R 46.0}
-set hold_margin 5
+# Flat timing of both levels read the digitizer ports' hold 5.5 ps worse than the
+# top's timing on the lane's views (FF, -0.5 ps at a 5 ps margin), so the top
+# repairs hold to 10 ps.
+set hold_margin 10
