@@ -211,21 +211,44 @@ ci-early-marne: $(BUILD_ROOT)/marne/synth.v
 # Every level from its sources to GDS, the sign-off command on each, one at a
 # time, then the project's own checks on the routed layouts and their failing
 # cases. Each runs whatever came before it; any failure fails the target.
-signoff: synth layout
+# SIGNOFF_FLAGS may add --release or --record.
+SIGNOFF_FLAGS :=
+signoff: synth layout handoff
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) lags sim stamps)
 
-# Small picture of the placed top for the README (generated; committed as doc/images/marne_layout.png)
-readme-picture: $(BUILD_ROOT)/marne/placed.def
-	mkdir -p doc/images
-	LEVEL=marne BUILD=$(BUILD_ROOT)/marne LANE_BUILD=$(BUILD_ROOT)/marne_lane PLATFORM_DIR=$(PLATFORM_DIR) \
-	    QT_QPA_PLATFORM=offscreen PICTURE=doc/images/marne_layout.png PICTURE_WIDTH=800 \
-	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/marne/readme_picture.log 2>&1
+# Pictures of the routed layouts for the documents
+# doc/images/marne_layout.png (README) and doc/images/marne_lane_layout.png (plan) are
+# generated and committed. The targets draw whatever layout is built and never start a
+# layout run.
+PICTURE_LOG := $(BUILD_ROOT)/pictures
+PICTURE_WIDTH := 800
+
+# $(call layout_picture,DEF,PICTURE,BLOCK_LEFS)
+define layout_picture
+	@for file in $(1) $(3); do test -f $$file || { echo "no $$file: the layout is not built"; exit 1; }; done
+	mkdir -p $(PICTURE_LOG) $(dir $(2))
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(1) -rd blocks="$(3)" \
+	    -rd picture=$(2) -rd width=$(PICTURE_WIDTH) -r flow/picture_routed.py \
+	    > $(PICTURE_LOG)/$(notdir $(basename $(2))).log 2>&1 \
+	    || { tail -20 $(PICTURE_LOG)/$(notdir $(basename $(2))).log; exit 1; }
+	grep -h "^picture:" $(PICTURE_LOG)/$(notdir $(basename $(2))).log
+endef
+
+.PHONY: readme-picture layout-picture
+readme-picture:
+	$(call layout_picture,$(BUILD_ROOT)/marne/final.def,doc/images/marne_layout.png,$(BUILD_ROOT)/marne_lane/marne_lane.lef)
+
+layout-picture: readme-picture
+	$(call layout_picture,$(BUILD_ROOT)/marne_lane/final.def,doc/images/marne_lane_layout.png,)
 
 # Own checks: four-state, scan shift, latency, cell mix, slack table, clock tree
 include checks/checks.mk
+
+# Hand-off views for chip integration
+include flow/handoff.mk

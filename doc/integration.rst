@@ -2,63 +2,141 @@
 Marne-ETS integration notes
 =============================
 
-Marne-ETS is delivered as one hard block, ``marne``, of about 358 x 205 um in
-ASAP7, containing eight hardened lane partitions and 24 SRAM macros. It
-connects to the eight digitizer front ends on its north and south edges, and
-to the chip PLL, the APB host, the acquisition memory controller and the test
-controller on its east edge. These notes tell the chip team what it receives
-and what the block expects from the chip. The rules at each port are in
-*Marne-ETS interface*, and the floorplan and clocking in *Marne-ETS design
+Marne-ETS is delivered as one hard block, ``marne``, of |die| in ASAP7,
+containing eight hardened lane partitions and 24 SRAM macros. It connects to
+the eight digitizer front ends on its north and south edges, and to the chip
+PLL, the APB host, the acquisition memory controller and the test controller
+on its east edge. These notes tell the chip team what it receives and what
+the block expects from the chip. The rules at each port are in *Marne-ETS
+interface*, and the floorplan and clocking in *Marne-ETS design
 specification*.
 
 
-Views handed off
-================
+Hand-off views
+==============
 
-The Makefile builds every view from a clean checkout.
+Every view is built from the routed and signed-off databases of both levels.
+``make signoff`` builds and signs off the layouts, and ``make handoff`` then
+writes the views into ``build/handoff/``. It reads the layouts as they are
+and never lays them out again, so it must follow the sign-off run whose
+layout is released. ``make handoff-commit`` copies the abstract, the timing
+views and the constraints into ``handoff/`` of the repository, where the
+sign-off checks that they equal the built ones, and writes the tables of
+`Pins, bus bands and supply pins`_ from the abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 37 45
 
    * - View
-     - Content
+     - File
+     - How it is made
    * - GDS
-     - the whole block, with the lanes and macros merged
+     - ``build/handoff/marne.gds``
+     - the layout flow's merge of the top's routed DEF with the kit's cells
+       and the lanes' GDS, copied
    * - LEF abstract
-     - outline, pins, and obstructions on M1 to M7, with the chip-bus stripes
-       on M7 left open
-   * - Liberty
-     - one view for each mode (``func``, ``shift``) and corner (SS at 0.63 V
-       and 100 C, FF, TT). The setup and hold of the digitizer pins against
-       the clk_s pin include the block's clk_s insertion delay.
-   * - SDC
-     - one file for each mode, with the clocks and port budgets the block was
-       signed off with
-   * - Netlist
-     - Verilog, with the lanes as ``u_lane0`` to ``u_lane7`` and the scan
-       chains stitched
+     - ``build/handoff/marne.lef``, committed as ``handoff/marne.lef``
+     - outline and pins, with obstructions over the whole die on every layer
+       the top uses up to M6, and on M7 everywhere but the chip bus bands
+   * - Verilog netlist
+     - ``build/handoff/marne.v`` and ``build/handoff/marne_lane.v``
+     - the routed netlists of the top and the lane, without fillers and taps;
+       the top instantiates ``marne_lane`` as ``u_lane0`` to ``u_lane7``
    * - SPEF
-     - one for each corner and level, the lane's to be read at each lane
-       instance
-   * - Slack table
-     - worst setup and hold slack for each pair of clk_s, clk_h and clk_q in
-       both directions, at SS and FF, from flat timing of both levels
+     - ``build/handoff/spef/marne_CORNER.spef`` and
+       ``build/handoff/spef/marne_lane_CORNER.spef``, CORNER = SS, TT, FF
+     - extracted from each level's routed DEF by OpenROAD for each corner,
+       with the kit's rules and via resistances, as the sign-off extracts
+       them. The ASAP7 rules hold one model, so the three corners carry the
+       same parasitics. The lane's file is read at each lane instance
+       (``read_spef -path u_laneN``).
+   * - Liberty
+     - ``build/handoff/marne_MODE_CORNER.lib``, MODE = func, shift,
+       committed under ``handoff/``
+     - written from the routed top, with the lanes' timing views and the SPEF
+       of that corner, in a session with that one corner loaded, from the
+       mode's constraints without the input driving cells. The shift views
+       take lane views made in shift mode.
+   * - SDC
+     - ``build/handoff/marne_MODE.sdc``, committed under ``handoff/``
+     - the mode's constraints, read on the routed top with the clock tree
+       built at SS and written back as plain SDC: every clock, generated
+       clock, port budget and mean clock arrival with its value, and nothing
+       sourced from the build machine
 
-The lane's own GDS, LEF and Liberty come along for flat timing only. The SRAM
-views are typical only, so every SRAM figure in the Liberty views and the
-slack table is an estimate.
+The lane's own GDS, LEF and Liberty views stay in the build for flat timing
+only. The SRAM views are typical only, so every SRAM figure in the Liberty
+views is an estimate.
+
+Using the timing views
+----------------------
+
+The views' clock pins (``clk_s``, ``pclk``) carry the block's whole clock
+tree, so the chip propagates its clocks up to the pins. The delay arcs from
+the clock pins to the outputs are nominal and take the chip's own on-chip
+variation derate, as any cell does. The setup and hold arcs of the inputs
+already hold the block's 5% derate on its own clock and data paths. No input
+driver is counted into any arc.
+
+``axis_aclk`` has no arc in the views, because it is a clock that the block
+forwards. Until the views carry it, its delay from the ``clk_s`` pin must be
+taken from flat timing with the netlists and SPEF.
+
+``make check-handoff-models`` times each view at its ports in a session of
+its own and compares every port's worst setup and hold slack with flat
+timing of both routed levels, with the hand-off constraints and SPEF, at the
+same corner and mode. The view's session takes the flat run's driving cells,
+its derates on cell delays and its arrival or required time at each port, so
+that only the view is compared. The check fails on a difference over 10 ps.
+``rst_n`` and ``presetn`` are left out, because their bound ignores the
+clock latency, which no view can keep.
+
+.. list-table:: Worst port slack difference, view minus flat, from ``make check-handoff-models`` on the layouts of runs 016 and 017
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Mode
+     - Corner
+     - Difference (ps)
+     - Port and check
+   * - func
+     - SS
+     - +6.2
+     - ``dig4_data[23]`` setup
+   * - func
+     - TT
+     - +5.1
+     - ``dig4_data[23]`` setup
+   * - func
+     - FF
+     - -4.7
+     - ``dig2_data[23]`` hold
+   * - shift
+     - SS
+     - -9.4
+     - ``scan_out[4]`` setup
+   * - shift
+     - TT
+     - -6.2
+     - ``scan_out[0]`` setup
+   * - shift
+     - FF
+     - -5.5
+     - ``scan_out[11]`` setup
 
 
-Placement and pins
-==================
+Pins, bus bands and supply pins
+===============================
 
-Band n has its digitizer pins on the north edge for n = 0 to 3 and on the
-south edge for n = 4 to 7, over the lane of that band, which spans x = 92m to
-92m + 82 um with m = n mod 4. Their front ends should sit close to these
-pins, because the input budget leaves little for chip wiring. All other
-signal pins are on the east edge between y = 62 and 143 um, with clk_s at the
-middle of that edge.
+The die is |die|. Band n has its digitizer pins on the north edge for n = 0
+to 3 and on the south edge for n = 4 to 7, over the inner end of its lane.
+Their front ends should sit close to these pins, because the input budget
+leaves little for chip wiring. All other signal pins are on the east edge,
+with clk_s at the middle of that edge. The tables below are generated from
+the abstract.
+
+.. include:: integration_pins.rst
 
 
 Clocks
@@ -106,17 +184,19 @@ Routing over the block
 ======================
 
 The block uses M1 to M7, and M8 and above are free. One third of the M7
-tracks are left for chip buses running north to south over the block. The
-plan reserves stripes of 63 tracks (4.032 um) at a pitch of 189 tracks
-(12.096 um) from the west edge, and the LEF abstract gives the exact stripes,
-which carry no block wiring and no supply straps.
+tracks are left for chip buses running north to south over the block, in
+bands 8 um wide at a pitch of 24 um from the west edge (``bus_band_width``
+and ``bus_band_period`` in the top's settings). The bands carry no block
+wiring and no supply straps, and the abstract leaves them open on M7. Their
+positions are in `Open M7 bands`_.
 
 
 Power
 =====
 
-The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, so the chip
-grid can land on every strap from M8. The static IR drop limit of 3% per rail
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, one pair in
+each gap between two bus bands, so the chip grid can land on every strap from
+M8. Their positions are in `Supply pins`_. The static IR drop limit of 3% per rail
 is taken from these pins, 1.0% in the lanes and 2.0% at the top, at the
 typical corner with the sustained workload's power and 2.0 mW a 256x64 macro
 and 1.5 mW a 128x64 macro. The chip's own drop above the M7 pins is outside

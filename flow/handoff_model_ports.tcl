@@ -1,0 +1,162 @@
+# Port slacks of the top's timing view, against those of flat timing at the same corner and mode
+
+source [file join [file dirname [info script]] .. checks kit_views.tcl]
+
+set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
+set tolerance $::env(TOLERANCE_PS)
+set work $::env(WORK)
+need_files $::env(LIBERTY) $::env(FLAT_PORTS) $::env(TOP_NETLIST)
+set_thread_count $::env(THREADS)
+
+# Flat results
+set file [open $::env(FLAT_PORTS)]
+set flat_rows [split [string trim [read $file]] "\n"]
+close $file
+set uncertainty {}
+set periods {}
+set derates {}
+set rows {}
+foreach row $flat_rows {
+    switch -- [lindex $row 0] {
+        uncertainty { dict set uncertainty [lindex $row 1] [lindex $row 2] [lindex $row 3] }
+        period { dict set periods [lindex $row 1] [lindex $row 2] }
+        driver { set driver [lindex $row 1] }
+        derate { lappend derates [lindex $row 1] [lindex $row 2] }
+        port { lappend rows [lrange $row 1 end] }
+        default { check_fail "unread line in $::env(FLAT_PORTS): $row" }
+    }
+}
+if {![llength $rows]} {
+    check_fail "no port rows in $::env(FLAT_PORTS)"
+}
+
+# One instance of the view
+# The wrapper's ports are the top's, taken from the header of its netlist.
+set file [open $::env(TOP_NETLIST)]
+set netlist [read $file]
+close $file
+if {![regexp {(?:^|\n)module marne\s*\(.*?\n\s*endmodule} $netlist header]} {
+    check_fail "no module marne in $::env(TOP_NETLIST)"
+}
+set declarations [regexp -all -inline -line {^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);} $header]
+set names {}
+set wrapper "module marne_view_check (\n"
+set body ""
+foreach {-> direction range list} $declarations {
+    foreach name [split $list ,] {
+        set name [string trim $name]
+        lappend names $name
+        append body "  $direction $range $name;\n"
+    }
+}
+append wrapper "  [join $names {, }]);\n$body  marne u_marne ("
+append wrapper [join [lmap name $names {format ".%s(%s)" $name $name}] ", "]
+append wrapper ");\nendmodule\n"
+set file [open $work/marne_view_check.v w]
+puts $file $wrapper
+close $file
+
+foreach file [corner_liberty_files $::env(PLATFORM_DIR) $corner] {
+    read_liberty $file
+}
+read_liberty $::env(LIBERTY)
+read_verilog $work/marne_view_check.v
+link_design marne_view_check
+
+# Boundary of the flat run
+# The view's arcs hold its clock tree, so its clocks are propagated, as they
+# would be at the chip, with no tree ahead of its pins. The inputs get the
+# flat run's driving cell, and its delay arcs the flat run's derates, as any
+# cell at the chip does; its check arcs already hold the block's own. Each port
+# is timed on the pin clock that its flat clock comes from, over as many cycles
+# as the flat clock's period, and gets the flat external arrival or required
+# time, with the flat capture clock's uncertainty folded in.
+create_clock -name clk_s -period [dict get $periods clk_s] [get_ports clk_s]
+create_clock -name pclk -period [dict get $periods pclk] [get_ports pclk]
+set_propagated_clock [all_clocks]
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell $driver -pin Y [all_inputs]
+foreach {side factor} $derates {
+    set_timing_derate -$side $factor -cell_delay
+}
+proc pin_clock {clock} {
+    return [expr {$clock eq "pclk" ? "pclk" : "clk_s"}]
+}
+foreach row $rows {
+    lassign $row direction name check clock capture boundary slack
+    set pin_clock [pin_clock $clock]
+    set cycles [expr {[dict get $periods $clock] / [dict get $periods $pin_clock]}]
+    if {abs($cycles - round($cycles)) > 1e-3} {
+        check_fail "$clock is no whole multiple of $pin_clock"
+    }
+    set cycles [expr {round($cycles)}]
+    set port [get_ports $name]
+    set side [expr {$check eq "setup" ? "-max" : "-min"}]
+    if {$direction eq "in"} {
+        set margin [dict get $uncertainty $capture $check]
+        set delay [expr {$check eq "setup" ? $boundary + $margin : $boundary - $margin}]
+        set_input_delay -clock $pin_clock $side -add_delay $delay $port
+        set_multicycle_path -setup $cycles -from $port
+        set_multicycle_path -hold [expr {$cycles - 1}] -from $port
+    } else {
+        set edge [expr {$check eq "setup" ? $cycles * [dict get $periods $pin_clock] : 0.0}]
+        set_output_delay -clock $pin_clock $side -add_delay [expr {$edge - $boundary}] $port
+        set_multicycle_path -setup $cycles -to $port
+        set_multicycle_path -hold [expr {$cycles - 1}] -to $port
+    }
+}
+
+# Comparison
+set report [open $::env(OUTPUT) w]
+puts $report [format "%-4s %-20s %-6s %10s %10s %8s" dir port check flat_ps view_ps diff_ps]
+set worst 0.0
+set worst_row ""
+set missing 0
+set over {}
+foreach row $rows {
+    lassign $row direction name check clock capture boundary flat_slack
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set port [get_ports $name]
+    if {$direction eq "in"} {
+        set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    } else {
+        set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    }
+    set view_slack ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$view_slack eq "" || $slack < $view_slack} {
+            set view_slack $slack
+        }
+    }
+    if {$view_slack eq "" || abs($view_slack) > 1e20} {
+        puts $report [format "%-4s %-20s %-6s %10.1f %10s %8s" $direction $name $check $flat_slack none -]
+        puts "CHECK FAIL: $mode $corner $name $check has no path in the view"
+        incr missing
+        continue
+    }
+    set diff [expr {$view_slack - $flat_slack}]
+    puts $report [format "%-4s %-20s %-6s %10.1f %10.1f %8.1f" $direction $name $check $flat_slack $view_slack $diff]
+    if {abs($diff) > $tolerance} {
+        lappend over [list [expr {abs($diff)}] $diff "$name $check"]
+    }
+    if {abs($diff) > abs($worst)} {
+        set worst $diff
+        set worst_row "$name $check"
+    }
+}
+close $report
+
+puts [format "HANDOFF MODEL %s %s: worst port slack difference %+.1f ps (%s), %d port checks, tolerance %s ps" \
+    $mode $corner $worst $worst_row [llength $rows] $tolerance]
+set over [lsort -real -decreasing -index 0 $over]
+foreach item [lrange $over 0 9] {
+    puts [format "CHECK FAIL: %s %s %s differs from flat timing by %+.1f ps" $mode $corner [lindex $item 2] [lindex $item 1]]
+}
+if {[llength $over] > 10} {
+    puts "CHECK FAIL: $mode $corner [llength $over] port checks over the tolerance"
+}
+if {$missing || [llength $over]} {
+    exit 1
+}
