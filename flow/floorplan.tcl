@@ -302,10 +302,20 @@ if {[info exists clock_unit]} {
 
 # East end
 if {[info exists east_units] && [llength $east_units]} {
+    # It starts east of every other region that reaches into the band, so that
+    # no cell stands in two regions.
+    set east_x [expr {$die_width - $east_region_width}]
+    foreach other [$block getRegions] {
+        foreach box [$other getBoundaries] {
+            if {[microns [$box xMax]] > $east_x && [microns [$box yMax]] > $band_bottom && [microns [$box yMin]] < $band_top} {
+                set east_x [snap [expr {[microns [$box xMax]] + $site_width}] $site_width]
+            }
+        }
+    }
+    puts [format "floorplan: east region from x = %.3f um" $east_x]
     set region [odb::dbRegion_create $block east_end]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu [expr {$die_width - $east_region_width}]] [dbu $band_bottom] \
-        [dbu $die_width] [dbu $band_top]
+    odb::dbBox_create $region [dbu $east_x] [dbu $band_bottom] [dbu $die_width] [dbu $band_top]
     set group [odb::dbGroup_create $region east_end]
     foreach name $east_units {
         set members [wrapper_instances $name]

@@ -41,7 +41,7 @@ set lane_reset_size {6.0 2.16}
 # The readout stays out of the east region: it takes its words from the whole
 # accumulator row, and fenced there it overfilled global routing.
 set east_units {u_sequencer u_combiner u_regfile u_apb}
-# It ends short of the lane reset regions of the east lanes, which must not overlap it.
+# The floorplan moves its west edge east of the east lanes' reset regions.
 set east_region_width 54.0
 
 # Pins
@@ -93,9 +93,9 @@ set clock_balance_tolerance 10
 set block_clock_pins {clk_s clk_h}
 # After the tree, each lane's clk_h lag behind its clk_s is trimmed into the
 # windows that the lane's constraints allow at each scene. The trims see
-# estimated wires, and routing then moved every lane's lag 2 to 8 ps down (a
-# trial with the lane's windows as targets), so the targets stand 5 ps above
-# the lane's windows.
+# estimated wires, and routing then moved the lags 2 to 13 ps down in two
+# trials, so they aim 5 ps above the middle of the lane's windows, and into
+# windows 20 ps narrower.
 set block_clock_lag_windows {SS {-32 38} FF {-22 28} SS_shift {-94 -37} FF_shift {-56 -14}}
 # The strong buffers add the least delay, the delay cells the most.
 set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
