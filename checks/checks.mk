@@ -148,7 +148,11 @@ check-cell-mix-bad:
 # Before routing, each level's parasitics are estimated from its placement and the clocks
 # are ideal. After routing, the extracted SPEF of each level is read and the clocks propagate.
 SLACK_BUILD := $(CHECKS_BUILD)/slack_table
-SLACK_SDC := constraints/marne.sdc
+# The routed levels are timed with the hand-off constraints of the top, whose port budgets count
+# from the top's own reference registers as integration sees them. The project's constraints,
+# read on the flat netlist, would take the reference from the mean of every register, the
+# lanes' among them.
+SLACK_SDC = $(if $(filter final,$(CHECK_STAGE)),$(BUILD_ROOT)/handoff/marne_func.sdc,constraints/marne.sdc)
 SLACK_TABLE_DOC := doc/slack_table.rst
 slack_spef = $(if $(filter final,$(CHECK_STAGE)),$(BUILD_ROOT)/$(1)/final.spef,$(SLACK_BUILD)/$(1).spef)
 estimate_spef = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(1) SPEF=$(2) NETLIST=$(3) \
@@ -241,7 +245,7 @@ check-lane-boundary:
 	done; wait
 	@status=0; for scene in $(BOUNDARY_SCENES); do \
 	    log=$(BOUNDARY_BUILD)/$${scene%,*}-$${scene#*,}.log; \
-	    grep -h -e "^LANE SDC" -e "^SPREAD" -e "^CHECK" $$log || true; \
+	    grep -h -e "^LANE SDC" -e "^SPREAD" -e "^REFERENCE" -e "^CHECK" $$log || true; \
 	    grep -q "^CHECK PASS" $$log || { echo "CHECK FAIL: $$log"; status=1; }; \
 	done; exit $$status
 

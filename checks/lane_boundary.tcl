@@ -134,6 +134,46 @@ foreach pin $register_pins {
     }
 }
 
+# Reference of the digitizer ports
+# The top's port budgets count from the register nearest the mean clk_s arrival of the top's
+# own registers, the divider's counter among them, and the digitizer front ends launch
+# against it. Beside it stands the mean arrival at the lanes' digitizer input registers.
+if {$mode eq "func"} {
+    set top_arrivals {}
+    foreach pin $register_pins {
+        set name [get_full_name [$pin instance]]
+        if {[string first / $name] >= 0} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        if {[regexp {\(clk_s \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
+            lappend top_arrivals [list $name [expr {($early + $late) / 2.0}]]
+        }
+    }
+    if {![llength $top_arrivals]} {
+        check_fail "no clk_s registers at the top"
+    }
+    set total 0.0
+    foreach item $top_arrivals {
+        set total [expr {$total + [lindex $item 1]}]
+    }
+    set top_mean [expr {$total / [llength $top_arrivals]}]
+    set nearest [lindex [lsort -real -index 1 [lmap item $top_arrivals {list [lindex $item 0] [expr {abs([lindex $item 1] - $top_mean)}] [lindex $item 1]}]] 0]
+    set input_total 0.0
+    set input_count 0
+    foreach clock_pin [get_pins -quiet {u_lane*/u_input.beat0_*/CLK}] {
+        lassign [arrival $clock_pin] early late
+        set input_total [expr {$input_total + ($early + $late) / 2.0}]
+        incr input_count
+    }
+    if {$input_count == 0} {
+        check_fail "no digitizer input registers"
+    }
+    puts [format "REFERENCE %s: clk_s at %s %.1f ps (top registers' mean %.1f ps over %d); lanes' digitizer input registers' mean %.1f ps over %d" \
+        $corner [lindex $nearest 0] [lindex $nearest 2] $top_mean [llength $top_arrivals] \
+        [expr {$input_total / $input_count}] $input_count]
+}
+
 set control_ports {ctl_arm ctl_tpl_we ctl_tpl_addr[*] ctl_tpl_data[*] rst_h_n}
 set faults {}
 set lag_low {}

@@ -41,11 +41,12 @@ set_clock_uncertainty -setup $setup_h [get_clocks clk_h]
 set_clock_uncertainty -hold 10 [get_clocks clk_h]
 
 # clk_h leaves the divider behind its flop and output cell, and clk_s behind a replica of that
-# path, so clk_h may lag or lead clk_s at the lane pins by a few tens of ps. Each window is the
-# lag range that flat timing of the routed top gave over all eight lanes at that corner and mode
-# (make check-lane-boundary), early against late arrivals from the trunk's end with the derate
-# on both paths, widened by 5 ps on each side. In shift mode the divider flop is bypassed while
-# the replica stays, so clk_h leads by the replica's delay.
+# path, so clk_h may lag or lead clk_s at the lane pins by a few tens of ps. Each window holds
+# the lag ranges that flat timing of two routed tops gave over all eight lanes at that corner
+# and mode (make check-lane-boundary), early against late arrivals from the trunk's end with
+# the derate on both paths, with 5 to 10 ps to spare: the top trims each lane's lag on
+# estimated wires, and routing moved the lags by 2 to 13 ps. In shift mode the divider flop
+# is bypassed while the replica stays, so clk_h leads by the replica's delay.
 #
 # The control ports come from the top's boundary registers and reset stages beside the lane.
 # Their minimum input delay is the earliest control data that the same flat timing gave after
@@ -53,12 +54,12 @@ set_clock_uncertainty -hold 10 [get_clocks clk_h]
 # because the lane's own analysis shifts the reference early and the capture late by the
 # window, while the top launches these ports on clk_h itself.
 switch -glob -- $marne_mode,$marne_corner {
-    func,FF* - func,BC*   { set lag {-27 23};  set control_min 60 }
-    func,TT* - func,TC*   { set lag {-29 27};  set control_min 80 }
-    func,*                { set lag {-37 33};  set control_min 120 }
-    shift,FF* - shift,BC* { set lag {-61 -19}; set control_min 55 }
-    shift,TT* - shift,TC* { set lag {-73 -27}; set control_min 75 }
-    shift,*               { set lag {-99 -42}; set control_min 115 }
+    func,FF* - func,BC*   { set lag {-37 33};  set control_min 70 }
+    func,TT* - func,TC*   { set lag {-39 37};  set control_min 90 }
+    func,*                { set lag {-47 43};  set control_min 135 }
+    shift,FF* - shift,BC* { set lag {-71 -9};  set control_min 65 }
+    shift,TT* - shift,TC* { set lag {-83 -17}; set control_min 85 }
+    shift,*               { set lag {-109 -32}; set control_min 130 }
 }
 if {!$marne_views} {
     set_clock_latency -source -early [lindex $lag 0] [get_clocks clk_h]
@@ -91,8 +92,11 @@ foreach clock {clk_s clk_h} {
 }
 
 # Digitizer interface
+# The lane keeps 10 ps of hold margin at these inputs: flat timing of the routed top read their
+# hold 10 ps worse than the top's timing on the lane's view, which meets its own margin without
+# buffers of its own on these nets.
 set digitizer [get_ports {dig_data[*] dig_valid dig_trig}]
-set_input_delay {*}$mean_arrival(clk_s) -min 0 $digitizer
+set_input_delay {*}$mean_arrival(clk_s) -min -10 $digitizer
 set_input_delay {*}$mean_arrival(clk_s) -max 330 $digitizer
 
 # Control interface

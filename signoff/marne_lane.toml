@@ -24,7 +24,10 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Lane to top boundary: registers on both sides, 1,000 ps of the clk_h period to the top
+# Lane to top boundary: registers on both sides, 1,000 ps of the clk_h period to the top.
+# The control ports' minimum input delay and the result ports' minimum output delay come
+# from flat timing of the routed top, less the lag window's width that the lane's own
+# analysis adds (make check-lane-boundary holds the top to them); the values are those at SS.
 [[timing.port]]
 name = ["dig_*"]
 modes = ["func"]
@@ -33,7 +36,7 @@ input_ns = [0.0, 0.33]
 [[timing.port]]
 name = ["ctl_*", "rst_h_n"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.135, 1.0]
 
 [[timing.port]]
 name = ["rst_s_n"]
@@ -43,13 +46,23 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["rec_*", "est_*"]
 modes = ["func"]
-output_ns = [0.0, 1.0]
+output_ns = [0.09, 1.0]
 
-# Scan shift: every port on its chain's clock
+# Scan shift: every port on its chain's clock; the boundary ports as above
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.13, 0.33]
+output_ns = [0.077, 1.0]
+
+[[timing.port]]
+name = ["dig_*", "rst_s_n", "scan_*"]
+modes = ["shift"]
 input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 1.0]
 
 [[inserted]]
