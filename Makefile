@@ -43,7 +43,7 @@ MODEL_PACKAGES := tb/model/marne_model_pkg.sv tb/model/marne_top_model_pkg.sv
 
 include tools/make.mk
 
-.PHONY: all synth sim equivalence ci ci-lock ci-layout ci-layout-check-bad signoff lags clean FORCE
+.PHONY: mutant-proofs all synth sim equivalence ci ci-lock ci-layout ci-layout-check-bad signoff lags clean FORCE
 all: synth
 
 # Content stamps
@@ -126,7 +126,7 @@ TESTS_marne_lane := basic sweep ties extremes invalid spacing arm reset reset_s 
 BENCH_marne := marne_tb
 BENCH_FILES_marne := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)) \
     $(MEMORY_MODELS) $(MODEL_PACKAGES) tb/marne_tb_pkg.sv tb/marne_tb.sv
-TESTS_marne := workload gearbox discard count backpressure apb reset_core reset_apb reset_both
+TESTS_marne := workload gearbox discard count spacing backpressure apb reset_core reset_apb reset_both
 SEED := 1
 
 sim-%:
@@ -221,6 +221,10 @@ signoff: synth layout handoff
 
 clean:
 	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) lags sim stamps)
+
+# Proofs that the mutants which survive the benches change no output (about 9 minutes)
+mutant-proofs:
+	tests/cases/mutant_proofs/run.sh $(BUILD_ROOT)/mutant_proofs
 
 # Pictures of the routed layouts for the documents
 # doc/images/marne_layout.png (README) and doc/images/marne_lane_layout.png (plan) are

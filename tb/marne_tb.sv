@@ -129,6 +129,9 @@ module marne_tb;
     bit           aclk_last = 1'b0;
     longint       event_start [0:7];
     real          event_delay [0:7];
+    int           event_peak [0:7];
+    int           event_pattern [0:7];
+    int           event_skew [0:7];
     longint       marker_beat [0:7];
     invalid_t     invalid_list [$];
     sample_t      history_sample [0:7][0:4095][0:3];
@@ -300,6 +303,9 @@ module marne_tb;
             if (!cfg.mark_only) begin
                 event_start[b] = beat + cfg.start_delay[b];
                 event_delay[b] = cfg.delay[b];
+                event_peak[b] = cfg.peak[b];
+                event_pattern[b] = cfg.pattern[b];
+                event_skew[b] = cfg.skew[b];
             end
             if (cfg.invalid_beat[b] != NO_BEAT) begin
                 invalid.band = b;
@@ -335,7 +341,8 @@ module marne_tb;
             relative = beat - event_start[b];
             for (int i = 0; i < 4; i++) begin
                 if (relative >= 0 && relative < 16)
-                    value = window_sample(seed, b, event_delay[b], beat, int'(relative) * 4 + i, i);
+                    value = stimulus_sample(seed, b, event_delay[b], event_peak[b], event_pattern[b],
+                                            event_skew[b], beat, int'(relative) * 4 + i, i);
                 else
                     value = clamp_sample(content_sample(seed, b, beat, i));
                 dig_data[b][8 * i +: 8] = value;
@@ -1134,6 +1141,71 @@ module marne_tb;
         wait_readout_done(READOUT_BEATS * 4 + 2000);
         check(triggers_accepted == 12, $sformatf("stimulus: %0d of 12 spaced triggers accepted", triggers_accepted));
         apb_expect(REG_DISCARDS, 32'd0);
+        estimate_bank();
+    endtask
+
+    task automatic wait_bank_idle();
+        bit [31:0] status;
+        for (int attempt = 0; attempt < 100; attempt++) begin
+            apb_read(REG_STATUS, status);
+            if (status[1:0] == 2'b00)
+                return;
+        end
+        fail("bank still active after RUN was cleared");
+    endtask
+
+    // Lane estimates at every peak index, seen through the phase
+    // Every lane takes a unit-impulse template, and in each pair of acquisitions seven lanes get
+    // designed windows while the eighth sets its fraction so that the offset sum sits on the
+    // upper and then on the lower rounding edge of the mean. A lane estimate that is wrong by
+    // any amount then moves the phase of at least one acquisition of the pair. Each lane meets
+    // both value patterns at each of the 22 inner peak indices.
+    task automatic estimate_bank();
+        localparam int PAIRS = 52;
+        localparam int COMBINATIONS = 2 * (LAGS - 2);
+        int turns [0:7] = '{0, 0, 0, 0, 0, 0, 0, 0};
+        int combination;
+        int tuning_band;
+        longint beat;
+        trigger_cfg_t cfg;
+
+        set_run(1'b0);
+        wait_bank_idle();
+        for (int b = 0; b < 8; b++)
+            for (int i = 0; i < 64; i++)
+                templates[b][i] = (i == 32) ? 8'sd1 : 8'sd0;
+        tuner.references = templates;
+        write_templates();
+        start_bank(2 * PAIRS);
+        wait_armed();
+        beat = next_trigger_beat(0);
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            tuning_band = pair % 8;
+            cfg = plain_trigger();
+            cfg.wanted = OUTCOME_ACCEPT;
+            cfg.discard_expect = 0;
+            cfg.peak[tuning_band] = LAGS / 2;
+            cfg.pattern[tuning_band] = 2;
+            for (int b = 0; b < 8; b++) begin
+                if (b != tuning_band) begin
+                    combination = (turns[b] + 5 * b) % COMBINATIONS;
+                    cfg.peak[b] = combination % (LAGS - 2) + 1;
+                    cfg.pattern[b] = combination / (LAGS - 2);
+                    turns[b]++;
+                end
+            end
+            for (int side = 0; side < 2; side++) begin
+                tuner.tune_skew(beat, cfg, side == 0, tuning_band);
+                check(tuner.tuned, $sformatf("stimulus: estimate pair %0d not tuned to its %s edge",
+                                             pair, side == 0 ? "upper" : "lower"));
+                trigger_at(beat, cfg);
+                beat = next_trigger_beat(beat + 256);
+            end
+        end
+        for (int b = 0; b < 8; b++)
+            check(turns[b] >= COMBINATIONS, $sformatf("stimulus: lane %0d met %0d of %0d peak index and pattern combinations",
+                                                      b, turns[b], COMBINATIONS));
+        wait_readout_done(READOUT_BEATS * 4 + 2000);
     endtask
 
     task automatic test_backpressure();
@@ -1602,6 +1674,9 @@ module marne_tb;
             dig_trig[b] = 1'b0;
             event_start[b] = -100000;
             event_delay[b] = 0.0;
+            event_peak[b] = NO_PEAK;
+            event_pattern[b] = 0;
+            event_skew[b] = 0;
             marker_beat[b] = -100000;
         end
         if (!$value$plusargs("test=%s", test_name))
