@@ -49,17 +49,18 @@ set_clock_uncertainty -hold 10 [get_clocks clk_h]
 # is bypassed while the replica stays, so clk_h leads by the replica's delay.
 #
 # The control ports come from the top's boundary registers and reset stages beside the lane.
-# Their minimum input delay is the earliest control data that the same flat timing gave after
-# the lane's mean clk_h arrival, plus the window's width, less 15 ps. The width is added back
-# because the lane's own analysis shifts the reference early and the capture late by the
-# window, while the top launches these ports on clk_h itself.
+# Flat timing of the routed top gave their earliest data at FF 7.9 ps after the lane's mean
+# clk_h arrival; less 15 ps, every corner assumes data from 10 ps before that mean. The lane's
+# own analysis shifts the reference early and the capture late by the window, while the top
+# launches these ports on clk_h itself, so the minimum input delay is the window's width less
+# those 10 ps.
 switch -glob -- $marne_mode,$marne_corner {
-    func,FF* - func,BC*   { set lag {-37 33};  set control_min 70 }
-    func,TT* - func,TC*   { set lag {-39 37};  set control_min 90 }
-    func,*                { set lag {-47 43};  set control_min 135 }
-    shift,FF* - shift,BC* { set lag {-71 -9};  set control_min 65 }
-    shift,TT* - shift,TC* { set lag {-83 -17}; set control_min 85 }
-    shift,*               { set lag {-109 -32}; set control_min 130 }
+    func,FF* - func,BC*   { set lag {-37 33};  set control_min 60 }
+    func,TT* - func,TC*   { set lag {-39 37};  set control_min 65 }
+    func,*                { set lag {-47 43};  set control_min 80 }
+    shift,FF* - shift,BC* { set lag {-71 -9};  set control_min 50 }
+    shift,TT* - shift,TC* { set lag {-83 -17}; set control_min 55 }
+    shift,*               { set lag {-109 -32}; set control_min 65 }
 }
 if {!$marne_views} {
     set_clock_latency -source -early [lindex $lag 0] [get_clocks clk_h]

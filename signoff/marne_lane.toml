@@ -36,7 +36,7 @@ input_ns = [0.0, 0.33]
 [[timing.port]]
 name = ["ctl_*", "rst_h_n"]
 modes = ["func"]
-input_ns = [0.135, 1.0]
+input_ns = [0.08, 1.0]
 
 [[timing.port]]
 name = ["rst_s_n"]
@@ -52,7 +52,7 @@ output_ns = [0.09, 1.0]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.13, 0.33]
+input_ns = [0.065, 0.33]
 output_ns = [0.077, 1.0]
 
 [[timing.port]]
