@@ -211,12 +211,14 @@ ci-early-marne: $(BUILD_ROOT)/marne/synth.v
 # Every level from its sources to GDS, the sign-off command on each, one at a
 # time, then the project's own checks on the routed layouts and their failing
 # cases. Each runs whatever came before it; any failure fails the target.
-# SIGNOFF_FLAGS may add --release or --record.
+# SIGNOFF_FLAGS may add --release or --record; SIGNOFF_JOBS and CHECK_JOBS set the parallel jobs.
 SIGNOFF_FLAGS :=
+SIGNOFF_JOBS = $(THREADS)
+CHECK_JOBS := 3
 signoff: synth layout handoff
 	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks checks-bad || status=1; \
 	exit $$status
 
 clean:
