@@ -124,16 +124,19 @@ set_output_delay {*}$mean_arrival(clk_h) -max 1000 $results
 
 # Scan interface
 # The layout stitches chains 0 to 2 on clk_h and chain 3 on clk_s, so each chain's ports are
-# timed on its own clock. scan_mode is unread in the lane and has a delay only so that no
-# input is left without one.
+# timed on its own clock. The top times the scan outputs' hold on the lane's view, so the clk_h
+# chains get the window's width back as the result ports do. scan_mode is unread in the lane
+# and has a delay only so that no input is left without one.
 set chain_clocks {clk_h clk_h clk_h clk_s}
+set chain_output_min [dict create clk_h [expr {[lindex $lag 1] - [lindex $lag 0]}] clk_s 0]
 set_input_delay {*}$mean_arrival(clk_s) -min 0 [get_ports scan_mode]
 set_input_delay {*}$mean_arrival(clk_s) -max 3000 [get_ports scan_mode]
 for {set chain 0} {$chain < 4} {incr chain} {
     set chain_clock [lindex $chain_clocks $chain]
     set_input_delay {*}$mean_arrival($chain_clock) -min 0 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$mean_arrival($chain_clock) -max 3000 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$mean_arrival($chain_clock) -min 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$mean_arrival($chain_clock) -min [dict get $chain_output_min $chain_clock] \
+        [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$mean_arrival($chain_clock) -max 3000 [get_ports "scan_out\[$chain\]"]
 }
 if {$marne_mode eq "shift"} {

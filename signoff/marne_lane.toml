@@ -61,7 +61,7 @@ modes = ["shift"]
 input_ns = [0.0, 0.33]
 
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_out[3]"]
 modes = ["shift"]
 output_ns = [0.0, 1.0]
 
