@@ -218,7 +218,7 @@ check-clock-tree-%:
 	$(call run_logged,$(call clock_tree,$*,$(or $(CLOCK_SDC),$(CLOCK_SDC_$*))),$(CLOCK_BUILD)/$*/run.log)
 	grep -h -e "^SS " -e "FIGURE" -e "CHECK" $(CLOCK_BUILD)/$*/run.log
 
-# The bad case adds 500 ps of clk_s source latency to the lane's constraints
+# The bad case adds 600 ps of clk_s source latency to the lane's constraints
 check-clock-tree-bad:
 	$(call must_fail,$(CHECK_MAKE) check-clock-tree-marne_lane CLOCK_SDC=tests/cases/clock_tree_bad/marne_lane.sdc \
 	    CLOCK_BUILD=$(CHECKS_BUILD)/clock_tree_bad,$(CHECKS_BUILD)/clock_tree_bad.log,clk_s insertion [0-9.]* ps over)

@@ -59,14 +59,15 @@ def main():
 
     if args.stage == "final":
         basis = ("the routed netlists of the top and the lane, with the extracted parasitics of each "
-                 "and propagated clocks.")
+                 "and propagated clocks, under the top's functional hand-off constraints, in which the "
+                 "port budgets count from the top's own reference registers.")
     else:
         basis = ("the placed netlists of the top and the lane, with parasitics estimated from placement "
                  "and ideal clocks, so the hold figures and those between clocks are provisional until "
                  "the clock tree is built.")
     title = "Slack by clock pair"
     paragraph = ("Worst setup and hold slack between the core clocks, from flat timing of the top with "
-                 "all eight lanes linked in, under the functional constraints of the top. The figures "
+                 "all eight lanes linked in. The figures "
                  "come from " + basis + " Each corner is timed in a session of its own, and every path "
                  "that the constraints time between the two clocks counts, port paths included. "
                  "This file is written by ``make slack-table-doc``.")

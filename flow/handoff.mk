@@ -128,13 +128,15 @@ handoff-commit: $(HANDOFF_VIEWS)
 # run's driving cells, derates and port boundary, so the comparison measures
 # the view alone.
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
+# A view may read a port at most 10 ps better and 25 ps worse than flat timing
 HANDOFF_TOLERANCE_PS := 10
+HANDOFF_PESSIMISM_PS := 25
 handoff_flat_ports = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) SIGNOFF_MODE=$(1) \
     SDC=$(HANDOFF_DIR)/marne_$(1).sdc TOP_NETLIST=$(HANDOFF_DIR)/marne.v LANE_NETLIST=$(HANDOFF_DIR)/marne_lane.v \
     TOP_SPEF=$(HANDOFF_DIR)/spef/marne_$(2).spef LANE_SPEF=$(HANDOFF_DIR)/spef/marne_lane_$(2).spef \
     OUTPUT=$(HANDOFF_CHECK)/flat_$(1)_$(2).ports $(PNR) flow/handoff_flat_ports.tcl
 handoff_view_ports = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) SIGNOFF_MODE=$(1) \
-    TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) LIBERTY=$(3) FLAT_PORTS=$(HANDOFF_CHECK)/flat_$(1)_$(2).ports \
+    TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_PESSIMISM_PS) LIBERTY=$(3) FLAT_PORTS=$(HANDOFF_CHECK)/flat_$(1)_$(2).ports \
     TOP_NETLIST=$(HANDOFF_DIR)/marne.v WORK=$(4) OUTPUT=$(4)/view_$(1)_$(2).rpt $(PNR) flow/handoff_model_ports.tcl
 
 define handoff_check_rule
