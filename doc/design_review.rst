@@ -9,7 +9,8 @@ Every finding below held for the plan it was found in, and *Marne-ETS design
 specification* and *Marne-ETS interface* describe the design after the fixes.
 The last column names the testbench runs (``marne_tb`` for the top,
 ``marne_lane_tb`` for the lane, selected by ``+test``) and our own scripts that
-cover each finding.
+cover each finding. Figures in the table are those of the release layout,
+built from the scripts and RTL of commit ``24eeb58`` (runs 026 to 028).
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +126,9 @@ cover each finding.
      - Each macro clock pin is driven one buffer level above its launching
        registers' leaves, about 40 ps early. The remaining hold buffers are in
        the top's size. As built, each SRAM has a clock buffer of its own that
-       taps the tree two levels above those leaves.
+       taps the tree two levels above the leaves of its launching registers,
+       which are found through three cells of logic with buffers and
+       inverters not counted, so all sixteen accumulator macros tap near them.
      - top clock tree and hold repair run, buffer count and FF hold slack
    * - DR-13
      - The first center band reached 48% top utilization, not 52%, under any
@@ -133,8 +136,10 @@ cover each finding.
      - medium
      - Utilization is cells and macros over the core less the lane
        footprints, with one central hold-buffer row above the accumulator
-       row, on a die of about 358 x 205 um.
-     - floorplan check
+       row. The die is fixed at 359.424 x 222.21 um (52.0% at the top, 56.0%
+       in the 82.08 x 62.91 um lane), within the outline limits of 80,000
+       and 5,200 um2.
+     - floorplan check, the sign-off's die-area goals
    * - SR-1
      - With a count of 1 and a trigger every 128 clk_h cycles, two more
        records are captured before the first is counted. They are added to
@@ -168,12 +173,15 @@ cover each finding.
        lane input registers, about 500 ps after the clk_s pin. Counted from
        the pin, hold fails and lanes capture different beats.
      - high
-     - Input delays count from the mean clk_s arrival at the lane input
-       registers, reported per corner in the timing views, and the front ends
-       launch from a clock balanced to it. At the top every clk_s register but
+     - Input delays count from the clk_s arrival at the top register nearest
+       the mean of the top's clk_s registers, named as reference pin in the
+       hand-off constraints (421.6 ps at SS, 270.7 ps at FF, within 10 ps of
+       the lane input registers' mean), and the front ends launch from a clock
+       balanced to it. At the top every clk_s register but
        the divider's counter takes the replica's output, so one tree balances
        them with the lanes' registers, and each digitizer port has a buffer in
        a strip of rows off the die edge, where hold repair pads what the
        balance leaves.
      - the clocks check of the sign-off command (port registers near the
-       mean arrival), flat timing slack table
+       mean arrival), flat timing slack table on the hand-off constraints,
+       ``make check-lane-boundary``

@@ -207,13 +207,37 @@ are asynchronous.
 Digitizer timing reference
 --------------------------
 
-The digitizer input delays count from the mean arrival of clk_s at the lane
-input registers of all eight lanes, not from the clk_s pin. The block reports
-this arrival for each corner with its timing views. The front ends must
-launch from a clock balanced to it, so that each beat is launched at the same
-time as the lane input registers capture the previous one. This reference is
-agreed with chip integration. The lane input registers lie within 30 ps of
-their mean arrival at every corner.
+The digitizer input delays count from one register of the clock unit, the
+top's clk_s register nearest the mean clk_s arrival of the top's own
+registers. The hand-off constraints name it as the reference pin of every
+digitizer port. Its clk_s arrival from the clk_s pin is the reference against
+which the front ends must launch. The mean arrival at the lanes' digitizer
+input registers is given beside it.
+
+.. list-table:: Digitizer reference, flat timing of the routed layout (run 025, rebuilt unchanged by the release run)
+   :header-rows: 1
+   :widths: 16 42 21 21
+
+   * - Corner
+     - Reference register
+     - Reference arrival (ps)
+     - Input registers' mean (ps)
+   * - SS
+     - ``u_crg.gen_lane_reset[3].stage_s[1]``
+     - 421.6 (395.9 to 447.4)
+     - 411.6
+   * - FF
+     - ``u_crg.gen_lane_reset[3].stage_s[1]``
+     - 270.7 (254.4 to 287.0)
+     - 263.4
+
+The range is early to late with the 5% derate. The reference is not the mean
+that the sign-off's helper computes over every clk_s register of the top,
+because that mean counts the divider's two counter flops, which the trunk
+clocks ahead of the tree (406.5 ps at SS, 262.0 ps at FF). The front ends must
+launch from a clock balanced to the reference, so that each beat is launched
+at the same time as the lane input registers capture the previous one.
+``make check-lane-boundary`` prints these figures for the built layout.
 
 
 Digitizer input

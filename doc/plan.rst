@@ -208,8 +208,12 @@ and to every top clk_s sink outside the clock unit therefore passes through a
 replica of the divider's output path. The replica is the same AO22 cell, with
 its select tied so that clk_s passes, behind a delay matched to the counter
 register's clock-to-output at SS. What remains of the clk_h lag at each corner
-is measured on the placed clock unit and written into the lane constraints as
-clk_h source latency, so that the lane's own timing and hold repair see it.
+is written into the lane constraints as clk_h source latency, a window that
+holds the lag ranges which flat timing of the routed top gave over all lanes,
+early against late arrivals from the trunk's end with the derate on both
+paths, with 3 to 13 ps to spare (at FF -37 to 33 ps in func). The lane's own
+timing and hold repair therefore see it, and ``make check-lane-boundary``
+holds every routed top to it.
 
 Scan shift
 ----------
@@ -627,7 +631,8 @@ level (44,000 a lane and 34,000 for the top). At most 35% of the cells at each
 level may be SLVT.
 
 The built design differs from this budget. A lag unit synthesizes to about 500
-cells, so even at LAGS 24 the lane is 15,765 cells after synthesis. The top's
+cells, so even at LAGS 24 the lane is 15,765 cells after its first synthesis
+(15,723 with the final lane constraints, which the outline does not follow). The top's
 own logic is 23,092 cells, more than planned, mostly in the eight aligners.
 The floorplan below is sized from these counts.
 
@@ -871,15 +876,23 @@ The layout builds the tree in these steps, each in the clock tree stage:
   the lane's timing view, so the top's registers are balanced to the lanes'
   registers. The lane spines are therefore built by the tree builder, not as
   the matched H-trees above.
-* The lanes' clk_h then still lags their clk_s by 35 to 50 ps at SS, mostly
-  because the replica's delay cell is faster than the counter flop and its
-  inverter. Each lane gets one buffer ahead of its clk_s pin, of the cell that
-  brings the lag nearest the middle of the windows that the lane constraints
-  allow in both modes at SS and FF.
+* Every clock cell of both levels is SLVT: trunk, tree, root, balance and
+  pin buffers, the SRAM clock buffers, and the divider's counter flops,
+  inverters, output cells and replica, which are swapped in place. That took
+  the insertion at SS from 752 ps to 471 ps, at 0.1% of the cells.
+* The clk_q tree, which has no lane sinks, gets delay cells behind the
+  divider's clk_q output until its mean arrival meets clk_h's at SS.
+* The lanes' clk_h then still lags their clk_s by 10 to 50 ps at SS. Each lane
+  gets at most one buffer ahead of a clock pin, of the cell that brings the
+  lag range, early against late from the trunk's end, nearest the middle of
+  the lane constraints' windows in both modes at SS and FF. The trims see
+  estimated wires, and routing moved the lags by 2 to 13 ps, so they aim 5 ps
+  above the windows' middles.
 * The SRAM clock pins are off the tree while it is built. Each is then driven
   by a buffer of its own beside the pin, which taps the tree two levels above
-  the leaves of most of its launching registers, so that the SRAM is clocked
-  one buffer level ahead of them and its wire loads none of their branches.
+  the leaves of most of its launching registers (found through three cells of
+  logic, buffers and inverters not counted), so that the SRAM is clocked one
+  buffer level ahead of them and its wire loads none of their branches.
 
 The digitizer ports are not wired straight into the lanes: each lane row
 stands 5.4 um off its die edge, and that strip of rows holds one buffer for
