@@ -242,7 +242,7 @@ is taken from these pins, 1.0% in the lanes and 2.0% at the top, at the
 typical corner with the sustained workload's power and 2.0 mW a 256x64 macro
 and 1.5 mW a 128x64 macro. The chip's own drop above the M7 pins is outside
 this budget. The sign-off measured 0.25% in a lane (run 027) and 0.95% at
-the top (run 026), at 116.0 mW for the block, of which 106.6 mW are the SRAMs at the
+the top (runs 026 and 028), at 116.0 mW for the block, of which 106.6 mW are the SRAMs at the
 figures above. The SRAM figures rest on typical-only models and are estimates,
 as are the SRAM timing arcs in the Liberty views.
 

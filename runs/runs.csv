@@ -16,3 +16,14 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 015,2026-12-23,marne,route,142.4,0.0,3.3,0,0,,"scan_mode chained by lane column, 15% slew margin at the placement stages, empty rows under the channel blockages for the row heights the lanes leave out; own checks: insertion clk_h 752.2 ps (over 700), flat hold -9.9 ps at FF inside lane 6"
 016,2026-12-23,marne_lane,sign-off,95.2,0.0,5.7,0,0,2968.8,"SIGNOFF PASS with --record on the lane laid out again for run 015; figures equal to run 010"
 017,2026-12-23,marne,sign-off,139.3,0.0,4.9,0,0,5568.9,"SIGNOFF PASS with --record on run 015 and the lane of run 016: 29 checks pass; IR 0.95%, 115.2 mW"
+018,2026-12-23,marne,route,233.5,0.0,2.7,0,0,,"SLVT clock cells in both levels, fixed outline; own checks: insertion clk_h 498.7 ps; lane boundary fails at FF (lag -21.7 to 17.4 ps against +-15)"
+019,2026-12-23,marne,route,246.6,0.0,3.0,0,0,,"lane windows from run 018 plus 5 ps, control ports' minimum input delay from flat timing, clk_q held to clk_h; flat clk_s-clk_h hold at FF +16.3 ps; lanes 1 and 7 1.2 ps out of their windows after routing"
+020,2026-12-23,marne_lane,sign-off,,,-0.1,0,0,,"whole run on run 019's lane, stopped: output_hold/func/FF at est_valid -0.085 ps, port budgets under the new minimum delays"
+021,2026-12-23,marne,route,229.3,0.0,2.8,0,0,,"result ports get the window back, trims 5 ps above the windows, top hold margin 10 ps; lags of lanes 0, 4, 7 up to 6 ps out after routing"
+022,2026-12-23,marne_lane,sign-off,72.1,0.0,6.8,0,0,2920.7,"SIGNOFF PASS with --record on run 021's lane"
+023,2026-12-23,marne,sign-off,,,,0,0,,"whole run on run 021, stopped before drc: placement fails (east region overlapping lane 7's reset region, 12 cells); all other checks that ran pass"
+024,2026-12-23,marne,route,219.6,0.0,6.7,0,0,,"windows 10 ps wider each side, 10 ps digitizer hold margin in the lane, east region moved; every lag inside its window, control data 6 ps early at SS"
+025,2026-12-23,marne,route,219.8,0.0,7.0,0,0,,"one control rule from FF; every own check passes: insertion 470.6 ps, skew 34.2 / 27.0 ps, flat hold +8.6 ps at FF"
+026,2026-12-23,marne_lane,sign-off,59.4,0.0,-9.3,0,0,2965.1,"make signoff on a clean clone of f893d62: lane FAIL (output_hold/shift/FF at scan_out[2]), top FAIL on levels only; two own checks failed (clock-tree bad case, hand-off view bound)"
+027,2026-12-23,marne,sign-off,223.3,0.0,6.0,0,0,5838.4,"make signoff at 24eeb58 on run 026's build, with --record: SIGNOFF PASS at both levels (lane setup +59.4 ps, hold +5.7 ps); every own check and failing case passes"
+028,2026-12-23,marne,release,223.3,0.0,6.0,0,0,5838.4,"signoff run --release on run 027's build: lane SIGNOFF PASS (28 passed), top SIGNOFF PASS (31 passed, IR 0.95%, 116.0 mW)"

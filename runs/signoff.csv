@@ -1,27 +1,27 @@
 name,figure,value
 marne,bench_acq_interval_cycles,128
-marne,cell_area_um2,5568.92
+marne,cell_area_um2,5838.37
 marne,core_area_um2,79867.6
 marne,die_area_um2,79867.6
 marne,excepted_endpoints,380
 marne,exceptions,17
-marne,hold_slack_ns,0.004904
+marne,hold_slack_ns,0.006031
 marne,max_delays_ns,15.8333
 marne,period_ns,0.833333
-marne,power_mw,115.2
-marne,setup_slack_ns,0.139321
+marne,power_mw,116.025
+marne,setup_slack_ns,0.223332
 marne,synth_cells,23092
 marne,timed_endpoints,36188
-marne,wire_length_um,636294
-marne_lane,cell_area_um2,2968.84
+marne,wire_length_um,693349
+marne_lane,cell_area_um2,2965.11
 marne_lane,core_area_um2,4855.14
 marne_lane,die_area_um2,5163.65
 marne_lane,excepted_endpoints,8
 marne_lane,exceptions,3
-marne_lane,hold_slack_ns,0.005707
+marne_lane,hold_slack_ns,0.005691
 marne_lane,period_ns,0.833333
-marne_lane,power_mw,4.10597
-marne_lane,setup_slack_ns,0.095154
-marne_lane,synth_cells,15765
+marne_lane,power_mw,4.20806
+marne_lane,setup_slack_ns,0.059436
+marne_lane,synth_cells,15723
 marne_lane,timed_endpoints,18350
-marne_lane,wire_length_um,90786
+marne_lane,wire_length_um,91876.6

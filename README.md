@@ -8,59 +8,62 @@ eight offsets into the acquisition's phase and per-band shifts, aligns and adds 
 accumulates the stitched 512-sample record into one of sixteen phase bins in sixteen SRAMs.
 The bins are streamed out over AXI4-Stream, and the block is controlled over APB4.
 
-![Top level floorplan](doc/images/marne_layout.png)
+![Routed top level](doc/images/marne_layout.png)
 
-The picture shows the top's floorplan as placed in run 015 (made by `flow/picture.tcl` through
-`make readme-picture`): two rows of four lanes, each a 5.4 um strip off its die edge, the
-sixteen accumulator macros in face-to-face pairs along the south side of the center band, the
-eight hold buffers above them with the clock unit between the middle pairs, and the east region
-of the sequencer, combiner, register file and APB.
+The routed top, 359.4 x 222.2 um (a generated file, drawn from `build/marne/final.def` by
+`flow/picture_routed.py` through `make readme-picture`). Light blue: lanes. Green: SRAMs. Gray:
+standard cells (fillers and taps left out). Amber: M5 and M6 supply straps. Crimson: M7 supply
+straps. Purple hatching: the M7 chip-bus bands kept free. The routed lane is pictured in
+`doc/plan.rst`.
 
 ## Status
 
-The lane partition is signed off: its whole sign-off run gives SIGNOFF PASS (run 016, with `--record`).
-The top is routed to GDS on the routed lane; its whole sign-off run gives SIGNOFF PASS (run 017,
-with `--record`). Both levels are therefore signed off by the sign-off command.
-Two of the project's own targets are missed and stand in `signoff/pending`: the clock insertion
-delay (752 ps against 700 at SS) and one hold path, 9.9 ps short at FF in flat timing inside a
-lane, that neither level's sign-off times. The RTL is frozen (below).
+Both levels are signed off. `make signoff` on a clean checkout (run 026, then run 027 after
+the fixes it called for) rebuilds both levels to GDS and the hand-off views, and gives SIGNOFF PASS
+at the lane and at the top; every project check and its failing case passes. The release runs
+(`signoff run signoff/NAME.toml --release`, run 028) give SIGNOFF PASS at both levels.
+`signoff/pending` is empty. The RTL is frozen (below).
 
-The figures below come from the layout scripts and RTL of commit `7d4b19d`; each names its run
-in `runs/runs.csv` or the project's own check that made it.
+The figures below come from the scripts and RTL of commit `24eeb58`, laid out from a clean
+checkout by `make signoff` (run 026) and signed off by it (run 027); each names its run in
+`runs/runs.csv` or the project's own check that made it. The record of the closure work is `runs/018_closure.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, setup +95.2 ps at SS, hold +5.7 ps at FF | 016 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, setup +139.3 ps, hold +4.9 ps, 115.2 mW | 017 |
-| Flat timing, both levels, SS and FF | no negative slack | worst setup +79.2 ps (clk_h, SS); hold -9.9 ps clk_s to clk_h at FF inside lane 6, all other pairs met | `make slack-table-doc`, `doc/slack_table.rst` |
-| Throughput | 128 clk_h per acquisition | 128 (`FIGURE acq_interval_cycles`) | top bench, workload run |
-| Trigger to offset latency | at most 100 clk_h | 67.5 to 69 clk_h | `make check-latency` |
-| Insertion delay from clk_s at SS | at most 700 ps | lane alone 279.8 ps; top with lanes: clk_h 752.2, clk_q 734.0, clk_s 706.3 ps | `make check-clock-tree` |
-| Skew | at most 100 ps | within a clock 64.1 ps, between clocks where they meet 74.5 ps (top with lanes); lane 10.5 ps | `make check-clock-tree` |
-| SLVT share | at most 35% of cells | lane 1.85%, top 0.09% (routed) | `make check-cell-mix` |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.20%; top 0.95% | 016, 017 |
-| Starting utilization | lane 56%, top 52% | routed: lane 61.6%, top 51.5% | `make check-cell-mix` |
-| Lane size | about 22,000 cells | 15,765 synthesized at LAGS 24 (the accepted maximum) | 016 |
-| Top size, own cells | about 17,000 | 23,092 synthesized | 017 |
-| Scan shift | every chain | all 36 top chains through the routed netlists of both levels, longest 4,576 flops | `make check-scan-shift` |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, setup +59.4 ps at SS, hold +5.7 ps | 027 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, setup +223.3 ps, hold +6.0 ps, 116.0 mW | 027 |
+| Flat timing, both levels, SS and FF | no negative slack | every pair met; worst setup +31.6 ps (clk_h, SS, inside a lane), worst hold +8.6 ps (clk_s, FF) | `make check-slack-table`, `doc/slack_table.rst`, 027 |
+| Throughput | 128 clk_h per acquisition | 128 (`FIGURE acq_interval_cycles`) | top bench, workload run, 027 |
+| Trigger to offset latency | at most 100 clk_h | 67.5 to 69 clk_h | `make check-latency`, 027 |
+| Insertion delay from clk_s at SS | at most 700 ps | clk_h 470.6, clk_q 468.1, clk_s 458.7 ps (top with lanes); lane alone 210.3 ps | `make check-clock-tree`, 027 |
+| Skew | at most 100 ps | within a clock 34.2 ps, between clocks where they meet 27.0 ps (top with lanes); lane 7.4 ps | `make check-clock-tree`, 027 |
+| SLVT share | at most 35% of cells | top 2.66%, lane 1.42% | `make check-cell-mix`, 027 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.25%, top 0.95% | 027, 027 |
+| Starting utilization (placed) | lane 56%, top 52% | lane 57.9%, top 51.7%; routed lane 61.5%, top 52.2% | `make check-cell-mix`, 027 |
+| Outline | lane 5,200 um2, top 80,000 um2 | lane 82.08 x 62.91 um (5,163.7 um2), top 359.424 x 222.21 um (79,867.6 um2) | sign-off goals, 027 |
+| Lane size | about 22,000 cells | 15,723 synthesized at LAGS 24 (the accepted maximum) | 026 |
+| Top size, own cells | about 17,000 | 23,092 synthesized | 026 |
+| Scan shift | every chain | all 36 top chains through the routed netlists of both levels | `make check-scan-shift`, 027 |
+| Lane boundary | the lane's windows and port minimums | every corner and mode met; lag at FF -24.7 to 17.3 ps in a window of -37 to 33 ps | `make check-lane-boundary`, 027 |
 
 The lane is smaller than planned because a lag unit synthesizes to about 500 cells against the
 plan's 840, so even the largest accepted lag count (24) stays under 22,000 cells. The top's own
 logic is larger than planned, mostly in the eight aligners.
 
-The insertion delay is spent as 149 ps of trunk from the east pin to the clock unit, 150 ps
-through the divider, about 210 ps of tree to the lane pins and 224 ps inside the lanes; the top's
-registers are balanced to the lanes' registers. The flat hold miss is on a clk_s to clk_h path
-inside a lane: the lane's constraints allow clk_h to lag clk_s by 15 ps at FF, and flat timing
-adds the derate on the top's separate clk_s and clk_h paths. Widening that window in the lane
-constraints, so that the lane's own hold repair covers it, is the next step; it was not run.
+The insertion delay is spent as 95 ps from the clk_s pin through the trunk, 75 ps through the
+divider, 93 ps of top tree to the lane pins and about 133 ps inside a lane. Every clock cell is
+SLVT, and the top's registers are balanced to the lanes' registers. Each lane's constraints
+allow clk_h a window of lag behind clk_s that holds what flat timing of the routed top gives,
+early against late from the trunk's end, and `make check-lane-boundary` holds every routed top
+to the windows and to the lanes' minimum delays at the control ports.
 
-Both benches pass: lane 12 runs, top 12 runs, and the top's bench also on the routed netlist
-(gate-level, 24 runs, in runs 016 and 017). Coverage is 100% of lines and branches at the lane, and 100% of lines and
+Both benches pass: lane 12 runs, top 12 runs, and both also on the routed netlists (gate-level,
+24 runs each, run 027). Coverage is 100% of lines and branches at the lane, and 100% of lines and
 99.7% of branches at the top, checked in CI. Mutants caught: lane 29 of 30 and 19 of 20 in
-control, top 29 of 30 and 20 of 20. Known weaknesses: the surviving top mutant (a lost reset of
-one lane's `ctl_arm` boundary register) and two lane survivors change no port, and the top's
-29 of 30 depends on the bench's random draw; other draws were not tried.
+control, top 29 of 30 and 20 of 20, on bench seeds 1, 11 and 22 alike. The three survivors (top
+28, a lost reset of one lane's `ctl_arm` boundary register; lane 28 and lane 100) are proved by
+`make mutant-proofs` to change no output of the logic that reads them; each proof covers that
+sub-block alone, in functional mode.
 
 ### RTL freeze
 
@@ -68,13 +71,34 @@ The RTL is frozen at commit `338aab0` (the clock unit's clk_s registers on the r
 From there on, an RTL change needs a reason from a report, a review or a failing test, named in
 its commit.
 
+## Hand-off
+
+`make handoff` (which `make signoff` runs before the sign-off) builds the views that chip integration receives into
+`build/handoff/`: the merged GDS, the Verilog netlists of both levels, SPEF of both levels at
+SS, TT and FF, the top's LEF abstract (M7 open in the chip-bus bands), a Liberty view of the top
+for each mode (func, shift) at SS, TT and FF, and a self-contained SDC for each mode. The
+abstract, the Liberty views and the constraints are also committed in `handoff/`, and the top's
+sign-off checks that they equal the built ones. `make check-handoff-models` compares each
+Liberty view's port slacks with flat timing: the views read ports from 6.1 ps better to
+17.4 ps worse (scan_en setup in shift at SS, on the safe side) in run 027. `doc/integration.rst` is written for chip integration.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layout is the one that `make signoff` builds from the scripts
+and RTL of commit `24eeb58`; the tag stands on the commit that adds the recorded sign-off figures
+(`runs/signoff.csv`) and the release record (`runs/028_release.rst`), which gives the verdicts of
+the clean run and of the release runs, the project checks, a comparison with run 017 and what
+was not run.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking, budgets and sizes.
 - `doc/interface.rst`: ports, registers, the functional definition and every rule seen at the
-  ports.
+  ports, the digitizer reference among them.
 - `doc/design_review.rst`: the review table of the plan.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/slack_table.rst`: worst slack for each pair of clk_s, clk_h and clk_q at SS and FF, from
+  flat timing of the release layout (generated by `make slack-table-doc`).
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools
@@ -85,8 +109,8 @@ The project needs these installed tools:
   (`signoff/marne_lane.toml`, `signoff/marne.toml`).
 - The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`,
   which also says which tool runs each step.
-- OpenROAD (layout pictures), KLayout (GDS merge), Verilator, and the ASAP7 platform of
-  OpenROAD-flow-scripts in `$FLOW_HOME`.
+- OpenROAD (SPEF of the hand-off), KLayout (GDS merge, pictures), SymbiYosys (mutant proofs),
+  Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Build and test
 
@@ -98,6 +122,9 @@ The project needs these installed tools:
 | `make synth` | Synthesis of both levels |
 | `make layout` | Both levels to GDS, with the lane's abstract and timing views for the top |
 | `make sim` | Every bench run of both levels in the simulator |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | Every level from a clean checkout to GDS, the hand-off views, then the sign-off command on each level and the project's own checks with their failing cases (`SIGNOFF_FLAGS=--record` or `--release` is passed on) |
+| `make handoff` | The hand-off views from the built layouts; `make handoff-commit` refreshes `handoff/` |
+| `make mutant-proofs` | Proofs that the surviving mutants change no output (about 9 minutes) |
+| `make readme-picture`, `make layout-picture` | The pictures of the routed layouts in `doc/images/` |
 
 CI runs `.ci/run`, which installs what the machine lacks and calls `make ci`.
