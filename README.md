@@ -84,7 +84,7 @@ Liberty view's port slacks with flat timing: the views read ports from 6.1 ps be
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layout is the one that `make signoff` builds from the scripts
+Release 1.0 is commit `1fbaad3`, tagged `v1.0`. Its layout is the one that `make signoff` builds from the scripts
 and RTL of commit `24eeb58`; the tag stands on the commit that adds the recorded sign-off figures
 (`runs/signoff.csv`) and the release record (`runs/028_release.rst`), which gives the verdicts of
 the clean run and of the release runs, the project checks, a comparison with run 017 and what
