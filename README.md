@@ -58,7 +58,9 @@ early against late from the trunk's end, and `make check-lane-boundary` holds ev
 to the windows and to the lanes' minimum delays at the control ports.
 
 Both benches pass: lane 12 runs, top 12 runs, and both also on the routed netlists (gate-level,
-24 runs each, run 027). Coverage is 100% of lines and branches at the lane, and 100% of lines and
+24 runs each, run 027). The divider alignment simulation is the top bench's gearbox run
+(`marne_tb +test=gearbox`, seeds 1 and 2): correct data through every gearbox phase after reset
+and after a scan shift, on the RTL and on the routed netlists (run 027). Coverage is 100% of lines and branches at the lane, and 100% of lines and
 99.7% of branches at the top, checked in CI. Mutants caught: lane 29 of 30 and 19 of 20 in
 control, top 29 of 30 and 20 of 20, on bench seeds 1, 11 and 22 alike. The three survivors (top
 28, a lost reset of one lane's `ctl_arm` boundary register; lane 28 and lane 100) are proved by
