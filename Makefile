@@ -164,19 +164,29 @@ $(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
 	@test -f $@
 
 # Continuous integration
-# Each step runs on its own; the summary line counts them and any failure fails the target.
-CI_STEPS := ci-lock ci-function-marne_lane ci-function-marne ci-function-marne_eco ci-eco-tests ci-layout \
-    ci-layout-check-bad ci-early-marne_lane ci-early-marne ci-checks ci-checks-bad
+# The steps run in three groups side by side, each group in order, since the later steps of a
+# group read what its earlier ones built and the groups share no build files. Each step logs on
+# its own with its time; the summary line counts them and any failure fails the target.
+CI_GROUP_1 := ci-lock ci-function-marne_lane ci-function-marne
+CI_GROUP_2 := ci-function-marne_eco ci-eco-tests
+CI_GROUP_3 := ci-layout ci-layout-check-bad ci-early-marne_lane ci-early-marne ci-checks ci-checks-bad
+CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2) $(CI_GROUP_3)
 CI_LOG := $(BUILD_ROOT)/ci
 
 ci:
-	@mkdir -p $(CI_LOG)
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@$(foreach group,1 2 3,{ for step in $(CI_GROUP_$(group)); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_LOG)/$$step.result; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; } & ) wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    if [ "$$(cut -d' ' -f1 $(CI_LOG)/$$step.result 2>/dev/null)" = passed ]; then \
+	        passed=$$((passed + 1)); \
 	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED ($(CI_LOG)/$$step.log)"; tail -25 $(CI_LOG)/$$step.log; \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED ($(CI_LOG)/$$step.log)"; tail -25 $(CI_LOG)/$$step.log || true; \
 	    fi; \
 	    grep -h "^SIGNOFF " $(CI_LOG)/$$step.log || true; \
 	done; \

@@ -33,6 +33,10 @@ lanes untouched. For the chip:
   This holds for release 1.0 too.
 - The new crossing between clk_h and pclk lies inside the block, and the
   chip's constraints need no change.
+- The Liberty views are written with lane views made from the hand-off SPEF.
+  The shift views now read ``scan_en`` setup as flat timing does, where
+  release 1.0's read it up to 17.4 ps worse; every port of every view is
+  within 8 ps of flat timing (section Using the timing views).
 
 Release 1.0 is still built from tag ``v1.0``.
 
@@ -115,14 +119,20 @@ timing of both routed levels, with the hand-off constraints and SPEF, at the
 same corner and mode. The view's session takes the flat run's driving cells,
 its derates on cell delays and its arrival or required time at each port, so
 that only the view is compared. The check fails where a view reads a port
-more than 10 ps better than flat timing, which would mislead the chip's
-timing, or more than 25 ps worse. The shift views read ``scan_en`` up to
-17.4 ps worse, because the view's session puts its derate again on the lanes'
-arcs along the path into every lane register; that is on the safe side.
+more than 8 ps better than flat timing, which would mislead the chip's
+timing, or more than 8 ps worse, which would cost the chip margin.
 ``rst_n`` and ``presetn`` are left out, because their bound ignores the
 clock latency, which no view can keep.
 
-.. list-table:: Worst port slack difference, view minus flat, from ``make check-handoff-models`` on the released layout (run 027)
+The lane views inside the top's views are written again for the hand-off, in
+each mode, from the hand-off SPEF of each corner. Release 1.0's views took the
+lane views of the layout flow, which read the flow's own extraction: its
+capacitance is a few percent above the sign-off's, and on the long
+``scan_en`` paths into every lane register that made the shift views read
+``scan_en`` setup 17.4 ps worse than flat timing at SS. From release 1.1 the
+views read every port within the bounds below.
+
+.. list-table:: Worst port slack difference, view minus flat, from ``make check-handoff-models`` on the release 1.1 layout (run 031)
    :header-rows: 1
    :widths: 15 15 25 45
 
@@ -132,28 +142,28 @@ clock latency, which no view can keep.
      - Port and check
    * - func
      - SS
-     - +6.1
-     - ``pwdata[29]`` hold
+     - +6.1 / -2.7
+     - ``pwdata[29]`` hold / ``pwdata[29]`` setup
    * - func
      - TT
-     - +5.1
-     - ``pwdata[29]`` hold
+     - +5.0 / -3.2
+     - ``pwdata[29]`` hold / ``pwdata[29]`` setup
    * - func
      - FF
-     - +4.1
-     - ``dig4_data[3]`` setup
+     - +3.8 / -2.7
+     - ``pwdata[29]`` hold / ``dig2_data[0]`` hold
    * - shift
      - SS
-     - -17.4
-     - ``scan_en`` setup
+     - +6.1 / -3.4
+     - ``scan_in[20]`` hold / ``scan_out[7]`` setup
    * - shift
      - TT
-     - -10.6
-     - ``scan_en`` setup
+     - +5.0 / -3.4
+     - ``pwdata[29]`` hold / ``scan_out[7]`` setup
    * - shift
      - FF
-     - -7.0
-     - ``scan_en`` setup
+     - +3.8 / -3.2
+     - ``pwdata[29]`` hold / ``scan_out[31]`` setup
 
 
 Pins, bus bands and supply pins

@@ -34,10 +34,10 @@ HANDOFF_SETTINGS = $(call flow_stamp,flow/setup.tcl flow/marne.tcl flow/handoff_
 # $(call handoff_run,COMMAND,LOG)
 handoff_run = mkdir -p $(HANDOFF_LOGS) && cd $(CURDIR) && $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
-# $(call handoff_level,MODE): the top's settings, with the lane's views of that mode
+# $(call handoff_level,MODE): the top's settings, with the lane's hand-off views of that mode
 handoff_level = LEVEL=marne BUILD=$(HANDOFF_TOP) LANE_BUILD=$(call handoff_lane_views,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
     THREADS=$(THREADS)
-handoff_lane_views = $(if $(filter shift,$(1)),$(HANDOFF_LANE_SHIFT),$(HANDOFF_LANE))
+handoff_lane_views = $(HANDOFF_DIR)/lane_$(1)
 
 .PHONY: handoff handoff-commit check-handoff-models check-handoff-models-bad
 handoff: $(HANDOFF_ALL)
@@ -71,23 +71,27 @@ $(eval $(call handoff_spef_rule,marne_lane,$(HANDOFF_LANE),))
 $(eval $(call handoff_spef_rule,marne,$(HANDOFF_TOP),$(HANDOFF_LANE)/marne_lane.lef))
 
 # Abstract
+# It takes the flow's lane views, with which the top was laid out.
 $(HANDOFF_DIR)/marne.lef: $(HANDOFF_LAYOUT) $(call flow_stamp,flow/handoff_abstract.tcl) $(HANDOFF_SETTINGS)
-	$(call handoff_run,$(call handoff_level,func) OUTPUT=$@ $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
+	$(call handoff_run,LEVEL=marne BUILD=$(HANDOFF_TOP) LANE_BUILD=$(HANDOFF_LANE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	    OUTPUT=$@ $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
 
-# Shift-mode views of the lane
-# The flow's lane views are functional, which cuts the lanes' scan paths, so
-# the top's shift views take lane views made in shift mode.
-HANDOFF_LANE_SHIFT = $(HANDOFF_DIR)/lane_shift
+# Lane views for the top's hand-off views, one session for each mode and corner
+# The flow's lane views are functional, which cuts the lanes' scan paths, and
+# they read the flow's own extraction, whose capacitance differs from the
+# sign-off's: on the long scan_en paths into every lane register that made the
+# top's shift views 17 ps worse than flat timing at SS. The hand-off writes the
+# lane's views again in each mode, from the hand-off parasitics of each corner.
 define handoff_lane_view_rule
-$(HANDOFF_LANE_SHIFT)/marne_lane_$(1).lib: $(STAMPS)/handoff-lane.sha256 $(STAMPS)/handoff-lane-constraints.sha256 \
-        $(call flow_stamp,flow/handoff_lane_view.tcl flow/setup.tcl flow/marne_lane.tcl)
-	mkdir -p $(HANDOFF_LANE_SHIFT)
-	$$(call handoff_run,LEVEL=marne_lane BUILD=$(HANDOFF_LANE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(1) \
-	    SIGNOFF_MODE=shift SDC=constraints/marne_lane.sdc OUTPUT_DIR=$(HANDOFF_LANE_SHIFT) \
-	    $(PNR) flow/handoff_lane_view.tcl,$(HANDOFF_LOGS)/lane_shift_$(1).log)
+$(HANDOFF_DIR)/lane_$(1)/marne_lane_$(2).lib: $(STAMPS)/handoff-lane.sha256 $(STAMPS)/handoff-lane-constraints.sha256 \
+        $(HANDOFF_DIR)/spef/marne_lane_$(2).spef $(call flow_stamp,flow/handoff_lane_view.tcl flow/setup.tcl flow/marne_lane.tcl)
+	mkdir -p $(HANDOFF_DIR)/lane_$(1)
+	$$(call handoff_run,LEVEL=marne_lane BUILD=$(HANDOFF_LANE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) \
+	    SIGNOFF_MODE=$(1) SDC=constraints/marne_lane.sdc SPEF=$(HANDOFF_DIR)/spef/marne_lane_$(2).spef \
+	    OUTPUT_DIR=$(HANDOFF_DIR)/lane_$(1) $(PNR) flow/handoff_lane_view.tcl,$(HANDOFF_LOGS)/lane_$(1)_$(2).log)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lane_view_rule,$(corner))))
-handoff_lane_view = $(if $(filter shift,$(1)),$(HANDOFF_LANE_SHIFT)/marne_lane_$(2).lib)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lane_view_rule,$(mode),$(corner)))))
+handoff_lane_view = $(HANDOFF_DIR)/lane_$(1)/marne_lane_$(2).lib
 
 # Timing views, one session for each mode and corner
 define handoff_liberty_rule
@@ -129,9 +133,10 @@ handoff-commit: $(HANDOFF_VIEWS)
 # run's driving cells, derates and port boundary, so the comparison measures
 # the view alone.
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
-# A view may read a port at most 10 ps better and 25 ps worse than flat timing
-HANDOFF_TOLERANCE_PS := 10
-HANDOFF_PESSIMISM_PS := 25
+# A view may read a port at most 8 ps better or worse than flat timing. The views
+# from the hand-off parasitics read every port from 3.4 ps worse to 6.1 ps better.
+HANDOFF_TOLERANCE_PS := 8
+HANDOFF_PESSIMISM_PS := 8
 handoff_flat_ports = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) SIGNOFF_MODE=$(1) \
     SDC=$(HANDOFF_DIR)/marne_$(1).sdc TOP_NETLIST=$(HANDOFF_DIR)/marne.v LANE_NETLIST=$(HANDOFF_DIR)/marne_lane.v \
     TOP_SPEF=$(HANDOFF_DIR)/spef/marne_$(2).spef LANE_SPEF=$(HANDOFF_DIR)/spef/marne_lane_$(2).spef \

@@ -139,10 +139,8 @@ foreach row $rows {
     }
     set diff [expr {$view_slack - $flat_slack}]
     puts $report [format "%-4s %-20s %-6s %10.1f %10.1f %8.1f" $direction $name $check $flat_slack $view_slack $diff]
-    # A view that reads a port better than flat timing misleads integration, so its bound is
-    # tight. One that reads it worse is safe, and the derate that the view's session puts on
-    # the lanes' arcs, which already hold theirs, makes long paths into every lane register
-    # (scan_en in shift) a few percent worse.
+    # A view that reads a port better than flat timing misleads integration; one that reads
+    # it worse costs the chip margin. Both have a bound.
     if {$diff > $tolerance || $diff < -$pessimism} {
         lappend over [list [expr {abs($diff)}] $diff "$name $check"]
     }
