@@ -79,8 +79,9 @@ def main():
                  "all eight lanes linked in. The figures "
                  "come from " + basis + " Each corner is timed in a session of its own, and every path "
                  "that the constraints time between the two clocks counts, port paths included. "
-                 "This file is written by ``make slack-table-doc``.")
-    text = [title, "=" * len(title), ""] + textwrap.wrap(paragraph, 92) + ["", rule, line(header), rule]
+                 "This file is written by ``make eco-slack-table-doc`` from the release 1.1 top "
+                 "(``make slack-table-doc`` writes it from the 1.0 top).")
+    text = [title, "=" * len(title), ""] + textwrap.wrap(paragraph, 92, break_on_hyphens=False) + ["", rule, line(header), rule]
     table_start = len(text) - 3
     text += [line(row) for row in body]
     text += [rule, ""]

@@ -7,7 +7,8 @@ with the extracted parasitics of each and propagated clocks, under the top's fun
 hand-off constraints, in which the port budgets count from the top's own reference
 registers. Each corner is timed in a session of its own, and every path that the constraints
 time between the two clocks counts, port paths included. This file is written by ``make
-slack-table-doc``.
+eco-slack-table-doc`` from the release 1.1 top (``make slack-table-doc`` writes it from the
+1.0 top).
 
 ======  =======  =============  ============  =============  ============
 Launch  Capture  Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
@@ -19,6 +20,12 @@ clk_h   clk_s    447.7          182.1         630.3          69.2
 clk_h   clk_h    31.6           27.5          751.8          9.1
 clk_h   clk_q    336.7          31.1          931.4          14.7
 clk_q   clk_s    no path        no path       no path        no path
-clk_q   clk_h    897.4          136.1         1268.2         39.7
-clk_q   clk_q    219.8          30.7          969.0          10.9
+clk_q   clk_h    896.9          136.2         1267.9         39.8
+clk_q   clk_q    219.8          30.7          968.8          10.9
 ======  =======  =============  ============  =============  ============
+
+clk_q to clk_s: no timed path joins the two clocks. No clk_q register feeds a clk_s
+register. The one control that goes that way, the arming permit of the sequencer, crosses to
+clk_h first: the hold-buffer controller registers it as the lanes' ctl_arm at clk_h, each
+lane registers it again at clk_h, and only then does the lane's clk_s input stage take it
+(clk_q to clk_h and clk_h to clk_s in the table).

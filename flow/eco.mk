@@ -154,3 +154,9 @@ ECO_CHECKS := check-four-state check-scan-shift-marne check-latency check-cell-m
 eco-checks:
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(ECO_CHECKS) TOP_BUILD=$(ECO_BUILD) \
 	    CHECKS_BUILD=$(BUILD_ROOT)/checks_eco CHECK_RTL="$(ECO_CHECK_RTL)"
+
+# doc/slack_table.rst from the release 1.1 top, the layout that chip integration receives
+.PHONY: eco-slack-table-doc
+eco-slack-table-doc:
+	$(MAKE) --no-print-directory slack-table-doc TOP_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(BUILD_ROOT)/checks_eco \
+	    CHECK_RTL="$(ECO_CHECK_RTL)"
