@@ -29,3 +29,6 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 028,2026-12-23,marne,release,223.3,0.0,6.0,0,0,5838.4,"signoff run --release on run 027's build: lane SIGNOFF PASS (28 passed), top SIGNOFF PASS (31 passed, IR 0.95%, 116.0 mW)"
 029,2026-12-23,marne_eco,sign-off,223.3,0.0,5.9,0,0,5845.7,"first sign-off of the ECO top (65 cells added, 3 removed, 0 moved): FAIL on electrical (17 APB inputs fed the new cones without a buffer), levels (no lane run yet) and record; fixed by taking the port loads behind the input buffers"
 030,2026-12-23,marne_eco,sign-off,223.3,0.0,5.6,0,,5845.7,"signoff run on lane (PASS), 1.0 top (PASS, figures of run 027) and ECO top with --record: ECO FAIL on drc and lvs only, because its GDS predated the DEF of the fixed layout; own checks on both tops, discard runs and mutants pass"
+031,2026-12-24,marne_eco,sign-off,223.3,0.0,5.6,0,0,5845.7,"signoff run on lane (PASS, 28 passed), 1.0 top (PASS, 30, figures of run 027) and ECO top (PASS, 32: goals, frozen, drc and lvs on the rebuilt GDS) on the build of a7c49c8 from an empty folder; own checks on both tops, discard runs and mutants pass; hand-off views within -3.4 / +6.1 ps of flat timing"
+032,2026-12-24,marne_eco,sign-off,223.3,0.0,5.6,0,0,5845.7,"make signoff SIGNOFF_JOBS=8 on a clean clone of a7c49c8 (80.5 min, make exit 0): SIGNOFF PASS at lane, 1.0 top and ECO top, every figure equal to run 031, the same ECO DEF"
+033,2026-12-24,marne_eco,release,223.3,0.0,5.6,0,0,5845.7,"signoff run signoff/marne_eco.toml --release on run 031's build: SIGNOFF PASS (32 passed; not applicable: antenna, faults)"
