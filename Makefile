@@ -167,8 +167,8 @@ $(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
 # The steps run in three groups side by side, each group in order, since the later steps of a
 # group read what its earlier ones built and the groups share no build files. Each step logs on
 # its own with its time; the summary line counts them and any failure fails the target.
-CI_GROUP_1 := ci-lock ci-function-marne_lane ci-function-marne
-CI_GROUP_2 := ci-function-marne_eco ci-eco-tests
+CI_GROUP_1 := ci-lock ci-function-marne_lane
+CI_GROUP_2 := ci-function-marne ci-discard-tests
 CI_GROUP_3 := ci-layout ci-layout-check-bad ci-early-marne_lane ci-early-marne ci-checks ci-checks-bad
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2) $(CI_GROUP_3)
 CI_LOG := $(BUILD_ROOT)/ci
@@ -196,18 +196,12 @@ ci-lock:
 	signoff lock
 
 # Bench, coverage, mutants and the design check on the RTL of each level
-# The 1.0 top's RTL is frozen, so its bench alone runs; coverage and mutants run on the patched
-# RTL of release 1.1, with the discard runs beside the bench.
-CI_FUNCTION_marne := lock,design,bench
-CI_FUNCTION_ALL := lock,design,bench,coverage,mutants
-CI_FUNCTION = $(if $(CI_FUNCTION_$*),$(CI_FUNCTION_$*),$(CI_FUNCTION_ALL))
+CI_FUNCTION := lock,design,bench,coverage,mutants
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(BUILD_ROOT)/signoff/ci-$*
 
-ci-function-marne_eco: eco-sources
-
-# The discard runs of release 1.1 at every seed
-ci-eco-tests: eco-tests-rtl
+# The discard runs at every seed
+ci-discard-tests: discard-tests-rtl
 
 ci-layout: $(BUILD_ROOT)/marne_lane/placed.def equivalence layout-check
 
@@ -230,34 +224,30 @@ ci-early-marne: $(BUILD_ROOT)/marne/synth.v
 # Sign-off
 # Every level from its sources to GDS, the sign-off command on each, one at a
 # time, then the project's own checks on the routed layouts and their failing
-# cases, on the 1.0 top and again on the ECO top. Each runs whatever came before it; any
+# cases, and the discard runs and mutants. Each runs whatever came before it; any
 # failure fails the target.
 # SIGNOFF_FLAGS may add --release or --record, and SIGNOFF_FLAGS_NAME to one configuration alone;
 # SIGNOFF_JOBS and CHECK_JOBS set the parallel jobs.
 SIGNOFF_FLAGS :=
 SIGNOFF_JOBS = $(THREADS)
 CHECK_JOBS := 3
-# Release 1.0's levels come first, then the ECO on the 1.0 top. The hand-off views are the ECO
-# top's; the 1.0 top gets its own in build/handoff_v1.0 for its checks.
-SIGNOFF_CONFIGS := $(LEVELS) marne_eco
-HANDOFF_V1 := HANDOFF_DIR=$(BUILD_ROOT)/handoff_v1.0 HANDOFF_TOP=$(BUILD_ROOT)/marne
-signoff: synth layout eco handoff eco-sources
-	$(MAKE) --no-print-directory handoff $(HANDOFF_V1)
+SIGNOFF_CONFIGS := $(LEVELS)
+signoff: synth layout handoff
 	status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(config)) || status=1;) \
-	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks checks-bad $(HANDOFF_V1) || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-tests eco-mutants || status=1; \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k discard-tests discard-mutants || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) marne_eco eco lags sim stamps)
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) lags sim stamps)
 
 # Proofs that the mutants which survive the benches change no output (about 9 minutes)
 mutant-proofs:
 	tests/cases/mutant_proofs/run.sh $(BUILD_ROOT)/mutant_proofs
 
 # Pictures of the routed layouts for the documents
-# doc/images/marne_layout.png (README, the release 1.1 top) and doc/images/marne_lane_layout.png (plan) are
+# doc/images/marne_layout.png (README) and doc/images/marne_lane_layout.png (plan) are
 # generated and committed. The targets draw whatever layout is built and never start a
 # layout run.
 PICTURE_LOG := $(BUILD_ROOT)/pictures
@@ -276,7 +266,7 @@ endef
 
 .PHONY: readme-picture layout-picture
 readme-picture:
-	$(call layout_picture,$(ECO_BUILD)/final.def,doc/images/marne_layout.png,$(BUILD_ROOT)/marne_lane/marne_lane.lef)
+	$(call layout_picture,$(BUILD_ROOT)/marne/final.def,doc/images/marne_layout.png,$(BUILD_ROOT)/marne_lane/marne_lane.lef)
 
 layout-picture: readme-picture
 	$(call layout_picture,$(BUILD_ROOT)/marne_lane/final.def,doc/images/marne_lane_layout.png,)
@@ -286,4 +276,6 @@ include checks/checks.mk
 
 # Hand-off views for chip integration
 include flow/handoff.mk
-include flow/eco.mk
+
+# Discard interrupt runs and mutants
+include tests/discard/discard.mk

@@ -16,7 +16,6 @@ INSERTION_LIMIT_PS := 700
 SKEW_LIMIT_PS := 100
 
 # Top under check
-# The release 1.0 top by default; TOP_BUILD names the ECO's top for release 1.1.
 TOP_BUILD ?= $(BUILD_ROOT)/marne
 level_build = $(if $(filter marne,$(1)),$(TOP_BUILD),$(BUILD_ROOT)/$(1))
 

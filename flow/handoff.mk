@@ -3,8 +3,7 @@
 # timing views and the constraints into handoff/, and the pin tables into doc/.
 
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
-# The hand-off is release 1.1's top, the ECO on the routed 1.0 top
-HANDOFF_TOP ?= $(BUILD_ROOT)/marne_eco
+HANDOFF_TOP ?= $(BUILD_ROOT)/marne
 HANDOFF_LANE := $(BUILD_ROOT)/marne_lane
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_MODES := func shift

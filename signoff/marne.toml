@@ -96,6 +96,11 @@ from = ["u_apb.request", "u_regfile.acknowledge", "u_apb.bank_done_ack", "u_sequ
 reason = "toggle handshakes of register accesses and of the bank-done flag, and the core's out-of-reset level, each into a two-stage synchronizer of the receiving clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.discard_req", "u_apb.discard_ack"]
+reason = "request and acknowledge of the discard interrupt, each into a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.command_write", "u_apb.command_wdata", "u_apb.command_strb", "u_apb.command_addr"]
 reason = "the access is held in pclk registers from the request toggle until its acknowledge; the register file reads it only on the synchronized request"
@@ -104,3 +109,25 @@ reason = "the access is held in pclk registers from the request toggle until its
 scheme = "qualified"
 from = ["u_regfile.response_rdata", "u_regfile.response_error"]
 reason = "the answer is held in core registers from the acknowledge toggle until the next request; the APB side reads it only on the synchronized acknowledge"
+
+# Directed runs of the discard interrupt
+# The bench's own list holds twelve runs, as many as a bench may hold, so these five run here.
+[[extra_bench]]
+top = "marne_tb"
+files = ["tb/model/marne_model_pkg.sv", "tb/model/marne_top_model_pkg.sv", "tb/marne_tb_pkg.sv", "tb/marne_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=discard_irq", "+test=discard_clear", "+test=discard_rate", "+test=discard_reset", "+test=discard_scan"]
+
+# Hand-off views (make handoff, then make handoff-commit), the same as the layout gives
+[[rebuilt]]
+committed = "handoff/marne.lef"
+built = "build/handoff/marne.lef"
+
+[[rebuilt]]
+committed = "handoff/marne_*.lib"
+built = "build/handoff/marne_*.lib"
+
+[[rebuilt]]
+committed = "handoff/marne_*.sdc"
+built = "build/handoff/marne_*.sdc"

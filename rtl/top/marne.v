@@ -147,6 +147,8 @@ module marne (
     wire [8:0]    last_mean;
     wire          bank_done_req;
     wire          bank_done_ack;
+    wire          discard_req;
+    wire          discard_ack;
     wire          request;
     wire [9:0]    command_addr;
     wire          command_write;
@@ -823,7 +825,9 @@ module marne (
         .flush_toggle   (flush_toggle),
         .tpl_we         (tpl_we),
         .tpl_addr       (tpl_addr),
-        .tpl_data       (tpl_data)
+        .tpl_data       (tpl_data),
+        .discard_req    (discard_req),
+        .discard_ack    (discard_ack)
     );
 
     // APB
@@ -850,7 +854,9 @@ module marne (
         .response_rdata (response_rdata),
         .response_error (response_error),
         .bank_done_req  (bank_done_req),
-        .bank_done_ack  (bank_done_ack)
+        .bank_done_ack  (bank_done_ack),
+        .discard_req    (discard_req),
+        .discard_ack    (discard_ack)
     );
 
 endmodule

@@ -28,7 +28,9 @@ module marne_apb (
     input  wire [31:0] response_rdata,
     input  wire        response_error,
     input  wire        bank_done_req,
-    output reg         bank_done_ack
+    output reg         bank_done_ack,
+    input  wire        discard_req,
+    output reg         discard_ack
 );
 
     localparam ID_VALUE = 32'h4D52_4E45;
@@ -40,6 +42,8 @@ module marne_apb (
     reg  [1:0] state;
     reg        irq_status;
     reg        irq_enable;
+    reg        discard_status;
+    reg        discard_enable;
     wire       core_ready_sync;
     wire       acknowledge_sync;
     wire       bank_done_sync;
@@ -50,6 +54,10 @@ module marne_apb (
     wire       local_register;
     wire       refused;
     wire       bank_done_rise;
+    wire       discard_sync;
+    wire       discard_rise;
+    wire       status_write;
+    wire       enable_write;
     reg [31:0] local_value;
 
     // Synchronizers
@@ -71,6 +79,12 @@ module marne_apb (
         .q   (bank_done_sync)
     );
 
+    marne_sync u_discard_sync (
+        .clk (pclk),
+        .d   (discard_req),
+        .q   (discard_sync)
+    );
+
     // Decode
     assign start             = psel && !pready;
     assign word              = paddr[11:2];
@@ -83,8 +97,8 @@ module marne_apb (
 
     always @(*) begin
         case (word)
-            10'h008: local_value = {31'd0, irq_status};
-            10'h009: local_value = {31'd0, irq_enable};
+            10'h008: local_value = {30'd0, discard_status, irq_status};
+            10'h009: local_value = {30'd0, discard_enable, irq_enable};
             default: local_value = ID_VALUE;
         endcase
     end
@@ -156,20 +170,36 @@ module marne_apb (
     assign bank_done_rise = bank_done_sync && !bank_done_ack;
 
     always @(posedge pclk) begin
+        discard_ack <= discard_sync;
+    end
+
+    assign discard_rise = discard_sync && !discard_ack;
+    assign status_write = state == STATE_IDLE && start && pwrite && !refused && (word == 10'h008) && pstrb[0];
+    assign enable_write = state == STATE_IDLE && start && pwrite && !refused && (word == 10'h009) && pstrb[0];
+
+    always @(posedge pclk) begin
         if (!preset_n) begin
-            irq_status <= 1'b0;
-            irq_enable <= 1'b0;
-            irq        <= 1'b0;
+            irq_status     <= 1'b0;
+            irq_enable     <= 1'b0;
+            discard_status <= 1'b0;
+            discard_enable <= 1'b0;
+            irq            <= 1'b0;
         end else begin
             if (bank_done_rise) begin
                 irq_status <= 1'b1;
-            end else if (state == STATE_IDLE && start && pwrite && !refused && (word == 10'h008) && pstrb[0] && pwdata[0]) begin
+            end else if (status_write && pwdata[0]) begin
                 irq_status <= 1'b0;
             end
-            if (state == STATE_IDLE && start && pwrite && !refused && (word == 10'h009) && pstrb[0]) begin
-                irq_enable <= pwdata[0];
+            if (discard_rise) begin
+                discard_status <= 1'b1;
+            end else if (status_write && pwdata[1]) begin
+                discard_status <= 1'b0;
             end
-            irq <= irq_status && irq_enable;
+            if (enable_write) begin
+                irq_enable     <= pwdata[0];
+                discard_enable <= pwdata[1];
+            end
+            irq <= (irq_status && irq_enable) || (discard_status && discard_enable);
         end
     end
 

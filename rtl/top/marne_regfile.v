@@ -27,7 +27,9 @@ module marne_regfile (
     output reg         flush_toggle,
     output reg  [7:0]  tpl_we,
     output reg  [3:0]  tpl_addr,
-    output reg  [31:0] tpl_data
+    output reg  [31:0] tpl_data,
+    output reg         discard_req,
+    input  wire        discard_ack
 );
 
     localparam ADDR_CTRL      = 10'h000;
@@ -48,6 +50,8 @@ module marne_regfile (
     wire        template_access;
     wire        template_refused;
     reg  [31:0] read_value;
+    reg         discard_pending;
+    wire        discard_ack_sync;
 
     // Handshake
     marne_sync u_request_sync (
@@ -133,6 +137,30 @@ module marne_regfile (
             discards <= {15'd0, discard};
         end else if (discard && (discards != 16'hFFFF)) begin
             discards <= discards + 16'd1;
+        end
+    end
+
+    // Discard interrupt towards pclk
+    // A discard that comes while the previous one is still crossing waits in the pending flag,
+    // and crosses once the acknowledge of the previous one has fallen.
+    marne_sync u_discard_ack_sync (
+        .clk (clk_h),
+        .d   (discard_ack),
+        .q   (discard_ack_sync)
+    );
+
+    always @(posedge clk_h) begin
+        if (!rst_h_n) begin
+            discard_req     <= 1'b0;
+            discard_pending <= 1'b0;
+        end else if (discard_req) begin
+            discard_req     <= !discard_ack_sync;
+            discard_pending <= discard_pending || discard;
+        end else if (!discard_ack_sync && (discard || discard_pending)) begin
+            discard_req     <= 1'b1;
+            discard_pending <= 1'b0;
+        end else begin
+            discard_pending <= discard_pending || discard;
         end
     end
 

@@ -1,10 +1,10 @@
 #!/bin/bash
 # Mutants of the discard interrupt against the top bench
 #
-# usage: eco/mutants.sh RTL_DIR TB_DIR [MUTANT_LIST] [WORK_DIR]
-#   RTL_DIR      patched RTL (common/, lane/, mem/, top/)
-#   TB_DIR       patched bench (marne_tb.sv, marne_tb_pkg.sv, model/)
-#   MUTANT_LIST  eco/mutants.tsv unless given
+# usage: tests/discard/mutants.sh RTL_DIR TB_DIR [MUTANT_LIST] [WORK_DIR]
+#   RTL_DIR      RTL folder (common/, lane/, mem/, top/)
+#   TB_DIR       bench folder (marne_tb.sv, marne_tb_pkg.sv, model/)
+#   MUTANT_LIST  tests/discard/mutants.tsv unless given
 #   WORK_DIR     a new temporary folder unless given
 # SIMULATE must hold the simulator command up to its --top option, as tools/make.mk sets it.
 # TESTS, SEEDS and JOBS override the runs, the bench seeds and the runs at once.
@@ -12,7 +12,7 @@
 set -u -o pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(dirname "$here")
+root=$(cd "$here/../.." && pwd)
 
 die() {
     echo "mutants: $*" >&2
