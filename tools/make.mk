@@ -43,14 +43,15 @@ equivalence = cd $$(realpath $(1)) && eqcheck --config job.yaml
 # Scan outputs are taken off a copy of the netlist, as they are off the reference.
 drop_scan_out = tclsh tools/hooks/drop_port.tcl scan_out
 
-# Registers of the ECO whose next state changed
-# The checker compares the 1.0 netlist with the patched one register by register; it exits 1
-# when they differ, and the hook turns its report into one point a line.
-# $(call eco_compare_job,FOLDER) writes FOLDER/job.yaml from the template.
-eco_compare_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(LIBERTY_SS) $(LIBERTY_MEMORIES))|' \
-    -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' tools/eco_compare_job.yaml > $(1)/job.yaml
-eco_compare = cd $$(realpath $(1)) && eqcheck --config job.yaml
-eco_changed_points = $(PYTHON) tools/hooks/changed_points.py $(1)/report.json $(2)
+# Equivalence of the top's synthesized netlist with a top RTL
+# The lanes are black boxes on both sides, and the memories are compared at their pins.
+# $(call top_reference,OUTPUT,FILES)
+top_reference = gatesyn ref --top marne --blackbox marne_lane $(addprefix --lib ,$(LIBERTY_SS) $(LIBERTY_MEMORIES)) \
+    --findings $(1).found -o $(1) $(2)
 
-# Simulator command for eco/mutants.sh, up to the bench's top
+# $(call top_equivalence_job,FOLDER) writes FOLDER/job.yaml from the template.
+top_equivalence_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(LIBERTY_SS) $(LIBERTY_MEMORIES))|' \
+    -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' tools/top_equivalence_job.yaml > $(1)/job.yaml
+
+# Simulator command for tests/discard/mutants.sh, up to the bench's top
 SIMULATE = poppy sim --threads 1 --seed 1 --timescale 1ns/1ps $(addprefix -v ,$(CELL_MODELS))
