@@ -160,6 +160,36 @@ $(EQUIVALENCE_DIR)/pass: $(STAMPS)/equivalence-marne_lane.sha256 $(EQUIVALENCE_N
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
+# Equivalence of the top's synthesized netlist with its RTL
+# $(call prove_top,FOLDER,RTL_FILES)
+define prove_top
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(call top_reference,$(1)/in/ref.v,$(2)) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	cp $(BUILD_ROOT)/marne/synth.v $(1)/in/net.v
+	cp -r $(BUILD_ROOT)/marne/stages $(1)/in/stages
+	$(call top_equivalence_job,$(1))
+	( $(call equivalence,$(1)) ) > $(1)/run.log 2>&1 || { tail -20 $(1)/run.log; exit 1; }
+	tail -3 $(1)/run.log
+endef
+
+.PHONY: top-equivalence fold-proof
+top-equivalence: $(BUILD_ROOT)/marne/synth.done
+	$(call prove_top,$(BUILD_ROOT)/top_equivalence,$(TOP_RTL))
+
+# Release 1.1 was release 1.0's RTL with a patch, at commit 20459b7. Its RTL is rebuilt from
+# that commit and compared with the folded sources file by file, and with the netlist of the
+# folded top by proof. Later RTL changes make both differ, so this holds at the fold's commit.
+FOLD_RELEASE := 20459b7
+FOLD_BUILD := $(BUILD_ROOT)/fold
+fold-proof: $(BUILD_ROOT)/marne/synth.done
+	rm -rf $(FOLD_BUILD)/release
+	mkdir -p $(FOLD_BUILD)/release
+	git archive $(FOLD_RELEASE) rtl eco/rtl.patch | tar -x -C $(FOLD_BUILD)/release
+	patch -p1 -d $(FOLD_BUILD)/release --no-backup-if-mismatch < $(FOLD_BUILD)/release/eco/rtl.patch
+	diff -r -x '*.orig' $(FOLD_BUILD)/release/rtl rtl
+	$(call prove_top,$(FOLD_BUILD)/proof,$(addprefix $(FOLD_BUILD)/release/,$(TOP_RTL)))
+
 $(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
 	@test -f $@
 
