@@ -147,7 +147,8 @@ proc clock_root_nets {roots} {
 }
 
 # Memory clock pins
-# Taken off before the tree: {instance net} for each memory of the masters.
+# Taken off before the tree: {memory clocked_instance pin net} for each memory of the masters.
+# A memory behind a clock gate is taken off at the gate's clock pin, and keeps its gate.
 proc take_off_macro_clocks {masters pin_name} {
     set taken {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -159,7 +160,15 @@ proc take_off_macro_clocks {masters pin_name} {
         if {$net eq "NULL"} {
             fail "memory [$inst getName] has no clock net"
         }
-        lappend taken [list [$inst getName] [$net getName]]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                fail "the clock gate of memory [$inst getName] has no clock net"
+            }
+        }
+        lappend taken [list [$inst getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
         $iterm disconnect
     }
     puts "clock tree: [llength $taken] memory clock pins taken off the tree"
@@ -238,11 +247,11 @@ proc net_above {net} {
 # registers, so that the memory is clocked one buffer level ahead of them while
 # its wire loads no branch of theirs. Where the tree is shallower, the buffer
 # taps what there is.
-proc hang_macro_clocks {taken pin_name {cell BUFx4_ASAP7_75t_R}} {
+proc hang_macro_clocks {taken {cell BUFx4_ASAP7_75t_R}} {
     set block [ord::get_db_block]
     set lines {}
     foreach item $taken {
-        lassign $item inst_name old_net_name
+        lassign $item inst_name clocked_name pin_name old_net_name
         set inst [$block findInst $inst_name]
         set votes {}
         set registers [launching_registers $inst]
@@ -270,15 +279,15 @@ proc hang_macro_clocks {taken pin_name {cell BUFx4_ASAP7_75t_R}} {
         if {$net eq "NULL"} {
             fail "memory $inst_name: clock net $net_name not found"
         }
-        set clock_pin [$inst findITerm $pin_name]
+        set clock_pin [[$block findInst $clocked_name] findITerm $pin_name]
         $clock_pin connect $net
-        # The buffer goes in front of the memory's pin alone, beside the pin
+        # The buffer goes in front of the memory's pin, or its gate's, alone, beside the pin
         set box [$clock_pin getBBox]
         set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $inst_name/$pin_name] -location $location \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $clocked_name/$pin_name] -location $location \
             -buffer_name ${inst_name}_clock -net_name ${inst_name}_clock
-        lappend lines [format "%s: %d launching registers, clock through %s from %s" $inst_name \
-            [llength $registers] $cell $net_name]
+        lappend lines [format "%s: %d launching registers, clock at %s/%s through %s from %s" $inst_name \
+            [llength $registers] $clocked_name $pin_name $cell $net_name]
     }
     estimate_parasitics -placement
     return $lines

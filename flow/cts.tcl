@@ -91,7 +91,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 if {[info exists clock_trunk]} {
     set report [open $build/cts_macro_clocks.rpt w]
-    puts $report [join [hang_macro_clocks $macro_clocks $memory_clock_pin $memory_clock_buffer] \n]
+    puts $report [join [hang_macro_clocks $macro_clocks $memory_clock_buffer] \n]
     close $report
 }
 
