@@ -143,6 +143,7 @@ module marne_lane #(
     ) u_correlator (
         .clk_h         (clk_h),
         .rst_h_n       (rst_h_n),
+        .scan_en       (scan_en),
         .load          (load),
         .window        (window),
         .template_pair (template_pair),

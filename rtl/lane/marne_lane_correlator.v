@@ -10,6 +10,7 @@ module marne_lane_correlator #(
 ) (
     input  wire               clk_h,
     input  wire               rst_h_n,
+    input  wire               scan_en,
     input  wire               load,
     input  wire [511:0]       window,
     input  wire [15:0]        template_pair,
@@ -53,6 +54,27 @@ module marne_lane_correlator #(
     end
 
     // window shift register
+    // Zeros shift in at the top, two positions a step, so SAMPLES/2 steps after a load every
+    // sample is zero and stays so until the next load. The register's clock stops until then.
+    reg  [5:0] shifts_left;
+    wire       sample_clk;
+
+    always @(posedge clk_h) begin
+        if (!rst_h_n)
+            shifts_left <= 6'd0;
+        else if (load)
+            shifts_left <= SAMPLES / 2;
+        else if (shifts_left != 6'd0)
+            shifts_left <= shifts_left - 6'd1;
+    end
+
+    marne_clock_gate u_sample_gate (
+        .clk         (clk_h),
+        .enable      (load | (shifts_left != 6'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (sample_clk)
+    );
+
     genvar position;
     generate
         for (position = 0; position < SAMPLES; position = position + 1) begin : g_sample
@@ -72,7 +94,7 @@ module marne_lane_correlator #(
                 assign shifted = 8'd0;
             end
 
-            always @(posedge clk_h) begin
+            always @(posedge sample_clk) begin
                 sample <= load ? loaded : shifted;
             end
 
