@@ -131,3 +131,17 @@ built = "build/handoff/marne_*.lib"
 [[rebuilt]]
 committed = "handoff/marne_*.sdc"
 built = "build/handoff/marne_*.sdc"
+
+# Release 1.2 recovery goals
+# Release 1.1 drew 116.0 mW and took 5,845.7 um2 of cells (run 031). The memories'
+# clocks ran on every edge while ce was high in under a fifth of the cycles, and the
+# layout added some 16,300 buffers to data nets, so the goals take about 5% of the
+# power and 10% of the cell area back. They are never relaxed; a goal missed after
+# three attempts goes into the pending list.
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5260

@@ -75,3 +75,16 @@ reason = "scan flops are swapped in and stitched by location after global placem
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition's test interface carries scan_mode for the top; the lane has no divider or test mux to bypass, so nothing inside reads it"
+
+# Release 1.2 recovery goals
+# Release 1.1 drew 4.21 mW and took 2,965.1 um2 of cells (run 031), with some 1,564 hold
+# buffers from the clk_h lag windows and a sample register clocked on every edge while it
+# held zeros. The goals take about 6% of the power and 4% of the cell area back. They are
+# never relaxed; a goal missed after three attempts goes into the pending list.
+[[goal]]
+figure = "power_mw"
+max = 3.95
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2850
