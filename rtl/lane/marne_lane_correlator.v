@@ -54,8 +54,8 @@ module marne_lane_correlator #(
     end
 
     // window shift register
-    // Zeros shift in at the top, two positions a step, so SAMPLES/2 steps after a load every
-    // sample is zero and stays so until the next load. The register's clock stops until then.
+    // Zeros shift in at the top, two positions a step, so (SAMPLES + 1) / 2 steps after a load
+    // every sample is zero and stays so until the next load. The register's clock stops until then.
     reg  [5:0] shifts_left;
     wire       sample_clk;
 
@@ -63,7 +63,7 @@ module marne_lane_correlator #(
         if (!rst_h_n)
             shifts_left <= 6'd0;
         else if (load)
-            shifts_left <= SAMPLES / 2;
+            shifts_left <= (SAMPLES + 1) / 2;
         else if (shifts_left != 6'd0)
             shifts_left <= shifts_left - 6'd1;
     end

@@ -13,7 +13,9 @@ module marne_acc_ram (
     // The macro draws its clock power on every edge, enabled or not, so its clock runs only
     // in the cycles that access it. Its clock is gated by ce, and it holds no scan cells, so
     // the gate needs no test enable.
-    marne_clock_gate u_gate (
+    marne_clock_gate #(
+        .STRONG (1)
+    ) u_gate (
         .clk         (clk),
         .enable      (ce),
         .test_enable (1'b0),
