@@ -8,6 +8,8 @@ DR-01 to DR-13, and a second review of the corrected plan gave SR-1 to SR-4.
 The discard interrupt of release 1.1 was reviewed the same way, from the
 specification and the change alone, before its RTL was written, and gave CR-1
 to CR-7.
+The power and area recovery of release 1.2 was reviewed in the same way
+before its first layout, and gave PR-1 to PR-10.
 Every finding below held for the plan it was found in, and *Marne-ETS design
 specification* and *Marne-ETS interface* describe the design after the fixes.
 The last column names the testbench runs (``marne_tb`` for the top,
@@ -252,3 +254,194 @@ Release 1.1: discard interrupt
      - The plan names the clk_h core register block and the pclk APB block.
      - document fix
 
+
+Release 1.2: power and area recovery
+------------------------------------
+
+The recovery plan (run 035, *Release 1.2: power and area recovery*) was
+reviewed with the sources of commit ``a17f593``, which gate the memory clocks
+and the lane's sample register, before any recovery layout. The fixes below
+are therefore what the recovery must do, and none is built yet. Delays and
+slews of single cells are read from the kit's Liberty tables, and those at a
+macro clock pin come from timing a ``BUFx4_ASAP7_75t_SL`` and an
+``ICGx1_ASAP7_75t_R`` alone into one macro pin, with no wire and no derate.
+Other figures are those of the routed release 1.1 levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Each memory is now clocked by the wrapper's ``ICGx1_ASAP7_75t_R``,
+       which drives the macro's 25 fF clock pin by itself behind the buffer
+       that taps the tree above the launching registers. Compared with that
+       buffer driving the pin, the pin's rising edge comes 62 ps later at FF,
+       93 ps at TT and 151 ps at SS. The 40 ps lead of DR-12 becomes a lag of
+       about 20 ps at FF, so the derated 55 ps hold at up to 1,768 macro
+       inputs falls back on hold buffers, against the goal of halving them.
+       The pin's slew is 267 ps at SS, over the macro's 227 ps limit, and
+       165 ps at TT, over the 60 ps that sign-off allows at an ASAP7 clock
+       pin. The tree step takes the gate off the tree and every repair bars
+       ICG cells, so nothing in the flow sizes or buffers that net.
+     - high
+     - A clock buffer behind the gate, or a stronger gate in the wrapper,
+       drives each macro pin, and gate and buffer are placed beside the pin.
+       The tap is chosen so that the macro pin itself, gate delay included,
+       leads its launching registers by about 40 ps at FF. The tree step
+       reports that lead for every macro at SS and FF.
+     - sign-off checks ``clocks``, ``electrical`` and ``slack`` (hold at FF,
+       both modes) on the routed top, top hold buffers by the class script
+       (``make check-cell-classes``), recovery layout run, to be recorded
+   * - PR-2
+     - The lane's clk_h windows hold the lags of two routed release 1.1 tops
+       with 3 to 13 ps to spare, and routing moved the trimmed lags by 2 to
+       13 ps. The 1.2 top changes what sets those lags: the calibrated
+       parasitics move the tree's estimates and the extraction, the memory
+       gates change the loads at the macro taps, fewer rebuffers move cells
+       around the spines, and the sample gate changes the lane's internal
+       clk_h latency that the top balances to. A window narrowed from release
+       1.1's lags fails hold at FF on every lane's clk_s to clk_h transfers,
+       which shows only in flat timing, after the lane is laid out with fewer
+       hold buffers. The top's trim windows, 20 ps narrower than the lane's,
+       shrink with them and leave the trims less room.
+     - high
+     - Windows are narrowed only from the lags that ``make
+       check-lane-boundary`` reads on two routed 1.2 tops (calibrated
+       extraction, gated lane views), each edge keeping the spread between
+       the two plus 5 ps. The top's trim windows move in the same change,
+       and the lane is laid out again with the new windows before the top's
+       last layout.
+     - ``make check-lane-boundary`` (all six corners and modes) and the flat
+       slack table (``make check-slack-table``, clk_s to clk_h hold at FF) on
+       the routed 1.2 top, sign-off ``slack`` of the lane
+   * - PR-3
+     - The sample gate puts the whole shift register (608 flops at LAGS 24)
+       behind one ``ICGx1_ASAP7_75t_R``. Its 512 window bits are the
+       endpoints of most of the lane's 580 clk_s to clk_h transfers, which
+       call for its hold buffers. Release 1.1's gated branches hold 32 flops
+       each and the lane's clk_h arrivals spread 6 ps at FF. A gated branch
+       spread over all lag units needs its gate near the root, and every ps
+       that it lands late is a ps of hold lost at FF on those 512 paths, in
+       shift mode too, where clk_h already leads clk_s by 9 to 109 ps.
+     - medium
+     - After the tree, the sample flops' arrival is reported against the
+       other clk_h flops and the window flops at SS and FF in both modes.
+       If it is more than 5 ps off, the register is split over several gates,
+       one per group of lag units, like the window's one per slot.
+     - ``make check-clock-tree``, lane hold buffers by path class
+       (``make measure-hold-marne_lane``) before and after the gate,
+       sign-off ``slack`` of the lane in both modes
+   * - PR-4
+     - The counter changes the register's state but no proof covers it. After
+       reset or a scan shift the samples keep their start values until the
+       first load, where release 1.1 cleared them 36 clk_h cycles after
+       reset. For LAGS 14, 18 and 22, which the requirements allow, SAMPLES is
+       odd and ``SAMPLES / 2`` steps leave position 0 holding window sample
+       63, against the module's own comment. The outputs still agree because
+       the template pair is zero outside a correlation and the first product
+       clears the accumulators. ``make equivalence`` compares the netlist
+       only with its own RTL, and the lane benches run at LAGS 12 and 24.
+     - low
+     - The counter loads ``(SAMPLES + 1) / 2``, or stops after the steps the
+       correlation reads, and the specification states which. The gated
+       lane's outputs are proved equal to release 1.1's lane RTL from reset.
+     - all ``marne_lane_tb`` runs, ``tests/marne_lane_lags_tb.sv`` at LAGS
+       12, 18 and 24, ``make check-four-state``, sequential equivalence with
+       release 1.1's lane RTL, to be recorded
+   * - PR-5
+     - Any count of 31 steps or more gives the same outputs, so mutants of the
+       counter's load value (38 to 34, 36, 39, 46 or 54), its decrement, its
+       zero test or its reset change only frozen samples that a zero template
+       pair multiplies. A proof through 24 multipliers may not end within a
+       minute, so they remain survivors among the control mutants (counters,
+       enables), where 14 of 20 must be caught.
+     - medium
+     - The gate's enable comes from the step sequence the bench already
+       observes (active, ``pair_index`` and the product stages), or the
+       count is exactly what the correlation needs so that a shorter one
+       fails the bench. The new logic's mutants are listed with their
+       verdicts.
+     - sign-off ``mutants`` and ``coverage`` of the lane at seeds 1, 2 and
+       3, recovery record
+   * - PR-6
+     - ``+test=workload`` accumulates 16 acquisitions and then reads 4,104
+       beats out, so about four fifths of the run is readout, which is why ce
+       was high in only 16 to 18% of cycles. During accumulation at the rated
+       rate the hold-buffer port is busy every cycle and each accumulator
+       macro is accessed in about half the clk_q cycles, so the memory gates
+       save about 6.5 mW (16 x 0.81 x 0.5), not 21 mW. The 110 mW goal can
+       then be met while a long bank draws about what release 1.1 drew.
+       The power check also reads TT only, so leakage of added hold and SLVT
+       cells at SS and 100 C is not seen.
+     - medium
+     - The goal stays on the sign-off's workload and corner. The recovery
+       record also gives the power of both releases over the accumulation
+       part of the same run, and their leakage at SS, and the README says
+       which figure the goal is.
+     - sign-off ``power``, ``make measure-power-marne``, recovery layout
+       run, to be recorded
+   * - PR-7
+     - Static IR is computed at the workload's mean power, which the memory
+       gates lower mostly through idle readout cycles, not during
+       accumulation. All eight lanes load their sample registers in one clk_h
+       cycle, because the trigger falls in the same beat on every band, and a
+       group of eight accumulator macros starts on one clk_q edge. A steady
+       load in release 1.1 thus becomes a current step that neither the static
+       check nor any check of current density sees. The rows freed by the
+       recovery are filled with plain fillers.
+     - low
+     - The drop is also computed at the accumulation window's power. Decap
+       cells are placed before routing in the space freed beside the
+       accumulator row and the lanes' correlators. *Marne-ETS integration
+       notes* give the current step per clk_h cycle.
+     - sign-off ``ir`` of both levels, recovery layout run, to be recorded
+       (drop at accumulation power, worst rail segment current from the
+       sign-off's current table against release 1.1's)
+   * - PR-8
+     - The parasitics are calibrated until the flow and sign-off agree within
+       2% of the period on the ten worst paths, which is 17 ps at clk_s and
+       33 ps at clk_h. That is more than the hold margins (5 ps in the lane,
+       10 ps at the top) and the 10 ps setup margin. A per-layer fit is right
+       on average, so nets with more coupling than the mean read faster in
+       the flow than at sign-off, and the clock nets move the lags and skews
+       that the trims set.
+     - medium
+     - The fit is judged by the largest difference per path in the
+       optimistic direction, at SS for setup and at FF for hold in both
+       modes, and by the lanes' clk_h lag at their pins. No path may read
+       better in the flow than at sign-off by more than its margin, and the
+       margins stay as they are.
+     - the baseline record's extraction comparison, extended to hold paths
+       and lags, sign-off ``slack`` of both levels
+   * - PR-9
+     - The repairs bar ``*xp*_ASAP7*``, which also bars ``HB1xp67`` to
+       ``HB4xp67``. Dropping the pattern to free them frees every xp33 and
+       xp67 logic cell as well, and lets design and setup repair use delay
+       cells as buffers on long nets. ``HB4xp67_ASAP7_75t_R`` gives 35 to 49
+       ps at FF and 69 to 101 ps at SS on its lightest loads, so a cell sized
+       for hold at FF on a clk_s to clk_h transfer (808 ps) costs twice that
+       at SS. Its weak output also slows the next cell as wire is added, and
+       the SL versions count towards the 35% SLVT share.
+     - medium
+     - Only ``HB1xp67_ASAP7_75t_R`` to ``HB4xp67_ASAP7_75t_R`` are freed, for
+       ``repair_timing -hold`` alone, and barred again before any other
+       repair. Hold repair keeps the setup margin, and the class script
+       counts hold cells by type and threshold voltage.
+     - ``make check-cell-classes``, ``make check-cell-mix`` (SLVT), sign-off
+       ``slack`` (setup at SS) and ``electrical`` of both levels
+   * - PR-10
+     - The sign-off's ``rebuilt`` check compares the built LEF with
+       ``handoff/marne.lef``, which ``make handoff-commit`` overwrites with
+       release 1.2's. A supply pin moved by a grid change for IR, a pin
+       shape, or a layer newly counted as occupied would pass once committed,
+       although the top's abstract must stay release 1.1's.
+     - medium
+     - An own check compares the built LEF byte for byte with
+       ``handoff/marne.lef`` of commit ``20459b7``, with a failing case (one
+       pin moved), and runs in ``make signoff``.
+     - the LEF comparison, to be written, ``make check-handoff-models``
