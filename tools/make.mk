@@ -7,6 +7,8 @@ synthesize = SYNTH_THREADS=$(THREADS) gatesyn --run-record $(2)/synth.run.json t
 # Place and route
 # The stage scripts pin their own thread count from THREADS.
 PNR = laypnr -no_init -no_splash -exit
+# Settings of the router's own for the repairs, which every stage sources
+REPAIR_SETTINGS := tools/hooks/repair_settings.tcl
 
 # Simulation
 # $(call simulate,BENCH,FILES,PLUSARGS); the kit's cell models are library files, never tops.
