@@ -246,7 +246,8 @@ proc net_above {net} {
 # input taps the tree two levels above the leaf nets of most of its launching
 # registers, so that the memory is clocked one buffer level ahead of them while
 # its wire loads no branch of theirs. Where the tree is shallower, the buffer
-# taps what there is.
+# taps what there is. A memory behind its own clock gate has that gate in the
+# buffer's place: the gate is as strong, and moves beside the pin.
 proc hang_macro_clocks {taken {cell BUFx4_ASAP7_75t_R}} {
     set block [ord::get_db_block]
     set lines {}
@@ -279,9 +280,26 @@ proc hang_macro_clocks {taken {cell BUFx4_ASAP7_75t_R}} {
         if {$net eq "NULL"} {
             fail "memory $inst_name: clock net $net_name not found"
         }
-        set clock_pin [[$block findInst $clocked_name] findITerm $pin_name]
+        set clocked [$block findInst $clocked_name]
+        set clock_pin [$clocked findITerm $pin_name]
         $clock_pin connect $net
-        # The buffer goes in front of the memory's pin, or its gate's, alone, beside the pin
+        if {$clocked_name ne $inst_name} {
+            set gate_net [[$clocked findITerm GCLK] getNet]
+            set box NULL
+            foreach iterm [$gate_net getITerms] {
+                if {[$iterm getInst] eq $inst} {
+                    set box [$iterm getBBox]
+                }
+            }
+            if {$box eq "NULL"} {
+                fail "the clock gate $clocked_name does not drive memory $inst_name"
+            }
+            $clocked setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend lines [format "%s: %d launching registers, clock through its gate %s (%s) from %s" $inst_name \
+                [llength $registers] $clocked_name [[$clocked getMaster] getName] $net_name]
+            continue
+        }
+        # The buffer goes in front of the memory's pin alone, beside the pin
         set box [$clock_pin getBBox]
         set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $clocked_name/$pin_name] -location $location \

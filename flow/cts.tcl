@@ -95,6 +95,27 @@ if {[info exists clock_trunk]} {
     close $report
 }
 
+# Gates hung early
+# Each listed clock gate takes its clock from the net above the buffer that drives it.
+if {[info exists early_clock_gates]} {
+    foreach gate_name $early_clock_gates {
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL"} {
+            fail "clock gate $gate_name not found"
+        }
+        set clock_pin [$gate findITerm CLK]
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            fail "clock gate $gate_name is not driven by a tree buffer"
+        }
+        set above [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $above
+        puts "cts: $gate_name hung from [$above getName], above [[$driver getInst] getName]"
+    }
+    estimate_parasitics -placement
+}
+
 # One latency for the balanced clocks
 # Their trees start at separate pins. Every pin first gets the same input
 # buffer, so that the pins load their drivers alike and the balance holds for
@@ -176,7 +197,9 @@ if {[info exists repair_slew_margin]} {
 }
 repair_design {*}$design_options
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_buffer_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_buffer_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

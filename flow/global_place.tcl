@@ -5,7 +5,11 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # Placement
-global_placement -timing_driven -density $place_density
+# Timing weights the nets, but the placer's own buffering and sizing is not kept: at the
+# top it added 15,386 buffers (44% of the cell area) on paths that met the clock by over
+# 160 ps once the tree was built. Repair after placement and after the tree adds what the
+# limits and the clock need.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # Repair
 # A fanout limit gives scan_en and other wide nets a buffer tree.

@@ -12,19 +12,19 @@ define layout_stage
 	mkdir -p $(dir $@)
 	cd $(CURDIR) && LEVEL=$(notdir $*) BUILD=$* LANE_BUILD=$(dir $*)marne_lane \
 	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) SIGNOFF_MODE=func \
-	    SDC="$(call layout_sdc,$(notdir $*))" $(2) \
+	    SDC="$(call layout_sdc,$(notdir $*))" REPAIR_SETTINGS=$(REPAIR_SETTINGS) $(2) \
 	    $(PNR) flow/$(1).tcl > $*/$(1)$(3).log 2>&1 || { tail -40 $*/$(1)$(3).log; exit 1; }
 endef
 
 # Script stamps
 # Stages depend on the content of their scripts, not on the dates of a checkout.
 FLOW_SCRIPTS := $(wildcard flow/*.tcl flow/*.py) flow/layout.mk
-$(foreach script,$(FLOW_SCRIPTS),$(eval $(call content_stamp,flow-$(notdir $(script)),$(script),)))
+$(foreach script,$(FLOW_SCRIPTS) $(REPAIR_SETTINGS),$(eval $(call content_stamp,flow-$(notdir $(script)),$(script),)))
 flow_stamp = $(foreach script,$(1),$(STAMPS)/flow-$(notdir $(script)).sha256)
 
 # A stage also depends on its level's settings, named after the folder.
 .SECONDEXPANSION:
-LAYOUT_COMMON = $(call flow_stamp,flow/setup.tcl flow/layout.mk) $$(call flow_stamp,flow/$$(notdir $$*).tcl)
+LAYOUT_COMMON = $(call flow_stamp,flow/setup.tcl flow/layout.mk $(REPAIR_SETTINGS)) $$(call flow_stamp,flow/$$(notdir $$*).tcl)
 
 %/floorplan.odb: %/synth.v $(call flow_stamp,flow/floorplan.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,floorplan)

@@ -96,7 +96,7 @@ set block_clock_pins {clk_s clk_h}
 # estimated wires, and routing then moved the lags 2 to 13 ps down in two
 # trials, so they aim 5 ps above the middle of the lane's windows, and into
 # windows 20 ps narrower.
-set block_clock_lag_windows {SS {-32 38} FF {-22 28} SS_shift {-94 -37} FF_shift {-56 -14}}
+set block_clock_lag_windows {SS {-32 38} FF {-17 23} SS_shift {-94 -37} FF_shift {-56 -14}}
 # The strong buffers add the least delay, the delay cells the most.
 set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
     BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
@@ -117,3 +117,8 @@ set case_port_buffers {scan_mode BUFx4_ASAP7_75t_R 46.0}
 # top's timing on the lane's views (FF, -0.5 ps at a 5 ps margin), so the top
 # repairs hold to 10 ps.
 set hold_margin 10
+# On global routes the top read the lanes' result ports to its boundary registers up to
+# 18 ps worse than the routed and extracted top does (-15.8 against +2.8 ps at FF), and
+# repair there put two delay cells on each, which left them 36 to 59 ps over at FF. The
+# tree step repairs to the margin; on global routes repair mends only what fails.
+set route_hold_margin 0

@@ -43,6 +43,10 @@ set clock_delay_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_S
     BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_balance_tolerance 5
 set clock_pin_buffer BUFx6f_ASAP7_75t_SL
+# The sample register's gate is hung one buffer above where the tree builder put it:
+# there its 608 flops were clocked 13 ps after the other clk_h registers at FF, which
+# cost hold cells on each of the 512 window-to-sample transfers from clk_s.
+set early_clock_gates {u_correlator.u_sample_gate.g_small.u_icg}
 
 # Repair
 set setup_margin 10

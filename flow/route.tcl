@@ -23,7 +23,9 @@ if {![info exists route_repair_design] || $route_repair_design} {
     repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_buffer_cells
+repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
+set_dont_use $hold_buffer_cells
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build/route_congestion.rpt
@@ -103,8 +105,40 @@ save_stage final
 write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# The router's own extraction reads 6 to 11% more wire capacitance than the sign-off's on the
+# same routes, with any of its engine versions, so OpenROAD extracts the final DEF as the
+# sign-off does: the kit's rules, their model 0 and the kit's resistance per cut, which neither
+# the rules nor the LEF hold (V9 has none and takes V8's). The script stays beside the results.
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory $memory_masters {
+    lappend lefs $platform/lef/$memory.lef
+}
+if {[llength $block_views]} {
+    lappend lefs [lindex $block_views 0]
+}
+set script [open $build/final_extraction.tcl w]
+puts $script [list set_thread_count $::env(THREADS)]
+foreach lef $lefs {
+    puts $script [list read_lef $lef]
+}
+puts $script [list read_def $build/final.def]
+foreach {layer ohms} $cut_ohms {
+    puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+}
+puts $script [list define_process_corner -ext_model_index 0 X]
+puts $script [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules]
+puts $script [list write_spef $build/final.spef]
+close $script
+file delete $build/final.spef
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+if {[catch {exec $openroad -no_splash -no_init -exit $build/final_extraction.tcl >& $build/final_extraction.log}] ||
+    ![file exists $build/final.spef]} {
+    fail "final extraction failed, see final_extraction.log"
+}
 read_spef $build/final.spef
 report_corner_slack route_timing.rpt
 report_clock_tree route_clocks.rpt $balanced_clocks

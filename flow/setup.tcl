@@ -7,6 +7,12 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 source $flow_dir/$level.tcl
 
+# Hold repair cells
+# Every step but hold repair keeps to the kit's buffers. Hold repair takes its delay cells
+# at regular Vt, which give about twice the delay of a BUFx2 for less area and power: in a
+# trial on the lane they halved the hold cells (702 for 1,455) and their area.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Hardened blocks and memories the level may hold
 set memory_masters {fakeram7_128x64 fakeram_256x64}
 set block_views {}
@@ -119,7 +125,7 @@ proc read_constraints {} {
             }
         }
     }
-    source $::platform/setRC.tcl
+    source $::flow_dir/layer_rc.tcl
 }
 
 # Constraints must load without a warning, because a warning from read_sdc means a
@@ -146,6 +152,9 @@ proc fail {what {details {}}} {
 proc open_stage {name} {
     read_db $::build/$name.odb
     read_constraints
+    if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
+        source $::env(REPAIR_SETTINGS)
+    }
 }
 
 proc save_stage {name} {
