@@ -242,7 +242,8 @@ ci-checks: $(BUILD_ROOT)/marne_lane/placed.def
 	$(MAKE) --no-print-directory check-four-state check-latency check-scan-shift-marne_lane check-cell-mix-marne_lane
 
 ci-checks-bad:
-	$(MAKE) --no-print-directory check-four-state-bad check-latency-bad check-scan-shift-bad check-cell-mix-bad
+	$(MAKE) --no-print-directory check-four-state-bad check-latency-bad check-scan-shift-bad check-cell-mix-bad \
+	    check-cell-classes-bad check-power-groups-bad check-abstract-bad
 
 # Constraints and taps of each level before routing
 ci-early-marne_lane: $(BUILD_ROOT)/marne_lane/placed.def
@@ -265,7 +266,7 @@ SIGNOFF_CONFIGS := $(LEVELS)
 signoff: synth layout handoff
 	status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(config)) || status=1;) \
-	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks checks-bad check-abstract check-abstract-bad || status=1; \
 	$(MAKE) --no-print-directory -k discard-tests discard-mutants || status=1; \
 	exit $$status
 
@@ -303,9 +304,14 @@ layout-picture: readme-picture
 
 # Own checks: four-state, scan shift, latency, cell mix, slack table, clock tree
 include checks/checks.mk
+# Cell classes, power groups and hold buffers of the routed levels
+include checks/measure.mk
+# The flow's parasitics against the sign-off's
+include checks/extraction.mk
 
 # Hand-off views for chip integration
 include flow/handoff.mk
+include checks/abstract.mk
 
 # Discard interrupt runs and mutants
 include tests/discard/discard.mk

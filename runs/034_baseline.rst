@@ -246,10 +246,43 @@ says that they hold still most of the time. The template and window registers ar
 gated and draw 0.04 mW of clock pins for 1,077 registers. The layout's
 buffers draw 0.42 mW, of which the hold buffers are 0.18 mW.
 
+Flow extraction against sign-off
+--------------------------------
+
+The sign-off extracts the routed DEF in OpenROAD with the kit's rules, their
+model 0 and the kit's resistance per cut (V1 to V3 17.2, V4 and V5 11.8, V6
+and V7 8.2, V8 and V9 6.3 ohm). The flow extracted in the router, whose
+extractor reads more wire capacitance on the same DEF: 10.9% more on the lane
+and 6.2% more on the top, with more of it to ground and about half the
+coupling. None of its own settings brought it within 6%. The router's timer
+also adds a delay where inputs of a gate switch together, and read the lane's
+worst setup path at 47.9 ps where the sign-off reads 59.4 ps on the same SPEF.
+``make extraction-compare-<level>`` (``checks/extraction.mk``) times both
+readings in the sign-off's own session, so that only the parasitics differ.
+
+=========================  =============================  ==========  ==========
+Total on routed nets       reading                        C / sign-off  R / sign-off
+=========================  =============================  ==========  ==========
+lane                       flow's final extraction        1.109       0.980
+lane                       global-route estimate          1.161       1.070
+lane                       placement estimate             1.134       0.771
+ECO top                    flow's final extraction        1.062       0.987
+ECO top                    global-route estimate          1.185       1.135
+ECO top                    placement estimate             1.055       1.142
+=========================  =============================  ==========  ==========
+
+On the ten worst paths of each level the flow's extraction differed from the
+sign-off's by up to -17.2 ps on the lane's setup at SS (the flow pessimistic)
+and +6.9 ps on the top's, and by +0.8 and -1.5 ps on hold at FF. The lane's
+worst path read 31.6 ps in the flow against 59.4 ps at sign-off: about 17 ps
+of extraction and 11.5 ps of the timer.
+
 Not measured
 ------------
 
 * The top's 888 hold buffers were counted, not traced by path class.
 * The 1.0 top was not signed off again, so it has no power by group here.
+* The router's timer setting for inputs that switch together was not
+  changed; the flow reads setup about 11 ps worse than sign-off for it.
 * Macro power rests on the memories' typical-only views, so every macro
   figure above is an estimate.
