@@ -92,14 +92,20 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lane_view_rule,$(mode),$(corner)))))
 handoff_lane_view = $(HANDOFF_DIR)/lane_$(1)/marne_lane_$(2).lib
 
-# Timing views, one session for each mode and corner
+# Timing views, two sessions for each mode and corner
+# The first writes the view from the routed top and times the inputs' drivers on the
+# routed port nets, the second times the same drivers on the view's pins and takes the
+# difference out of the arcs.
 define handoff_liberty_rule
 $(HANDOFF_DIR)/marne_$(1)_$(2).lib: $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/spef/marne_$(2).spef $(call handoff_lane_view,$(1),$(2)) \
-        $(STAMPS)/handoff-constraints.sha256 $(call flow_stamp,flow/handoff_view.tcl) $(HANDOFF_SETTINGS)
+        $(STAMPS)/handoff-constraints.sha256 $(call flow_stamp,flow/handoff_view.tcl flow/handoff_boundary.tcl flow/handoff_tables.tcl) \
+        $(HANDOFF_SETTINGS)
 	mkdir -p $(HANDOFF_DIR)/work
 	$$(call handoff_run,$$(call handoff_level,$(1)) VIEW=liberty CORNER=$(2) SIGNOFF_MODE=$(1) SDC=constraints/marne.sdc \
 	    SPEF=$(HANDOFF_DIR)/spef/marne_$(2).spef WORK=$(HANDOFF_DIR)/work OUTPUT=$$@ \
 	    $(PNR) flow/handoff_view.tcl,$(HANDOFF_LOGS)/view_$(1)_$(2).log)
+	$$(call handoff_run,$$(call handoff_level,$(1)) CORNER=$(2) SIGNOFF_MODE=$(1) TOP_NETLIST=$(HANDOFF_TOP)/final.v \
+	    WORK=$(HANDOFF_DIR)/work OUTPUT=$$@ $(PNR) flow/handoff_boundary.tcl,$(HANDOFF_LOGS)/boundary_$(1)_$(2).log)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(mode),$(corner)))))
 
@@ -107,7 +113,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 define handoff_sdc_rule
 $(HANDOFF_DIR)/marne_$(1).sdc: $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/spef/marne_$(HANDOFF_SDC_CORNER).spef \
         $(call handoff_lane_view,$(1),$(HANDOFF_SDC_CORNER)) $(STAMPS)/handoff-constraints.sha256 \
-        $(call flow_stamp,flow/handoff_view.tcl) $(HANDOFF_SETTINGS)
+        $(call flow_stamp,flow/handoff_view.tcl flow/handoff_tables.tcl) $(HANDOFF_SETTINGS)
 	mkdir -p $(HANDOFF_DIR)/work
 	$$(call handoff_run,$$(call handoff_level,$(1)) VIEW=sdc CORNER=$(HANDOFF_SDC_CORNER) SIGNOFF_MODE=$(1) SDC=constraints/marne.sdc \
 	    SPEF=$(HANDOFF_DIR)/spef/marne_$(HANDOFF_SDC_CORNER).spef WORK=$(HANDOFF_DIR)/work OUTPUT=$$@ \
@@ -132,9 +138,10 @@ handoff-commit: $(HANDOFF_VIEWS)
 # run's driving cells, derates and port boundary, so the comparison measures
 # the view alone.
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
-# A view may read a port at most 8 ps better or worse than flat timing. The views
-# from the hand-off parasitics read every port from 3.4 ps worse to 6.1 ps better.
-HANDOFF_TOLERANCE_PS := 8
+# A view may read a port at most 2 ps better than flat timing, which would mislead
+# the chip, and at most 8 ps worse, which costs it margin. On release 1.1's layout
+# the views read every port from 2.6 ps worse to 0.9 ps better.
+HANDOFF_TOLERANCE_PS := 2
 HANDOFF_PESSIMISM_PS := 8
 handoff_flat_ports = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) SIGNOFF_MODE=$(1) \
     SDC=$(HANDOFF_DIR)/marne_$(1).sdc TOP_NETLIST=$(HANDOFF_DIR)/marne.v LANE_NETLIST=$(HANDOFF_DIR)/marne_lane.v \
@@ -171,9 +178,15 @@ check-handoff-models: $(foreach check,$(HANDOFF_CHECKS),check-handoff-model-$(su
 	    test "$$(cat $(HANDOFF_CHECK)/view_$$check.status 2>/dev/null)" = pass || status=1; \
 	done; exit $$status
 
-# The bad view has 50 ps added to the setup and hold tables of dig0_valid
-HANDOFF_BAD_CASE := tests/cases/handoff_model_bad
+# Two bad views: one with 50 ps added to the setup and hold tables of dig0_valid,
+# and one with 5 ps taken from the hold tables of pwdata[29], which reads that hold
+# better than flat timing by more than the view may.
+HANDOFF_BAD_CASE := tests/cases/handoff_model_bad/shift_tables.tcl
 check-handoff-models-bad: $(HANDOFF_DIR)/marne_func_SS.lib $(HANDOFF_CHECK)/flat_func_SS.ports
-	mkdir -p $(HANDOFF_CHECK)/bad
-	tclsh $(HANDOFF_BAD_CASE)/late_dig0_valid.tcl $(HANDOFF_DIR)/marne_func_SS.lib $(HANDOFF_CHECK)/bad/marne_func_SS.lib
-	$(call must_fail,$(call handoff_view_ports,func,SS,$(HANDOFF_CHECK)/bad/marne_func_SS.lib,$(HANDOFF_CHECK)/bad),$(HANDOFF_CHECK)/bad/check.log,dig0_valid setup)
+	mkdir -p $(HANDOFF_CHECK)/bad $(HANDOFF_CHECK)/bad_optimistic
+	tclsh $(HANDOFF_BAD_CASE) $(HANDOFF_DIR)/marne_func_SS.lib $(HANDOFF_CHECK)/bad/marne_func_SS.lib \
+	    dig0_valid 50 setup_rising hold_rising
+	$(call must_fail,$(call handoff_view_ports,func,SS,$(HANDOFF_CHECK)/bad/marne_func_SS.lib,$(HANDOFF_CHECK)/bad),$(HANDOFF_CHECK)/bad/check.log,dig0_valid setup .* worse)
+	tclsh $(HANDOFF_BAD_CASE) $(HANDOFF_DIR)/marne_func_SS.lib $(HANDOFF_CHECK)/bad_optimistic/marne_func_SS.lib \
+	    'pwdata[29]' -5 hold_rising
+	$(call must_fail,$(call handoff_view_ports,func,SS,$(HANDOFF_CHECK)/bad_optimistic/marne_func_SS.lib,$(HANDOFF_CHECK)/bad_optimistic),$(HANDOFF_CHECK)/bad_optimistic/check.log,pwdata\[29\] hold .* better)

@@ -1,6 +1,7 @@
 # Port slacks of the top's timing view, against those of flat timing at the same corner and mode
 
 source [file join [file dirname [info script]] .. checks kit_views.tcl]
+source [file join [file dirname [info script]] handoff_tables.tcl]
 
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
@@ -34,26 +35,10 @@ if {![llength $rows]} {
 
 # One instance of the view
 # The wrapper's ports are the top's, taken from the header of its netlist.
-set file [open $::env(TOP_NETLIST)]
-set netlist [read $file]
-close $file
-if {![regexp {(?:^|\n)module marne\s*\(.*?\n\s*endmodule} $netlist header]} {
+set wrapper [view_wrapper $::env(TOP_NETLIST) marne_view_check]
+if {$wrapper eq ""} {
     check_fail "no module marne in $::env(TOP_NETLIST)"
 }
-set declarations [regexp -all -inline -line {^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);} $header]
-set names {}
-set wrapper "module marne_view_check (\n"
-set body ""
-foreach {-> direction range list} $declarations {
-    foreach name [split $list ,] {
-        set name [string trim $name]
-        lappend names $name
-        append body "  $direction $range $name;\n"
-    }
-}
-append wrapper "  [join $names {, }]);\n$body  marne u_marne ("
-append wrapper [join [lmap name $names {format ".%s(%s)" $name $name}] ", "]
-append wrapper ");\nendmodule\n"
 set file [open $work/marne_view_check.v w]
 puts $file $wrapper
 close $file
@@ -111,8 +96,8 @@ foreach row $rows {
 # Comparison
 set report [open $::env(OUTPUT) w]
 puts $report [format "%-4s %-20s %-6s %10s %10s %8s" dir port check flat_ps view_ps diff_ps]
-set worst 0.0
-set worst_row ""
+set best {0.0 -}
+set worst {0.0 -}
 set missing 0
 set over {}
 foreach row $rows {
@@ -144,18 +129,24 @@ foreach row $rows {
     if {$diff > $tolerance || $diff < -$pessimism} {
         lappend over [list [expr {abs($diff)}] $diff "$name $check"]
     }
-    if {abs($diff) > abs($worst)} {
-        set worst $diff
-        set worst_row "$name $check"
+    if {$diff > [lindex $best 0]} {
+        set best [list $diff "$name $check"]
+    }
+    if {$diff < [lindex $worst 0]} {
+        set worst [list $diff "$name $check"]
     }
 }
 close $report
 
-puts [format "HANDOFF MODEL %s %s: worst port slack difference %+.1f ps (%s), %d port checks, tolerance +%s / -%s ps" \
-    $mode $corner $worst $worst_row [llength $rows] $tolerance $pessimism]
+puts [format "HANDOFF MODEL %s %s: %d port checks, from %.1f ps worse (%s) to %.1f ps better (%s) than flat timing, bounds %s worse and %s better" \
+    $mode $corner [llength $rows] [expr {-[lindex $worst 0]}] [lindex $worst 1] [lindex $best 0] [lindex $best 1] \
+    $pessimism $tolerance]
 set over [lsort -real -decreasing -index 0 $over]
 foreach item [lrange $over 0 9] {
-    puts [format "CHECK FAIL: %s %s %s differs from flat timing by %+.1f ps" $mode $corner [lindex $item 2] [lindex $item 1]]
+    lassign $item size diff what
+    set side [expr {$diff > 0 ? "better" : "worse"}]
+    set bound [expr {$diff > 0 ? $tolerance : $pessimism}]
+    puts [format "CHECK FAIL: %s %s %s reads %.1f ps %s than flat timing, at most %s" $mode $corner $what $size $side $bound]
 }
 if {[llength $over] > 10} {
     puts "CHECK FAIL: $mode $corner [llength $over] port checks over the tolerance"
