@@ -31,7 +31,7 @@ LIBERTY_MEMORIES := $(foreach memory,$(MEMORIES),$(KIT_LIB)/$(memory).lib)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
-CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) sim/icg_slvt.v
 export LIBERTY_SS LEF_FILES
 
 # Sources
