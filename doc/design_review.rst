@@ -445,3 +445,13 @@ Other figures are those of the routed release 1.1 levels.
        ``handoff/marne.lef`` of commit ``20459b7``, with a failing case (one
        pin moved), and runs in ``make signoff``.
      - the LEF comparison, to be written, ``make check-handoff-models``
+
+What the recovery did with these rows (runs 035 to 038, *Release 1.2: power
+and area recovery*): PR-1, the memory gate is an ICGx4 beside the pin; PR-2,
+only the FF window narrowed, and the SS narrowing of the first layout was
+taken back when one lane's trimmed lag left it; PR-3, the sample gate is hung
+one buffer earlier; PR-4, the count loads ``(SAMPLES + 1) / 2``, and no
+sequential proof against release 1.1's lane was run; PR-5, the counter's
+mutants were not listed apart; PR-6 and PR-7, not measured; PR-8, the final
+extraction is the sign-off's own; PR-9, as proposed; PR-10, ``make
+check-abstract``.

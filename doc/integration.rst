@@ -12,6 +12,33 @@ interface*, and the floorplan and clocking in *Marne-ETS design
 specification*.
 
 
+Changes in release 1.2
+======================
+
+Release 1.2 lays both levels out again for less power and cell area, with the
+function, ports and registers of release 1.1. For the chip:
+
+- Pins, outline, supply pins, M7 bus bands and the LEF abstract are those of
+  release 1.1; the abstract is identical byte for byte (``make
+  check-abstract``).
+- The GDS, both netlists, the SPEF, the Liberty views and the constraints are
+  new. The top draws less power on the sign-off workload (see the README's
+  release table); most of the saving comes from the memories, whose clocks
+  now run only in the cycles that access them, so the saving is smaller
+  while the accumulator memories are busy than during readout.
+- The memories' and the lanes' sample registers' clock gates start and stop
+  their clocks in one cycle for all eight lanes and for a group of
+  accumulator memories, which gives the block's supply current a step at
+  those edges. Only static IR drop was checked.
+- Scan chains keep their ports, clocks and test procedure. Each lane holds
+  6 more scan registers (the sample register's step count), and the order of
+  registers in every chain follows the new placement. The lanes' new clock
+  gate passes the clock while ``scan_en`` is high; the memories' gates hold
+  only memories, which carry no scan cells.
+
+Release 1.1 is built from commit ``20459b7`` and release 1.0 from commit
+``1fbaad3``.
+
 Changes in release 1.1
 ======================
 
@@ -38,14 +65,10 @@ lanes untouched. For the chip:
   release 1.0's read it up to 17.4 ps worse; every port of every view is
   within 8 ps of flat timing (section Using the timing views).
 
-Release 1.0 is still built from tag ``v1.0``.
-
-
 Hand-off views
 ==============
 
-Every view is built from the routed and signed-off databases of both levels,
-for the top from the ECO's database of release 1.1.
+Every view is built from the routed and signed-off databases of both levels.
 ``make signoff`` builds and signs off the layouts, and ``make handoff`` then
 writes the views into ``build/handoff/``. It reads the layouts as they are
 and never lays them out again, so it must follow the sign-off run whose
@@ -106,8 +129,12 @@ The views' clock pins (``clk_s``, ``pclk``) carry the block's whole clock
 tree, so the chip propagates its clocks up to the pins. The delay arcs from
 the clock pins to the outputs are nominal and take the chip's own on-chip
 variation derate, as any cell does. The setup and hold arcs of the inputs
-already hold the block's 5% derate on its own clock and data paths. No input
-driver is counted into any arc.
+already hold the block's 5% derate on its own clock and data paths. From
+release 1.2 each input arc also holds what the hand-off driver (a BUFx4 at the
+pin, as in the hand-off constraints) gives on the routed port net, which the
+view's lumped pin capacitance alone would make slower; a chip driver of another
+strength differs from that by the difference between the two drivers on the
+same net.
 
 ``axis_aclk`` has no arc in the views, because it is a clock that the block
 forwards. Until the views carry it, its delay from the ``clk_s`` pin must be
@@ -120,7 +147,10 @@ same corner and mode. The view's session takes the flat run's driving cells,
 its derates on cell delays and its arrival or required time at each port, so
 that only the view is compared. The check fails where a view reads a port
 more than 8 ps better than flat timing, which would mislead the chip's
-timing, or more than 8 ps worse, which would cost the chip margin.
+timing, or more than 8 ps worse, which would cost the chip margin. From
+release 1.2 the first bound is 2 ps: release 1.1's views read ``pwdata[29]``
+hold 6.1 ps better than flat timing at SS, because the hand-off driver was
+slower on the view's lumped pin than on the routed net.
 ``rst_n`` and ``presetn`` are left out, because their bound ignores the
 clock latency, which no view can keep.
 

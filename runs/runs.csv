@@ -32,3 +32,12 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 031,2026-12-24,marne_eco,sign-off,223.3,0.0,5.6,0,0,5845.7,"signoff run on lane (PASS, 28 passed), 1.0 top (PASS, 30, figures of run 027) and ECO top (PASS, 32: goals, frozen, drc and lvs on the rebuilt GDS) on the build of a7c49c8 from an empty folder; own checks on both tops, discard runs and mutants pass; hand-off views within -3.4 / +6.1 ps of flat timing"
 032,2026-12-24,marne_eco,sign-off,223.3,0.0,5.6,0,0,5845.7,"make signoff SIGNOFF_JOBS=8 on a clean clone of a7c49c8 (80.5 min, make exit 0): SIGNOFF PASS at lane, 1.0 top and ECO top, every figure equal to run 031, the same ECO DEF"
 033,2026-12-24,marne_eco,release,223.3,0.0,5.6,0,0,5845.7,"signoff run signoff/marne_eco.toml --release on run 031's build: SIGNOFF PASS (32 passed; not applicable: antenna, faults)"
+034,2026-12-24,marne_lane,sign-off,59.4,0.0,5.7,0,0,2965.1,"baseline: release 1.1 (commit 20459b7) laid out again from an empty folder; signoff run: SIGNOFF PASS, power 4.208 mW, figures of run 031; cells by class and power by group in runs/034_baseline.rst"
+034,2026-12-24,marne_eco,sign-off,223.3,0.0,5.6,0,0,5845.7,"baseline: release 1.1 ECO top of the same build; signoff run: SIGNOFF PASS (31 passed), power 116.04 mW; data buffers 18,047 by the class script"
+035,2026-12-24,marne_lane,sign-off (partial),52.8,0.0,6.7,0,,,"recovery layout 1: memory and sample-register clock gates, no placer buffering, delay cells for hold, fitted parasitics, lane windows narrowed at SS, TT and FF; signoff --only slack,electrical,power,size,clocks: all pass, power 3.60 mW; 1,030 hold cells"
+035,2026-12-24,marne,route,210.9,0.0,5.3,0,,4825.6,"top on run 035's lane: flow figures; 8,914 data buffers; lane 5's trimmed lag 41.3 ps at SS, past the narrowed SS window"
+036,2026-12-24,marne_lane,sign-off,30.0,0.0,4.7,0,0,2871.1,"recovery layout 2: sample gate hung one buffer earlier, SS and TT windows restored; signoff: all checks pass but goals (cell area) and record; power 3.56 mW; 649 hold cells"
+036,2026-12-24,marne,route,209.4,0.0,9.5,0,,5000.7,"top on run 036's lane: flow figures; 10,431 data buffers (1,683 hold cells, 910 of them on the lanes' result paths)"
+037,2026-12-24,marne_lane,sign-off,42.7,0.0,6.8,0,0,2875.6,"recovery layout 3: repair settings hook, top hold to 0 ps on global routes; signoff: all checks pass but goals (cell area, pending) and record (renewed by --record); power 3.60 mW; 695 hold cells"
+037,2026-12-24,marne,route,193.8,0.0,9.9,0,,5038.5,"top on run 037's lane: flow figures; 10,283 data buffers; the floorplan placed 439 of 509 pins afresh, so the abstract differs from release 1.1's"
+038,2026-12-24,marne,sign-off,198.1,0.0,9.2,0,0,5038.5,"signoff run signoff/marne.toml --record on the build of 2427a6e (run 037's layouts): SIGNOFF FAIL, 28 passed; electrical (5 pwdata ports without a buffer) and levels (lane GDS rewritten after its run) fail; power_mw 60.1 counts the lanes by Liberty alone, 88.9 mW with the lanes' own 3.60 mW; own checks: flat timing met (setup +31.9 SS, hold +3.3 FF), class bound, clock skew 105.9 ps, lane 6 lag and abstract fail"

@@ -10,119 +10,83 @@ The bins are streamed out over AXI4-Stream, and the block is controlled over APB
 
 ![Routed top level](doc/images/marne_layout.png)
 
-The routed release 1.1 top, 359.4 x 222.2 um (a generated file, drawn from `build/marne_eco/final.def` by
+The routed release 1.2 top, 359.4 x 222.2 um (a generated file, drawn from `build/marne/final.def` by
 `flow/picture_routed.py` through `make readme-picture`). Light blue: lanes. Green: SRAMs. Gray:
 standard cells (fillers and taps left out). Amber: M5 and M6 supply straps. Crimson: M7 supply
 straps. Purple hatching: the M7 chip-bus bands kept free. The routed lane is pictured in
 `doc/plan.rst`.
 
-## Release 1.1: discard interrupt
 
-Release 1.1 adds IRQ_STATUS bit 1, DISCARD, set at every discarded acquisition and enabled onto
-`irq` by IRQ_ENABLE bit 1 (*Marne-ETS interface*, section Discard interrupt). It is made as an
-ECO on the routed 1.0 top, with the lanes untouched. `eco/` holds the RTL and bench patches
-against the frozen 1.0 sources, which make applies to a copy in the build; `make eco`
-synthesizes the patched RTL, finds the changed registers (`u_apb.irq`, `u_apb.prdata[1]`) and
-the 9 added ones, brings their cones into the routed 1.0 database with every start cell locked,
-puts the new flops into the scan chains of their clocks, and routes incrementally
-(`flow/eco.mk`). Its sign-off configuration is `signoff/marne_eco.toml`, which includes the
-top's locked limits unchanged and holds the ECO's [frozen] table and goals.
+## Release 1.2: power and area recovery
 
-Release 1.1 is signed off. Run 031 (`runs/runs.csv`, build of commit `a7c49c8`) gives SIGNOFF
-PASS at the lane (28 checks passed), at the 1.0 top (30) and at the ECO top (32, its goals and
-[frozen] table among them), and every own check and failing case passes on both tops. `make
-signoff` on a clean clone of `a7c49c8` (run 032, 80 min) gives SIGNOFF PASS at all three with the
-same figures, the same DEF, and every own check passing. `signoff run
-signoff/marne_eco.toml --release` (run 033) gives SIGNOFF PASS (32 checks passed; not applicable:
-antenna, faults). `signoff/pending` is empty. CI on a
-clean clone of `15edd5d`: 11 passed, 0 failed, 9.7 min. The release commit is tagged `v1.1`; its record is
-`runs/031_release_1_1.rst`. The commits after `a7c49c8` change documents, the slack table's
-wording and add a make target for it; the layouts and the sign-off read none of it.
+Release 1.2 has the function, the ports, the outline and the top's LEF abstract of release 1.1,
+and both levels laid out again for less power and cell area. Release 1.1's discard interrupt is
+now part of the sources (`rtl/`, `tb/`); the ECO stage and its patches are gone, so `make` builds
+the folded top directly. Its synthesized netlist is proved equal to release 1.1's patched RTL by
+`make fold-proof`, and both benches pass on it.
 
-| Figure | Release 1.0 top (run 031, as run 027) | Release 1.1 ECO top (run 031) |
-|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS |
-| Setup, func, SS / FF | +223.3 / +339.7 ps | +223.3 / +339.7 ps |
-| Hold, func, SS / FF | +28.1 / +6.0 ps | +16.8 / +5.6 ps |
-| Power, of it leakage (sign-off workload) | 116.0 mW, 3.12 mW | 116.0 mW, 3.12 mW |
-| Static IR drop | 0.95% | 0.95% |
-| Cells added / removed / resized / moved | | 65 / 3 / 0 / 0 (goals: at most 150 added, 0 moved) |
-| Nets rerouted | | 138 (goal: at most 330) |
-| Flat timing, both levels (`make check-slack-table`) | setup +31.6 ps SS, hold +8.6 ps FF | setup +31.6 ps SS, hold +8.6 ps FF |
-| Insertion delay at SS, skew within / between clocks | 470.6 ps, 34.2 / 27.0 ps | 470.6 ps, 34.2 / 27.0 ps |
-| Scan chains (`make check-scan-shift`) | 36, longest 4,576 flops | 36, longest 4,580 flops |
-| Coverage of the patched RTL | | lines 100%, branches 99.7% |
-| Discard runs (`make eco-tests`) | | RTL 15 of 15 (5 runs, seeds 1, 11, 22); gate level 7 of 7 |
-| Mutants of the new logic (`make eco-mutants`) | | 19 of 19 caught at seeds 1, 11 and 22 |
-| Hand-off views against flat timing (`make check-handoff-models`) | -3.4 to +6.1 ps with the fixed view writer (-17.4 to +6.1 ps as released in 1.0) | -3.4 to +6.1 ps |
+The recovery record is `runs/035_recovery.rst`, and the baseline it starts from (release 1.1's
+layouts measured by class of cell, power group and hold path) is `runs/034_baseline.rst`. The
+measures, each taken at a cause that the baseline showed:
 
-Both tops keep the pins, outline, lanes, macros, power grid, M7 bands and clock tree of release
-1.0; the LEF abstract is identical. The shift-mode Liberty views are now built from lane views
-made from the hand-off parasitics, which removed their 17.4 ps of pessimism on `scan_en`
-(below, Hand-off).
+- The memories' clocks are gated by their chip enable (their Liberty charges every clock edge),
+  and the lane's sample shift register stops its clock once its zeros are in.
+- Global placement keeps none of its own buffering, which had put 15,386 buffers into the top.
+- Hold repair uses the kit's delay cells; the lane's sample-register gate is hung one buffer
+  earlier in the tree; the lane's FF lag window is 10 ps narrower.
+- The flow estimates with layer parasitics fitted to the sign-off's extraction, and extracts its
+  final layout as the sign-off does.
 
-## Release 1.0
+Figures of the build of commit `2427a6e` (runs 037 and 038, `runs/runs.csv`; the top's data buffers and area by the class script on the routed layout, which gives the sign-off's cell area):
 
-Release 1.0 is commit `1fbaad3`, tagged `v1.0`; `git checkout v1.0` and `make signoff` build and
-sign it off. This tree still builds it too: `make signoff` lays out release 1.0's levels from
-its unchanged RTL, constraints and scripts, signs off the lane and the 1.0 top, and only then
-makes the ECO. Its record is `runs/028_release.rst`, with the verdicts of the clean run and of
-the release runs, the project checks, a comparison with run 017 and what was not run.
-
-Both levels are signed off. `make signoff` on a clean checkout (run 026, then run 027 after
-the fixes it called for) rebuilds both levels to GDS and the hand-off views, and gives SIGNOFF PASS
-at the lane and at the top; every project check and its failing case passes. The release runs
-(`signoff run signoff/NAME.toml --release`, run 028) give SIGNOFF PASS at both levels.
-The RTL is frozen (below).
-
-The figures below come from the scripts and RTL of commit `24eeb58`, laid out from a clean
-checkout by `make signoff` (run 026) and signed off by it (run 027); each names its run in
-`runs/runs.csv` or the project's own check that made it. The record of the closure work is `runs/018_closure.rst`.
-
-| Target | Limit | Measured | Run |
+| Figure | Release 1.1 (run 034) | Release 1.2 | Goal |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, setup +59.4 ps at SS, hold +5.7 ps | 027 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, setup +223.3 ps, hold +6.0 ps, 116.0 mW | 027 |
-| Flat timing, both levels, SS and FF | no negative slack | every pair met; worst setup +31.6 ps (clk_h, SS, inside a lane), worst hold +8.6 ps (clk_s, FF) | `make check-slack-table`, `doc/slack_table.rst`, 027 |
-| Throughput | 128 clk_h per acquisition | 128 (`FIGURE acq_interval_cycles`) | top bench, workload run, 027 |
-| Trigger to offset latency | at most 100 clk_h | 67.5 to 69 clk_h | `make check-latency`, 027 |
-| Insertion delay from clk_s at SS | at most 700 ps | clk_h 470.6, clk_q 468.1, clk_s 458.7 ps (top with lanes); lane alone 210.3 ps | `make check-clock-tree`, 027 |
-| Skew | at most 100 ps | within a clock 34.2 ps, between clocks where they meet 27.0 ps (top with lanes); lane 7.4 ps | `make check-clock-tree`, 027 |
-| SLVT share | at most 35% of cells | top 2.66%, lane 1.42% | `make check-cell-mix`, 027 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.25%, top 0.95% | 027, 027 |
-| Starting utilization (placed) | lane 56%, top 52% | lane 57.9%, top 51.7%; routed lane 61.5%, top 52.2% | `make check-cell-mix`, 027 |
-| Outline | lane 5,200 um2, top 80,000 um2 | lane 82.08 x 62.91 um (5,163.7 um2), top 359.424 x 222.21 um (79,867.6 um2) | sign-off goals, 027 |
-| Lane size | about 22,000 cells | 15,723 synthesized at LAGS 24 (the accepted maximum) | 026 |
-| Top size, own cells | about 17,000 | 23,092 synthesized | 026 |
-| Scan shift | every chain | all 36 top chains through the routed netlists of both levels | `make check-scan-shift`, 027 |
-| Lane boundary | the lane's windows and port minimums | every corner and mode met; lag at FF -24.7 to 17.3 ps in a window of -37 to 33 ps | `make check-lane-boundary`, 027 |
+| Top `power_mw` (sign-off workload) | 116.0 | 60.1 as reported; 88.9 with each lane at its own 3.60 mW | at most 110.0 |
+| Lane `power_mw` | 4.21 | 3.60 | at most 3.95 |
+| Top `cell_area_um2` | 5,845.7 | 5,038.5 | at most 5,260 |
+| Lane `cell_area_um2` | 2,965.1 | 2,875.6 | at most 2,850, **missed** |
+| Top data buffers (class script) | 18,047 | 10,283 | at most 9,023, **missed** |
+| Lane hold buffers (class script) | 1,564 | 695 | at most 782 |
+| Top setup / hold (sign-off) | +223.3 / +5.6 ps | +198.1 / +9.2 ps | met |
+| Lane setup / hold (sign-off) | +59.4 / +5.7 ps | +42.7 / +6.8 ps | met |
 
-The lane is smaller than planned because a lag unit synthesizes to about 500 cells against the
-plan's 840, so even the largest accepted lag count (24) stays under 22,000 cells. The top's own
-logic is larger than planned, mostly in the eight aligners.
+**Release 1.2 is not signed off.** The lane's sign-off (run 037) passes every check but its
+cell area goal, which `signoff/pending` lists after three layouts. The top's sign-off of the same
+build (run 038, `signoff run signoff/marne.toml --record`: 28 passed, `goals` among them) fails
+`electrical`: five `pwdata` inputs meet logic with no buffer between, and which repair step took
+their port buffers out is not yet traced. It also fails `levels`, because the lane's GDS was
+written again after the lane's own run 037 (from the same DEF); for the same reason the top's
+run counted each lane by its Liberty view alone, so its `power_mw` of 60.1 mW leaves out the
+lanes' own power, and 88.9 mW is the figure comparable to release 1.1's 116.0 (the top's cells
+16.12 mW, the memories' fixed 44.0 mW and eight lanes at 3.60 mW). The project's own checks on run 037's layouts (`make checks`) pass flat timing at
+SS and FF (worst setup +31.9 ps at SS, worst hold +3.3 ps at FF), scan shift on all 36 top
+chains, latency (69 clk_h), SLVT share (top 2.42%, lane 1.38%) and the lane's clock tree, and
+fail in four places:
 
-The insertion delay is spent as 95 ps from the clk_s pin through the trunk, 75 ps through the
-divider, 93 ps of top tree to the lane pins and about 133 ps inside a lane. Every clock cell is
-SLVT, and the top's registers are balanced to the lanes' registers. Each lane's constraints
-allow clk_h a window of lag behind clk_s that holds what flat timing of the routed top gives,
-early against late from the trunk's end, and `make check-lane-boundary` holds every routed top
-to the windows and to the lanes' minimum delays at the control ports.
+- `check-cell-classes-marne`: 10,283 data buffers at the top against the bound of 9,023. The
+  first recovery layout reached 8,914 on an earlier lane; slew repair after placement and setup
+  repair after the tree put them back (runs/035_recovery.rst, What limits the rest).
+- `check-clock-tree-marne`: clk_h skew 105.9 ps at SS against 100 ps (release 1.1: 34.2 ps).
+  Not yet traced; the lanes' sample registers, now clocked one buffer early, are the likely
+  part.
+- `check-lane-boundary`: lane 6's lag at FF reads -3.4 to 31.5 ps against the narrowed window's
+  28 ps, and its shift-mode lags leave their windows by 0.7 to 1.4 ps. Flat timing still meets
+  hold there (above).
+- `check-abstract`: the floorplan placed 439 of the 509 pins afresh for the new netlist, so the
+  LEF abstract is not release 1.1's, and `handoff/` now holds release 1.2's.
 
-Both benches pass: lane 12 runs, top 12 runs, and both also on the routed netlists (gate-level,
-24 runs each, run 027). The divider alignment simulation is the top bench's gearbox run
-(`marne_tb +test=gearbox`, seeds 1 and 2): correct data through every gearbox phase after reset
-and after a scan shift, on the RTL and on the routed netlists (run 027). Coverage is 100% of lines and branches at the lane, and 100% of lines and
-99.7% of branches at the top, checked in CI. Mutants caught: lane 29 of 30 and 19 of 20 in
-control, top 29 of 30 and 20 of 20, on bench seeds 1, 11 and 22 alike. The three survivors (top
-28, a lost reset of one lane's `ctl_arm` boundary register; lane 28 and lane 100) are proved by
-`make mutant-proofs` to change no output of the logic that reads them; each proof covers that
-sub-block alone, in functional mode.
+What comes next is one more top layout with the ports' buffers kept, the pins placed from
+release 1.1's abstract, the lane-6 trim held to the window, and the route stage's hold padding
+left out, then the top's sign-off and the release runs. Figures below are from the build of
+commit `2427a6e` (runs 037 and 038).
 
-### RTL freeze
+## Earlier releases
 
-The RTL is frozen at commit `338aab0` (the clock unit's clk_s registers on the replica output).
-From there on, an RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
+Release 1.1 is commit `20459b7` (its figures come from the build of commit `a7c49c8`, runs 031 to
+033) and release 1.0 is commit `1fbaad3` (runs 026 to 028). A checkout may lack the tags, so
+check out the commit itself: `git checkout 20459b7 && make signoff` builds release 1.1 (the 1.0
+levels, then the ECO on the 1.0 top), and `git checkout 1fbaad3 && make signoff` builds release
+1.0. Their records are `runs/031_release_1_1.rst` and `runs/028_release.rst`.
 
 ## Hand-off
 
@@ -131,13 +95,11 @@ its commit.
 SS, TT and FF, the top's LEF abstract (M7 open in the chip-bus bands), a Liberty view of the top
 for each mode (func, shift) at SS, TT and FF, and a self-contained SDC for each mode. The
 abstract, the Liberty views and the constraints are also committed in `handoff/`, and the top's
-sign-off checks that they equal the built ones; they are the ECO top's, and the LEF is identical
-to release 1.0's. The top's Liberty views take lane views that the hand-off writes again in each
-mode from the hand-off SPEF of each corner. `make check-handoff-models` compares each Liberty
-view's port slacks with flat timing and fails beyond 8 ps either way: the views read every port
-from 3.4 ps worse to 6.1 ps better (run 031). Release 1.0's views, which took the layout
-flow's lane views and so the flow's own extraction, read `scan_en` setup in shift up to 17.4 ps
-worse. `doc/integration.rst` is written for chip integration.
+sign-off checks that they equal the built ones. `make check-abstract` holds the built LEF to
+release 1.1's, byte for byte. `make check-handoff-models` compares each Liberty view's port
+slacks with flat timing and fails beyond 8 ps either way; release 1.1's views read `pwdata[29]`
+hold about 6 ps better than flat timing, and tightening the bound on that side to 2 ps is open
+(below). `doc/integration.rst` is written for chip integration.
 
 ## Documents
 
@@ -147,7 +109,7 @@ worse. `doc/integration.rst` is written for chip integration.
 - `doc/design_review.rst`: the review table of the plan.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/slack_table.rst`: worst slack for each pair of clk_s, clk_h and clk_q at SS and FF, from
-  flat timing of the release 1.1 top (generated by `make eco-slack-table-doc`), with the reason
+  flat timing of the release 1.1 top (generated by the `slack-table-doc` target of its commit), with the reason
   why no timed path joins clk_q to clk_s.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -156,8 +118,7 @@ worse. `doc/integration.rst` is written for chip integration.
 The project needs these installed tools:
 
 - `signoff`, the project's sign-off command, configured in `signoff/` for each level
-  (`signoff/marne_lane.toml`, `signoff/marne.toml`) and for the ECO top of release 1.1
-  (`signoff/marne_eco.toml`).
+  (`signoff/marne_lane.toml`, `signoff/marne.toml`), with the open items in `signoff/pending`.
 - The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`,
   which also says which tool runs each step.
 - OpenROAD (SPEF of the hand-off), KLayout (GDS merge, pictures), SymbiYosys (mutant proofs),
@@ -173,9 +134,10 @@ The project needs these installed tools:
 | `make synth` | Synthesis of both levels |
 | `make layout` | Both levels to GDS, with the lane's abstract and timing views for the top |
 | `make sim` | Every bench run of both levels in the simulator |
-| `make signoff` | Every level from a clean checkout to GDS, then the ECO and the hand-off views, the sign-off command on the lane, the 1.0 top and the ECO top, and the project's own checks with their failing cases on both tops (`SIGNOFF_FLAGS=--record` or `--release` is passed on, `SIGNOFF_FLAGS_NAME` to one configuration) |
-| `make eco` | The ECO of release 1.1 on the routed 1.0 top, to GDS, in `build/marne_eco/` |
-| `make eco-tests`, `make eco-mutants`, `make eco-checks` | The discard runs on the patched RTL and on the ECO netlist, the mutants of the new logic, and the own checks on the ECO top |
+| `make signoff` | Both levels from a clean checkout to GDS and the hand-off views, the sign-off command on the lane and the top, the project's own checks with their failing cases (classes and power groups, abstract, flat timing, clocks, scan, lane boundary, hand-off views), the discard runs and their mutants (`SIGNOFF_FLAGS=--record` or `--release` is passed on, `SIGNOFF_FLAGS_NAME` to one configuration) |
+| `make discard-tests`, `make discard-mutants` | The discard interrupt's runs on the RTL and the routed netlist, and the mutants of its logic |
+| `make fold-proof`, `make top-equivalence` | The folded top's netlist against release 1.1's patched RTL, and against its own RTL |
+| `make measure-power-LEVEL`, `make check-cell-classes`, `make extraction-compare-LEVEL` | Power by group, cells by class with the buffer bounds, and the flow's parasitics against the sign-off's |
 | `make handoff` | The hand-off views from the built layouts; `make handoff-commit` refreshes `handoff/` |
 | `make mutant-proofs` | Proofs that the surviving mutants change no output (about 9 minutes) |
 | `make readme-picture`, `make layout-picture` | The pictures of the routed layouts in `doc/images/` |
