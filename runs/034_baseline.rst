@@ -24,7 +24,7 @@ on the ECO top of that build, and gave the figures of run 031:
             SIGNOFF PASS marne_eco: 31 passed; not applicable: lock, antenna, faults
             power_mw 116.0377, cell_area_um2 5845.73436, setup +223.3 ps (SS), hold +5.6 ps (FF)
 
-The worktree has no ``../shared/lock`` beside it, so ``lock`` compared
+The worktree stands outside the project's folder, so ``lock`` compared
 nothing there. The 1.0 top was not signed
 off again. Its classes were counted on the same build (5,838.37 um2, as in run
 031).
