@@ -9,7 +9,8 @@ MAKEFLAGS += --no-builtin-rules
 BUILD_ROOT := build
 STAMPS := $(BUILD_ROOT)/stamps
 THREADS := 4
-LAYOUT_THREADS := $(THREADS)
+# The layout's result depends on its thread count, so it is pinned whatever THREADS is.
+LAYOUT_THREADS := 8
 LEVELS := marne_lane marne
 # The lane's timing view, for the top's synthesis once the lane is laid out
 LANE_LIBERTY :=

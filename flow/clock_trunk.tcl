@@ -247,7 +247,10 @@ proc net_above {net} {
 # registers, so that the memory is clocked one buffer level ahead of them while
 # its wire loads no branch of theirs. Where the tree is shallower, the buffer
 # taps what there is. A memory behind its own clock gate has that gate in the
-# buffer's place: the gate is as strong, and moves beside the pin.
+# buffer's place: the gate is as strong, and moves beside the pin. The gate is
+# slower than the buffer by about one level of the tree, so it taps one level
+# higher. At two levels the gated memories were clocked with their launching
+# registers, and the top took 757 hold cells, against 286 one level higher.
 proc hang_macro_clocks {taken {cell BUFx4_ASAP7_75t_R}} {
     set block [ord::get_db_block]
     set lines {}
@@ -256,12 +259,13 @@ proc hang_macro_clocks {taken {cell BUFx4_ASAP7_75t_R}} {
         set inst [$block findInst $inst_name]
         set votes {}
         set registers [launching_registers $inst]
+        set levels [expr {$clocked_name eq $inst_name ? 2 : 3}]
         foreach register $registers {
             set tap [[$register findITerm CLK] getNet]
             if {$tap eq "NULL"} {
                 continue
             }
-            foreach level {1 2} {
+            for {set level 0} {$level < $levels} {incr level} {
                 set above [net_above $tap]
                 if {$above eq "NULL"} {
                     break

@@ -55,6 +55,26 @@ foreach port [$block getBTerms] {
     }
 }
 
+# Setup repair may take out a port buffer as it would any other, which leaves the port
+# on logic. A level that sets keep_port_buffers has them kept.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set kept 0
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$port getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set_dont_touch [get_cells [$inst getName]]
+                incr kept
+            }
+        }
+    }
+    puts "port buffers kept: $kept"
+}
+
 # Clock wires
 # The platform prices clock wires at 51 ohm/um, but the trunks run on M5 at 19.
 set_wire_rc -clock -layer M5
@@ -196,7 +216,11 @@ if {[info exists repair_slew_margin]} {
     lappend design_options -slew_margin $repair_slew_margin
 }
 repair_design {*}$design_options
-repair_timing -setup -setup_margin $setup_margin
+set setup_options {}
+if {[info exists tree_setup_moves]} {
+    lappend setup_options -sequence $tree_setup_moves
+}
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 unset_dont_use $hold_buffer_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_buffer_cells

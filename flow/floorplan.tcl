@@ -366,34 +366,16 @@ if {![llength $blocks]} {
     set_io_pin_constraint -pin_names [port_names $inner_pins] -region $inner_edge:*
     place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 } else {
-    # Top: each digitizer port sits at the die edge facing its lane's pin,
-    # across the strip that holds its buffer
-    foreach inst $blocks {
-        set north [expr {[lsearch $north_blocks [instance_index $inst $block_name]] >= 0}]
-        foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {![string match dig_* $pin] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set box [$iterm getBBox]
-            set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set y [expr {$north ? $die_height : 0.0}]
-            set port [[lindex [[$iterm getNet] getBTerms] 0] getName]
-            place_pin -pin_name $port -layer $block_pin_layer -location [list $x $y] \
-                -pin_size [list [microns [$box dx]] [microns [$box dy]]] -force_to_die_boundary
-        }
-    }
-    place_pin -pin_name [lindex $clock_pins 0] -layer $east_pin_layer \
-        -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-    set east_pins {}
+    # Top: every pin where release 1.1's abstract has it, since chip integration placed that
+    # abstract. Its digitizer ports faced their lanes' pins across the port strips, with the
+    # rest on the east edge within the bus band.
+    source $pin_plan
     foreach port [get_ports *] {
-        set name [get_full_name $port]
-        if {![string match dig* $name] && [lsearch $clock_pins $name] < 0} {
-            lappend east_pins $name
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+            fail "pin plan leaves [get_full_name $port] unplaced"
         }
     }
-    set_io_pin_constraint -pin_names $east_pins -region right:[expr {$band_bottom + 2}]-[expr {$band_top - 2}]
-    place_pins -hor_layers $east_pin_layer -ver_layers $block_pin_layer -min_distance 2 -min_distance_in_tracks
 }
 
 save_stage floorplan

@@ -12,9 +12,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # Repair
-# A fanout limit gives scan_en and other wide nets a buffer tree.
 estimate_parasitics -placement
-set_max_fanout 24 [current_design]
+if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+}
 repair_design
 
 check_design_rules 0

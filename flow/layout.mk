@@ -24,10 +24,22 @@ flow_stamp = $(foreach script,$(1),$(STAMPS)/flow-$(notdir $(script)).sha256)
 
 # A stage also depends on its level's settings, named after the folder.
 .SECONDEXPANSION:
-LAYOUT_COMMON = $(call flow_stamp,flow/setup.tcl flow/layout.mk $(REPAIR_SETTINGS)) $$(call flow_stamp,flow/$$(notdir $$*).tcl)
+LAYOUT_COMMON = $(call flow_stamp,flow/setup.tcl flow/layer_rc.tcl flow/layout.mk $(REPAIR_SETTINGS)) \
+    $$(call flow_stamp,flow/$$(notdir $$*).tcl)
 
-%/floorplan.odb: %/synth.v $(call flow_stamp,flow/floorplan.tcl) $(LAYOUT_COMMON)
+# The top places its pins by plan (flow/marne_pins.tcl).
+%/floorplan.odb: %/synth.v $(call flow_stamp,flow/floorplan.tcl) $(LAYOUT_COMMON) \
+    $$(call flow_stamp,$$(wildcard flow/$$(notdir $$*)_pins.tcl))
 	$(call layout_stage,floorplan)
+
+# The plan holds release 1.1's pins, from its abstract as committed then.
+RELEASE_ABSTRACT_COMMIT := 20459b7
+.PHONY: pin-plan
+pin-plan:
+	mkdir -p $(BUILD_ROOT)
+	git show $(RELEASE_ABSTRACT_COMMIT):handoff/marne.lef > $(BUILD_ROOT)/release_abstract.lef
+	python3 flow/pin_plan.py $(BUILD_ROOT)/release_abstract.lef \
+	    "the abstract of release 1.1 (commit $(RELEASE_ABSTRACT_COMMIT), handoff/marne.lef)" flow/marne_pins.tcl
 
 %/grid.odb: %/floorplan.odb $(call flow_stamp,flow/grid.tcl) $(LAYOUT_COMMON)
 	$(call layout_stage,grid)
@@ -86,7 +98,7 @@ LANE_VIEWS = $(1)marne_lane.lef $(foreach corner,$(VIEW_CORNERS),$(1)marne_lane_
 LAYOUT_TOPS ?= $(BUILD_ROOT)/marne
 $(STAMPS)/views-%.sha256: $$(call LANE_VIEWS,$(BUILD_ROOT)/%/)
 	@mkdir -p $(@D)
-	@cd $(dir $<) && sha256sum $(notdir $^) > $(CURDIR)/$@.new
+	@cd $(dir $<) && sha256sum $(notdir $^) > $(abspath $@).new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(STAMPS)/views-marne_lane.sha256))
 $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/cts.odb: $(call flow_stamp,flow/clock_trunk.tcl)))

@@ -45,9 +45,7 @@ set east_units {u_sequencer u_combiner u_regfile u_apb}
 set east_region_width 54.0
 
 # Pins
-set block_pin_layer M5
-set east_pin_layer M4
-set clock_pins {clk_s}
+set pin_plan [file join $flow_dir marne_pins.tcl]
 
 # Chip buses
 # One third of the M7 tracks are kept free in vertical bands; the M7 supply
@@ -62,6 +60,9 @@ set strap_pitch 5.4
 
 # Placement
 set place_density 0.62
+# No fanout limit: slew and load repair alone give scan_en a tree of 360 buffers,
+# where a limit of 24 added 470 buffers after placement, on scan_en and the wide
+# mux selects of the accumulator and stitch units.
 
 # Scan
 set scan_clock_chains {clk_s 32 clk_h 33 clk_q 34 pclk 35}
@@ -93,10 +94,10 @@ set clock_balance_tolerance 10
 set block_clock_pins {clk_s clk_h}
 # After the tree, each lane's clk_h lag behind its clk_s is trimmed into the
 # windows that the lane's constraints allow at each scene. The trims see
-# estimated wires, and routing then moved the lags 2 to 13 ps down in two
-# trials, so they aim 5 ps above the middle of the lane's windows, and into
+# estimated wires, and routing then moved the lags by -4 to +10 ps (lanes 6 and
+# 7 up, the rest down), so they aim at the middle of the lane's windows, and into
 # windows 20 ps narrower.
-set block_clock_lag_windows {SS {-32 38} FF {-17 23} SS_shift {-94 -37} FF_shift {-56 -14}}
+set block_clock_lag_windows {SS {-37 33} FF {-22 18} SS_shift {-99 -42} FF_shift {-61 -19}}
 # The strong buffers add the least delay, the delay cells the most.
 set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
     BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
@@ -105,6 +106,12 @@ set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_S
 
 # Repair
 set setup_margin 10
+# Setup repair after the tree sizes, swaps and takes buffers out, but adds none and
+# moves no cells. Sizing alone met every endpoint with 191 ps to spare, where
+# buffering added 2,031 cells, and a register moved along its late path to lane 7
+# was left 38 um from its clock leaf, 52 ps later than every other clk_h register.
+set tree_setup_moves unbuffer,sizedown,sizeup,swap,vt_swap
+set keep_port_buffers 1
 set route_repair_design 0
 # So the placement stages keep a margin under the slew limits: the routed top
 # broke the 320 ps limit by up to 16 ps at two pins without one.
@@ -121,4 +128,6 @@ set hold_margin 10
 # 18 ps worse than the routed and extracted top does (-15.8 against +2.8 ps at FF), and
 # repair there put two delay cells on each, which left them 36 to 59 ps over at FF. The
 # tree step repairs to the margin; on global routes repair mends only what fails.
-set route_hold_margin 0
+# A margin of exactly 0 still pads the ends that meet hold narrowly (1,256 delay cells
+# in run 037, with no end failing), so it stands just under 0.
+set route_hold_margin -0.1

@@ -25,6 +25,8 @@ set strap_pitch 5.4
 
 # Placement
 set place_density 0.66
+# A fanout limit gives scan_en and other wide nets a buffer tree.
+set max_fanout 24
 
 # Scan
 set scan_chains 4
