@@ -45,11 +45,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk_h]
 # the lag ranges that flat timing of the routed tops gave over all eight lanes at that corner
 # and mode (make check-lane-boundary), early against late arrivals from the trunk's end with
 # the derate on both paths: the top trims each lane's lag on estimated wires, and routing
-# moved the lags by 2 to 13 ps. Hold repair works at FF, where every ps of width costs hold
-# cells on the clk_s to clk_h paths, so the FF window keeps 7 and 11 ps to spare over release
-# 1.1's routed top (-24.7 to 17.3 ps). The slow corners keep their windows: a lane whose FF
-# lag needs a trim moves 13 ps at SS, past a narrower SS window. In shift mode the divider
-# flop is bypassed while the replica stays, so clk_h leads by the replica's delay.
+# moved the lags by 2 to 13 ps. Hold repair works at FF, where every ps of the late end costs
+# hold cells on the clk_s to clk_h paths, and every ps of width on the ports, so the FF window
+# is -33 to 20 ps, 3 and 6 ps outside the lags of a routed release 1.2 top with the lanes
+# trimmed to the middle (-29.7 to 14.3 ps).
+# The slow corners keep their windows: a lane whose FF lag needs a trim moves 13 ps at SS,
+# past a narrower SS window. In shift mode the divider flop is bypassed while the replica
+# stays, so clk_h leads by the replica's delay.
 #
 # The control ports come from the top's boundary registers and reset stages beside the lane.
 # Flat timing of the routed top gave their earliest data at FF 7.9 ps after the lane's mean
@@ -58,7 +60,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk_h]
 # launches these ports on clk_h itself, so the minimum input delay is the window's width less
 # those 10 ps.
 switch -glob -- $marne_mode,$marne_corner {
-    func,FF* - func,BC*   { set lag {-32 28};  set control_min 50 }
+    func,FF* - func,BC*   { set lag {-33 20};  set control_min 43 }
     func,TT* - func,TC*   { set lag {-39 37};  set control_min 65 }
     func,*                { set lag {-47 43};  set control_min 80 }
     shift,FF* - shift,BC* { set lag {-71 -9};  set control_min 50 }

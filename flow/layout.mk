@@ -22,10 +22,16 @@ FLOW_SCRIPTS := $(wildcard flow/*.tcl flow/*.py) flow/layout.mk
 $(foreach script,$(FLOW_SCRIPTS) $(REPAIR_SETTINGS),$(eval $(call content_stamp,flow-$(notdir $(script)),$(script),)))
 flow_stamp = $(foreach script,$(1),$(STAMPS)/flow-$(notdir $(script)).sha256)
 
+# Constraint stamps
+# Every stage reads its level's constraints, so a change to any of them redoes the layouts.
+CONSTRAINT_FILES := $(wildcard constraints/*)
+$(foreach file,$(CONSTRAINT_FILES),$(eval $(call content_stamp,constraints-$(notdir $(file)),$(file),)))
+constraint_stamps = $(foreach file,$(CONSTRAINT_FILES),$(STAMPS)/constraints-$(notdir $(file)).sha256)
+
 # A stage also depends on its level's settings, named after the folder.
 .SECONDEXPANSION:
 LAYOUT_COMMON = $(call flow_stamp,flow/setup.tcl flow/layer_rc.tcl flow/layout.mk $(REPAIR_SETTINGS)) \
-    $$(call flow_stamp,flow/$$(notdir $$*).tcl)
+    $(constraint_stamps) $$(call flow_stamp,flow/$$(notdir $$*).tcl)
 
 # The top places its pins by plan (flow/marne_pins.tcl).
 %/floorplan.odb: %/synth.v $(call flow_stamp,flow/floorplan.tcl) $(LAYOUT_COMMON) \

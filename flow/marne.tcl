@@ -96,7 +96,9 @@ set block_clock_pins {clk_s clk_h}
 # windows that the lane's constraints allow at each scene. The trims see
 # estimated wires, and routing then moved the lags by -4 to +10 ps (lanes 6 and
 # 7 up, the rest down), so they aim at the middle of the lane's windows, and into
-# windows 20 ps narrower.
+# windows 20 ps narrower. At FF the aim stays at -22 to 18 ps, which put the
+# routed lags at -29.7 to 14.3 ps, and the lane's FF window was then narrowed
+# around those to -33 to 20 ps.
 set block_clock_lag_windows {SS {-37 33} FF {-22 18} SS_shift {-99 -42} FF_shift {-61 -19}}
 # The strong buffers add the least delay, the delay cells the most.
 set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL

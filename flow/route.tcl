@@ -24,7 +24,9 @@ if {![info exists route_repair_design] || $route_repair_design} {
 }
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_buffer_cells
-repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}]
+set hold_options [expr {[info exists ::route_hold_options] ? $::route_hold_options : {}}]
+repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}] \
+    {*}$hold_options
 set_dont_use $hold_buffer_cells
 detailed_placement
 check_placement -verbose
