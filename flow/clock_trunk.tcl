@@ -10,6 +10,8 @@
 # Trunk
 # Buffers stand at equal steps from just inside the pin to the centre of the
 # loads, inserted from the load end so that each one drives the one after it.
+source [file join [file dirname [info script]] clock_lags.tcl]
+
 proc build_clock_trunk {port_name cell spacing} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
@@ -352,49 +354,9 @@ proc block_clock_pin_arrivals {pins} {
 }
 
 # Lane clock lag
-# Each lane's constraints allow clk_h to lag its clk_s by a window at each scene.
-# The lag is judged as flat timing sees it: from the last common point of the two
-# clocks (the trunk's end), with early against late arrivals on the separate
-# paths, so a lane's lag is a range. Per lane, a delay cell goes ahead of the pin
-# that leads, of the kind that brings the range nearest the middle of every
-# window, or none.
-proc rising_arrival {scene pin} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        fail "no rising clock edge at [get_full_name $pin] in $scene"
-    }
-    return [list $early $late]
-}
-
-proc block_clock_lags {inst pins} {
-    set lags {}
-    foreach scene [lmap known [sta::scenes] {$known name}] {
-        lassign [rising_arrival $scene [get_pins $::clock_common_pin]] common_early common_late
-        lassign [rising_arrival $scene [get_pins [$inst getName]/[lindex $pins 0]]] first_early first_late
-        lassign [rising_arrival $scene [get_pins [$inst getName]/[lindex $pins 1]]] second_early second_late
-        set low [expr {($second_early - $common_early) - ($first_late - $common_late)}]
-        set high [expr {($second_late - $common_late) - ($first_early - $common_early)}]
-        dict set lags $scene [list $low $high]
-    }
-    return $lags
-}
-
-proc lag_cost {lags windows} {
-    set cost 0.0
-    dict for {scene range} $lags {
-        if {![dict exists $windows $scene]} {
-            continue
-        }
-        lassign [dict get $windows $scene] low high
-        set middle [expr {($low + $high) / 2.0}]
-        set half [expr {($high - $low) / 2.0}]
-        foreach lag $range {
-            set cost [expr {max($cost, abs($lag - $middle) / $half)}]
-        }
-    }
-    return $cost
-}
-
+# Lane lag trims
+# Per lane, a delay cell goes ahead of the clock pin that leads, of the kind that brings
+# the lag range (clock_lags.tcl) nearest the middle of every window, or none.
 proc trim_block_clock_lags {pins windows cells} {
     set block [ord::get_db_block]
     set lines {}

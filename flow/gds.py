@@ -45,5 +45,8 @@ if unexpected:
 written = db.Layout()
 written.dbu = layout.dbu
 written.create_cell(design).copy_tree(top)
-written.write(output)
+# No time stamps, so that the same DEF gives the same file, which the sign-off identifies by content.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+written.write(output, save_options)
 print(f"gds: wrote {output} with {written.cells()} cells, {len(empty)} without layout")

@@ -107,7 +107,8 @@ $(STAMPS)/views-%.sha256: $$(call LANE_VIEWS,$(BUILD_ROOT)/%/)
 	@cd $(dir $<) && sha256sum $(notdir $^) > $(abspath $@).new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(STAMPS)/views-marne_lane.sha256))
-$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/cts.odb: $(call flow_stamp,flow/clock_trunk.tcl)))
+$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/cts.odb: $(call flow_stamp,flow/clock_trunk.tcl flow/clock_lags.tcl)))
+$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/final.odb: $(call flow_stamp,flow/clock_lags.tcl)))
 
 %/layout.png: %/placed.def $(call flow_stamp,flow/picture.tcl)
 	cd $(CURDIR) && LEVEL=$(notdir $*) BUILD=$* LANE_BUILD=$(dir $*)marne_lane \

@@ -100,6 +100,9 @@ set block_clock_pins {clk_s clk_h}
 # routed lags at -29.7 to 14.3 ps, and the lane's FF window was then narrowed
 # around those to -33 to 20 ps.
 set block_clock_lag_windows {SS {-37 33} FF {-22 18} SS_shift {-99 -42} FF_shift {-61 -19}}
+# On the routed top, a lane whose lag comes within 2 ps of its window's ends gets its
+# clock pins' buffers in other threshold voltage flavours (flow/clock_lags.tcl).
+set block_clock_lag_limits {SS {-45 41} FF {-31 18} SS_shift {-107 -34} FF_shift {-69 -11}}
 # The strong buffers add the least delay, the delay cells the most.
 set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
     BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R

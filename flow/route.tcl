@@ -142,6 +142,40 @@ if {[catch {exec $openroad -no_splash -no_init -exit $build/final_extraction.tcl
     fail "final extraction failed, see final_extraction.log"
 }
 read_spef $build/final.spef
+
+# Lane lags on extracted wires
+if {[info exists block_clock_lag_limits]} {
+    source [file join $flow_dir clock_lags.tcl]
+    set trunk_buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match [lindex $clock_trunk 0]_trunk_* [$inst getName]]} {
+            lappend trunk_buffers $inst
+        }
+    }
+    foreach inst $trunk_buffers {
+        set feeds 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[lsearch $trunk_buffers [$iterm getInst]] >= 0 && [$iterm getInst] ne $inst} {
+                set feeds 1
+            }
+        }
+        if {!$feeds} {
+            set ::clock_common_pin [$inst getName]/Y
+        }
+    }
+    if {![info exists ::clock_common_pin]} {
+        fail "lag repair: no end of the clock trunk"
+    }
+    set repaired [repair_block_clock_lags $block_clock_pins $block_clock_lag_limits]
+    set report [open $build/route_lag_repair.rpt w]
+    puts $report [join $repaired \n]
+    close $report
+    if {[llength $repaired]} {
+        save_stage final
+        write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
+    }
+}
+
 report_corner_slack route_timing.rpt
 report_clock_tree route_clocks.rpt $balanced_clocks
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_paths.rpt
