@@ -118,6 +118,11 @@ set setup_margin 10
 set tree_setup_moves unbuffer,sizedown,sizeup,swap,vt_swap
 set keep_port_buffers 1
 set route_repair_design 0
+# Global routes read the slew of long scan and adder nets up to 20% under the extracted
+# layout (SI pins 317 against 381 ps), and 16 pins passed the 320 ps limit at the
+# sign-off, so nets over 260 ps on global routes get a buffer at their driver.
+set route_slew_limit 260
+set route_slew_buffer BUFx6f_ASAP7_75t_R
 # So the placement stages keep a margin under the slew limits: the routed top
 # broke the 320 ps limit by up to 16 ps at two pins without one.
 set repair_slew_margin 15

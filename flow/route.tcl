@@ -28,6 +28,35 @@ set hold_options [expr {[info exists ::route_hold_options] ? $::route_hold_optio
 repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}] \
     {*}$hold_options
 set_dont_use $hold_buffer_cells
+
+# Slow nets on global routes
+# A level that leaves design rules to the placement stages still buffers each net whose
+# slew on global routes passes route_slew_limit, at its driver.
+if {[info exists route_slew_limit]} {
+    set slow {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $route_slew_limit} {
+                lappend slow [list [$net getName] [$driver getBBox]]
+                break
+            }
+        }
+    }
+    foreach item $slow {
+        lassign $item name box
+        set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -net $name -buffer_cell $route_slew_buffer -location $location \
+            -buffer_name load_slew -net_name load_slew
+    }
+    puts "route: [llength $slow] nets over $route_slew_limit ps on global routes buffered at their drivers"
+}
+
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build/route_congestion.rpt
