@@ -1,18 +1,18 @@
 name,figure,value
 marne,bench_acq_interval_cycles,128
-marne,cell_area_um2,5038.47
+marne,cell_area_um2,4758.94
 marne,core_area_um2,79867.6
 marne,die_area_um2,79867.6
 marne,excepted_endpoints,388
 marne,exceptions,17
-marne,hold_slack_ns,0.009236
+marne,hold_slack_ns,0.004122
 marne,max_delays_ns,15.8333
 marne,period_ns,0.833333
-marne,power_mw,60.1193
-marne,setup_slack_ns,0.198102
+marne,power_mw,88.7369
+marne,setup_slack_ns,0.197323
 marne,synth_cells,23155
 marne,timed_endpoints,36281
-marne,wire_length_um,603729
+marne,wire_length_um,606067
 marne_eco,bench_acq_interval_cycles,128
 marne_eco,cell_area_um2,5845.73
 marne_eco,core_area_um2,79867.6
@@ -27,15 +27,15 @@ marne_eco,setup_slack_ns,0.223329
 marne_eco,synth_cells,23069
 marne_eco,timed_endpoints,36233
 marne_eco,wire_length_um,695412
-marne_lane,cell_area_um2,2875.61
+marne_lane,cell_area_um2,2849.84
 marne_lane,core_area_um2,4855.14
 marne_lane,die_area_um2,5163.65
 marne_lane,excepted_endpoints,8
 marne_lane,exceptions,3
-marne_lane,hold_slack_ns,0.006844
+marne_lane,hold_slack_ns,0.003298
 marne_lane,period_ns,0.833333
-marne_lane,power_mw,3.59954
-marne_lane,setup_slack_ns,0.042717
+marne_lane,power_mw,3.57534
+marne_lane,setup_slack_ns,0.043746
 marne_lane,synth_cells,15772
-marne_lane,timed_endpoints,18350
-marne_lane,wire_length_um,90946
+marne_lane,timed_endpoints,18383
+marne_lane,wire_length_um,90785.8
