@@ -455,3 +455,9 @@ sequential proof against release 1.1's lane was run; PR-5, the counter's
 mutants were not listed apart; PR-6 and PR-7, not measured; PR-8, the final
 extraction is the sign-off's own; PR-9, as proposed; PR-10, ``make
 check-abstract``.
+
+In the closure (runs 039 to 042, *Release 1.2: closure*): PR-2, the FF window
+is -33 to 20 ps, and ``make check-lane-boundary`` holds it at every scene of
+the routed top, where lanes whose lag routing moved near a window's end get
+their clock pins' buffers in another threshold voltage; PR-10, the abstract
+is release 1.1's byte for byte. PR-4 to PR-7 stand as above.

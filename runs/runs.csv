@@ -41,3 +41,6 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 037,2026-12-24,marne_lane,sign-off,42.7,0.0,6.8,0,0,2875.6,"recovery layout 3: repair settings hook, top hold to 0 ps on global routes; signoff: all checks pass but goals (cell area, pending) and record (renewed by --record); power 3.60 mW; 695 hold cells"
 037,2026-12-24,marne,route,193.8,0.0,9.9,0,,5038.5,"top on run 037's lane: flow figures; 10,283 data buffers; the floorplan placed 439 of 509 pins afresh, so the abstract differs from release 1.1's"
 038,2026-12-24,marne,sign-off,198.1,0.0,9.2,0,0,5038.5,"signoff run signoff/marne.toml --record on the build of 2427a6e (run 037's layouts): SIGNOFF FAIL, 28 passed; electrical (5 pwdata ports without a buffer) and levels (lane GDS rewritten after its run) fail; power_mw 60.1 counts the lanes by Liberty alone, 88.9 mW with the lanes' own 3.60 mW; own checks: flat timing met (setup +31.9 SS, hold +3.3 FF), class bound, clock skew 105.9 ps, lane 6 lag and abstract fail"
+039,2026-12-24,marne,sign-off,199.5,0.0,1.6,0,0,4736.9,"build of 2da1177 (pins from release 1.1's abstract, kept port buffers, sizing-only repair after the tree, no top fanout limit, gated memories tapped higher, no hold padding, lane FF window -33/20, lag repair by threshold voltage); signoff --record: SIGNOFF FAIL, 29 passed; electrical (16 pins over the slew limit); power 88.68 mW; 8,694 data buffers"
+040,2026-12-24,marne_lane,sign-off,43.7,0.0,3.3,0,0,2849.8,"lane of 2da1177 and e2427fc (same DEF and GDS); signoff --record: SIGNOFF PASS, 27 passed; power 3.575 mW; 234 hold cells; cell area goal met by 0.16 um2"
+041,2026-12-24,marne,sign-off,197.3,0.0,4.1,0,0,4758.9,"build of e2427fc (slow nets on global routes buffered); signoff --record: SIGNOFF PASS, 30 passed; power 88.74 mW; 8,845 data buffers; own checks pass (flat setup +33.4 SS, hold +4.2 FF)"

@@ -19,66 +19,65 @@ straps. Purple hatching: the M7 chip-bus bands kept free. The routed lane is pic
 
 ## Release 1.2: power and area recovery
 
-Release 1.2 has the function, the ports, the outline and the top's LEF abstract of release 1.1,
-and both levels laid out again for less power and cell area. Release 1.1's discard interrupt is
+Release 1.2 has the function, the ports, the outline and the LEF abstract of release 1.1, and
+both levels laid out again for less power and cell area. Release 1.1's discard interrupt is
 now part of the sources (`rtl/`, `tb/`); the ECO stage and its patches are gone, so `make` builds
-the folded top directly. Its synthesized netlist is proved equal to release 1.1's patched RTL by
-`make fold-proof`, and both benches pass on it.
+the folded top directly. At the fold (commit `cea8a02`) the folded top's synthesized netlist was
+proved equal to release 1.1's patched RTL by `make fold-proof`, which applies only while `rtl/` equals that
+patched RTL, and both benches passed on it. The clock gates added after the fold are proved against
+their own RTL by the sign-off's equivalence check.
 
-The recovery record is `runs/035_recovery.rst`, and the baseline it starts from (release 1.1's
-layouts measured by class of cell, power group and hold path) is `runs/034_baseline.rst`. The
-measures, each taken at a cause that the baseline showed:
+The baseline (release 1.1's layouts measured by class of cell, power group and hold path) is
+`runs/034_baseline.rst`, the recovery layouts are `runs/035_recovery.rst`, and the closure is
+`runs/039_release_1_2.rst`. The main measures, each taken at a cause that a measurement showed:
 
 - The memories' clocks are gated by their chip enable (their Liberty charges every clock edge),
-  and the lane's sample shift register stops its clock once its zeros are in.
-- Global placement keeps none of its own buffering, which had put 15,386 buffers into the top.
-- Hold repair uses the kit's delay cells; the lane's sample-register gate is hung one buffer
-  earlier in the tree; the lane's FF lag window is 10 ps narrower.
+  the gated memories tap the tree one level higher so that they are still clocked ahead of
+  their launching registers, and the lane's sample shift register stops its clock once its
+  zeros are in.
+- Placement keeps none of its own buffering (15,386 buffers in release 1.1), setup repair after
+  the tree only sizes, the top has no fanout limit, and hold repair uses the kit's delay cells
+  and pads no end that already meets its margin.
+- The lane's FF lag window is -33 to 20 ps (it was -37 to 33 in release 1.1); the top trims the
+  lanes' lags to the middle of their windows, and repairs them on the routed layout by
+  threshold voltage where routing moved them.
 - The flow estimates with layer parasitics fitted to the sign-off's extraction, and extracts its
   final layout as the sign-off does.
+- The top places its pins from release 1.1's abstract, keeps its port buffers, and buffers the
+  nets whose slew on global routes comes near the limit.
 
-Figures of the build of commit `2427a6e` (runs 037 and 038, `runs/runs.csv`; the top's data buffers and area by the class script on the routed layout, which gives the sign-off's cell area):
+Figures of the build of commit `e2427fc` (lane: run 040; top: run 041; data and hold buffers by
+the class script on the routed layout, whose cell area equals the sign-off's):
 
 | Figure | Release 1.1 (run 034) | Release 1.2 | Goal |
 |---|---|---|---|
-| Top `power_mw` (sign-off workload) | 116.0 | 60.1 as reported; 88.9 with each lane at its own 3.60 mW | at most 110.0 |
-| Lane `power_mw` | 4.21 | 3.60 | at most 3.95 |
-| Top `cell_area_um2` | 5,845.7 | 5,038.5 | at most 5,260 |
-| Lane `cell_area_um2` | 2,965.1 | 2,875.6 | at most 2,850, **missed** |
-| Top data buffers (class script) | 18,047 | 10,283 | at most 9,023, **missed** |
-| Lane hold buffers (class script) | 1,564 | 695 | at most 782 |
-| Top setup / hold (sign-off) | +223.3 / +5.6 ps | +198.1 / +9.2 ps | met |
-| Lane setup / hold (sign-off) | +59.4 / +5.7 ps | +42.7 / +6.8 ps | met |
+| Top `power_mw` (sign-off workload) | 116.0 | 88.7 | at most 110.0 |
+| Lane `power_mw` | 4.21 | 3.58 | at most 3.95 |
+| Top `cell_area_um2` | 5,845.7 | 4,758.9 | at most 5,260 |
+| Lane `cell_area_um2` | 2,965.1 | 2,849.8 | at most 2,850 |
+| Top data buffers (class script) | 18,047 | 8,845 | at most 9,023 |
+| Lane hold buffers (class script) | 1,564 | 234 | at most 782 |
+| Top setup / hold (sign-off) | +223.3 / +5.6 ps | +197.3 / +4.1 ps | met |
+| Lane setup / hold (sign-off) | +59.4 / +5.7 ps | +43.7 / +3.3 ps | met |
 
-**Release 1.2 is not signed off.** The lane's sign-off (run 037) passes every check but its
-cell area goal, which `signoff/pending` lists after three layouts. The top's sign-off of the same
-build (run 038, `signoff run signoff/marne.toml --record`: 28 passed, `goals` among them) fails
-`electrical`: five `pwdata` inputs meet logic with no buffer between, and which repair step took
-their port buffers out is not yet traced. It also fails `levels`, because the lane's GDS was
-written again after the lane's own run 037 (from the same DEF); for the same reason the top's
-run counted each lane by its Liberty view alone, so its `power_mw` of 60.1 mW leaves out the
-lanes' own power, and 88.9 mW is the figure comparable to release 1.1's 116.0 (the top's cells
-16.12 mW, the memories' fixed 44.0 mW and eight lanes at 3.60 mW). The project's own checks on run 037's layouts (`make checks`) pass flat timing at
-SS and FF (worst setup +31.9 ps at SS, worst hold +3.3 ps at FF), scan shift on all 36 top
-chains, latency (69 clk_h), SLVT share (top 2.42%, lane 1.38%) and the lane's clock tree, and
-fail in four places:
+**Release 1.2 is signed off at both levels.** The lane's sign-off (run 040, `signoff run
+signoff/marne_lane.toml --record`) gives SIGNOFF PASS with 27 checks passed, its goals among
+them, and the top's (run 041, `signoff run signoff/marne.toml --record`) gives SIGNOFF PASS
+with 30 passed, `levels` and `goals` among them. `signoff/pending` is empty. The lane's cell
+area meets its goal by 0.16 um2 only, so any change to the lane's layout should be judged
+against it first. The release runs (`--release`, run 042) are recorded in `runs/039_release_1_2.rst`.
 
-- `check-cell-classes-marne`: 10,283 data buffers at the top against the bound of 9,023. The
-  first recovery layout reached 8,914 on an earlier lane; slew repair after placement and setup
-  repair after the tree put them back (runs/035_recovery.rst, What limits the rest).
-- `check-clock-tree-marne`: clk_h skew 105.9 ps at SS against 100 ps (release 1.1: 34.2 ps).
-  Not yet traced; the lanes' sample registers, now clocked one buffer early, are the likely
-  part.
-- `check-lane-boundary`: lane 6's lag at FF reads -3.4 to 31.5 ps against the narrowed window's
-  28 ps, and its shift-mode lags leave their windows by 0.7 to 1.4 ps. Flat timing still meets
-  hold there (above).
-- `check-abstract`: the floorplan placed 439 of the 509 pins afresh for the new netlist, so the
-  LEF abstract is not release 1.1's, and `handoff/` now holds release 1.2's.
-
-What comes next is one more top layout with the ports' buffers kept, the pins placed from
-release 1.1's abstract, the lane-6 trim held to the window, and the route stage's hold padding
-left out, then the top's sign-off and the release runs. Figures below are from the build of
-commit `2427a6e` (runs 037 and 038).
+The project's own checks on the same build (`make checks`, `make check-abstract`,
+`make check-handoff-models`) pass: flat timing of both levels at SS and FF (worst setup +33.4 ps
+at SS, worst hold +4.2 ps at FF), scan shift on all 36 top chains, latency (69 clk_h), SLVT share
+(top 4.21%, lane 1.45%), clock insertion and skew (clk_h 56.1 ps flat), the lane boundary at
+every scene, the cell classes within their bounds, the top's abstract byte for byte against
+release 1.1's, and every hand-off view within 2.4 ps worse and 0.7 ps better than flat timing.
+Their failing cases were last run on the build of `2da1177`, one commit of layout scripts
+earlier. Not run for release 1.2: a sequential proof of the new lane against release 1.1's
+(review row PR-4; the benches and the equivalence with its own RTL pass), a separate list of the
+sample counter's mutants (PR-5), and the power of the accumulation part of the workload alone,
+leakage at SS and IR drop at that power (PR-6, PR-7).
 
 ## Earlier releases
 
@@ -97,9 +96,8 @@ for each mode (func, shift) at SS, TT and FF, and a self-contained SDC for each 
 abstract, the Liberty views and the constraints are also committed in `handoff/`, and the top's
 sign-off checks that they equal the built ones. `make check-abstract` holds the built LEF to
 release 1.1's, byte for byte. `make check-handoff-models` compares each Liberty view's port
-slacks with flat timing and fails beyond 8 ps either way; release 1.1's views read `pwdata[29]`
-hold about 6 ps better than flat timing, and tightening the bound on that side to 2 ps is open
-(below). `doc/integration.rst` is written for chip integration.
+slacks with flat timing and fails when a port reads more than 8 ps worse or 2 ps better
+than flat timing. `doc/integration.rst` is written for chip integration.
 
 ## Documents
 
