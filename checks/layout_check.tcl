@@ -50,6 +50,8 @@ proc run_check {} {
 
     set settings $::env(SETTINGS)
     need_file $settings
+    # The settings name files beside them through flow_dir, as the stage scripts set it
+    namespace eval flow_settings [list set flow_dir [file dirname [file normalize $settings]]]
     namespace eval flow_settings [list source $settings]
     set expect [dict get $plan $level]
 
