@@ -73,7 +73,8 @@ Run     What                                                        Result
                                                                     (16 slew pins, measure 10 answers it)
 040     lane sign-off ``--record``, build of ``2da1177``            SIGNOFF PASS, 27 passed
 041     top sign-off ``--record``, build of ``e2427fc``             SIGNOFF PASS, 30 passed
-042     ``--release`` of both levels, build of ``e2427fc``          see below
+042     ``--release`` of both levels, build of ``e2427fc``          top SIGNOFF PASS, 31 passed;
+                                                                    lane SIGNOFF PASS, 28 passed
 ======  ==========================================================  ========================================
 
 The lane of ``e2427fc`` is the lane of run 040: its DEF and GDS are the same

@@ -44,3 +44,4 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 039,2026-12-24,marne,sign-off,199.5,0.0,1.6,0,0,4736.9,"build of 2da1177 (pins from release 1.1's abstract, kept port buffers, sizing-only repair after the tree, no top fanout limit, gated memories tapped higher, no hold padding, lane FF window -33/20, lag repair by threshold voltage); signoff --record: SIGNOFF FAIL, 29 passed; electrical (16 pins over the slew limit); power 88.68 mW; 8,694 data buffers"
 040,2026-12-24,marne_lane,sign-off,43.7,0.0,3.3,0,0,2849.8,"lane of 2da1177 and e2427fc (same DEF and GDS); signoff --record: SIGNOFF PASS, 27 passed; power 3.575 mW; 234 hold cells; cell area goal met by 0.16 um2"
 041,2026-12-24,marne,sign-off,197.3,0.0,4.1,0,0,4758.9,"build of e2427fc (slow nets on global routes buffered); signoff --record: SIGNOFF PASS, 30 passed; power 88.74 mW; 8,845 data buffers; own checks pass (flat setup +33.4 SS, hold +4.2 FF)"
+042,2026-12-24,marne,sign-off,197.3,0.0,4.1,0,0,4758.9,"signoff run --release on the build of e2427fc: top SIGNOFF PASS (31 passed, record among them); lane SIGNOFF PASS (28 passed)"

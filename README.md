@@ -65,7 +65,7 @@ signoff/marne_lane.toml --record`) gives SIGNOFF PASS with 27 checks passed, its
 them, and the top's (run 041, `signoff run signoff/marne.toml --record`) gives SIGNOFF PASS
 with 30 passed, `levels` and `goals` among them. `signoff/pending` is empty. The lane's cell
 area meets its goal by 0.16 um2 only, so any change to the lane's layout should be judged
-against it first. The release runs (`--release`, run 042) are recorded in `runs/039_release_1_2.rst`.
+against it first. The release runs (run 042, `--release`) give SIGNOFF PASS at the top with 31 passed, `record` among them, and SIGNOFF PASS at the lane with 28 passed. Release 1.2 is the commit tagged `v1.2`.
 
 The project's own checks on the same build (`make checks`, `make check-abstract`,
 `make check-handoff-models`) pass: flat timing of both levels at SS and FF (worst setup +33.4 ps
