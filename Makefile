@@ -162,13 +162,13 @@ $(EQUIVALENCE_DIR)/pass: $(STAMPS)/equivalence-marne_lane.sha256 $(EQUIVALENCE_N
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 # Equivalence of the top's synthesized netlist with its RTL
-# $(call prove_top,FOLDER,RTL_FILES)
+# $(call prove_top,FOLDER,RTL_FILES,SYNTHESIS_FOLDER)
 define prove_top
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(call top_reference,$(1)/in/ref.v,$(2)) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
-	cp $(BUILD_ROOT)/marne/synth.v $(1)/in/net.v
-	cp -r $(BUILD_ROOT)/marne/stages $(1)/in/stages
+	cp $(3)/synth.v $(1)/in/net.v
+	cp -r $(3)/stages $(1)/in/stages
 	$(call top_equivalence_job,$(1))
 	( $(call equivalence,$(1)) ) > $(1)/run.log 2>&1 || { tail -20 $(1)/run.log; exit 1; }
 	tail -3 $(1)/run.log
@@ -176,20 +176,27 @@ endef
 
 .PHONY: top-equivalence fold-proof
 top-equivalence: $(BUILD_ROOT)/marne/synth.done
-	$(call prove_top,$(BUILD_ROOT)/top_equivalence,$(TOP_RTL))
+	$(call prove_top,$(BUILD_ROOT)/top_equivalence,$(TOP_RTL),$(BUILD_ROOT)/marne)
 
-# Release 1.1 was release 1.0's RTL with a patch, at commit 20459b7. Its RTL is rebuilt from
-# that commit and compared with the folded sources file by file, and with the netlist of the
-# folded top by proof. Later RTL changes make both differ, so this holds at the fold's commit.
+# Release 1.1 was release 1.0's RTL with a patch (commit 20459b7), and commit cea8a02 folded
+# that patch into rtl/. Both are taken from their commits, so the proof holds on any checkout
+# with the history: the folded RTL must equal the patched RTL file by file, and the top that
+# the fold commit synthesizes, with its own scripts, must equal the patched RTL by proof.
 FOLD_RELEASE := 20459b7
+FOLD_COMMIT := cea8a02
 FOLD_BUILD := $(BUILD_ROOT)/fold
-fold-proof: $(BUILD_ROOT)/marne/synth.done
-	rm -rf $(FOLD_BUILD)/release
-	mkdir -p $(FOLD_BUILD)/release
+# The release's top files, listed once they are extracted
+FOLD_RELEASE_RTL = $$(ls $(addprefix $(FOLD_BUILD)/release/rtl/,common/*.v mem/*.v top/*.v lane/marne_lane.v))
+fold-proof:
+	rm -rf $(FOLD_BUILD)
+	mkdir -p $(FOLD_BUILD)/release $(FOLD_BUILD)/folded
 	git archive $(FOLD_RELEASE) rtl eco/rtl.patch | tar -x -C $(FOLD_BUILD)/release
 	patch -p1 -d $(FOLD_BUILD)/release --no-backup-if-mismatch < $(FOLD_BUILD)/release/eco/rtl.patch
-	diff -r -x '*.orig' $(FOLD_BUILD)/release/rtl rtl
-	$(call prove_top,$(FOLD_BUILD)/proof,$(addprefix $(FOLD_BUILD)/release/,$(TOP_RTL)))
+	git archive $(FOLD_COMMIT) | tar -x -C $(FOLD_BUILD)/folded
+	diff -r -x '*.orig' $(FOLD_BUILD)/release/rtl $(FOLD_BUILD)/folded/rtl
+	$(MAKE) --no-print-directory -C $(FOLD_BUILD)/folded BUILD_ROOT=build THREADS=$(THREADS) synth-marne \
+	    > $(FOLD_BUILD)/synth.log 2>&1 || { tail -20 $(FOLD_BUILD)/synth.log; exit 1; }
+	$(call prove_top,$(FOLD_BUILD)/proof,$(FOLD_RELEASE_RTL),$(FOLD_BUILD)/folded/build/marne)
 
 $(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
 	@test -f $@

@@ -128,7 +128,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock; benches, coverage and mutants of the lane and of the patched release 1.1 RTL, the 1.0 top's bench, and the discard runs at three seeds; the lane through placement with its equivalence proof and floorplan check; the own checks that need no routed layout; and the early sign-off of both levels. The steps run in three groups side by side. Ends with `N passed, N failed`. |
+| `make ci` | The test command: the lock; bench, coverage and mutants of the lane and of the top, each on its own RTL; the discard runs on the RTL at three seeds; the lane through placement with its equivalence proof, the floorplan check and that check's failing case; the own checks that need no routed layout, with their failing cases; and the early sign-off of the lane on its placement and of the top on its synthesized netlist. The steps run in three groups side by side. Ends with `N passed, N failed`. |
 | `make synth` | Synthesis of both levels |
 | `make layout` | Both levels to GDS, with the lane's abstract and timing views for the top |
 | `make sim` | Every bench run of both levels in the simulator |
