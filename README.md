@@ -22,9 +22,11 @@ straps. Purple hatching: the M7 chip-bus bands kept free. The routed lane is pic
 Release 1.2 has the function, the ports, the outline and the LEF abstract of release 1.1, and
 both levels laid out again for less power and cell area. Release 1.1's discard interrupt is
 now part of the sources (`rtl/`, `tb/`); the ECO stage and its patches are gone, so `make` builds
-the folded top directly. At the fold (commit `cea8a02`) the folded top's synthesized netlist was
-proved equal to release 1.1's patched RTL by `make fold-proof`, which applies only while `rtl/` equals that
-patched RTL, and both benches passed on it. The clock gates added after the fold are proved against
+the folded top directly. At the fold (commit `cea8a02`) the folded RTL equals release 1.1's patched RTL file by file, and the
+top that the fold commit synthesizes is proved equal to that patched RTL. `make fold-proof` shows both
+on any checkout with the history: it takes the two RTL trees from their commits, compares them, synthesizes
+the fold commit's top with that commit's scripts and runs the proof (equivalent, in 16 s on this machine).
+Both benches passed on the folded RTL. The clock gates added after the fold are proved against
 their own RTL by the sign-off's equivalence check.
 
 The baseline (release 1.1's layouts measured by class of cell, power group and hold path) is
@@ -134,7 +136,7 @@ The project needs these installed tools:
 | `make sim` | Every bench run of both levels in the simulator |
 | `make signoff` | Both levels from a clean checkout to GDS and the hand-off views, the sign-off command on the lane and the top, the project's own checks with their failing cases (classes and power groups, abstract, flat timing, clocks, scan, lane boundary, hand-off views), the discard runs and their mutants (`SIGNOFF_FLAGS=--record` or `--release` is passed on, `SIGNOFF_FLAGS_NAME` to one configuration) |
 | `make discard-tests`, `make discard-mutants` | The discard interrupt's runs on the RTL and the routed netlist, and the mutants of its logic |
-| `make fold-proof`, `make top-equivalence` | The folded top's netlist against release 1.1's patched RTL, and against its own RTL |
+| `make fold-proof`, `make top-equivalence` | The fold commit's RTL and synthesized top against release 1.1's patched RTL, both from their commits; the top's netlist against its own RTL |
 | `make measure-power-LEVEL`, `make check-cell-classes`, `make extraction-compare-LEVEL` | Power by group, cells by class with the buffer bounds, and the flow's parasitics against the sign-off's |
 | `make handoff` | The hand-off views from the built layouts; `make handoff-commit` refreshes `handoff/` |
 | `make mutant-proofs` | Proofs that the surviving mutants change no output (about 9 minutes) |
