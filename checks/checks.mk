@@ -158,6 +158,8 @@ SLACK_BUILD := $(CHECKS_BUILD)/slack_table
 # lanes' among them.
 SLACK_SDC = $(if $(filter final,$(CHECK_STAGE)),$(HANDOFF_DIR)/marne_func.sdc,constraints/marne.sdc)
 SLACK_TABLE_DOC := doc/slack_table.rst
+# The build that the table is written from, as the documents name it
+SLACK_SOURCE := the layouts in the build folder
 slack_spef = $(if $(filter final,$(CHECK_STAGE)),$(call level_build,$(1))/final.spef,$(SLACK_BUILD)/$(1).spef)
 estimate_spef = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(1) SPEF=$(2) NETLIST=$(3) \
     $(PNR) checks/estimate_spef.tcl
@@ -176,7 +178,8 @@ define slack_table
 	$(call slack_estimate,marne)
 	$(call run_logged,$(call flat_timing,SS,$(1),$(2)/SS.rows),$(2)/SS.log)
 	$(call run_logged,$(call flat_timing,FF,$(1),$(2)/FF.rows),$(2)/FF.log)
-	$(PYTHON) checks/slack_table.py --rows $(2)/SS.rows $(2)/FF.rows --stage $(CHECK_STAGE) --output $(2)/slack_table.rst
+	$(PYTHON) checks/slack_table.py --rows $(2)/SS.rows $(2)/FF.rows --stage $(CHECK_STAGE) --output $(2)/slack_table.rst \
+	    --source "$(SLACK_SOURCE)"
 endef
 
 check-slack-table:

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--rows", nargs=2, metavar=("SS_ROWS", "FF_ROWS"), required=True)
     parser.add_argument("--stage", choices=("placed", "final"), required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--source", default="the layouts in the build folder")
     args = parser.parse_args()
 
     corners = ("SS", "FF")
@@ -79,8 +80,7 @@ def main():
                  "all eight lanes linked in. The figures "
                  "come from " + basis + " Each corner is timed in a session of its own, and every path "
                  "that the constraints time between the two clocks counts, port paths included. "
-                 "This file is written by ``make eco-slack-table-doc`` from the release 1.1 top "
-                 "(``make slack-table-doc`` writes it from the 1.0 top).")
+                 "This file is written by ``make slack-table-doc`` from " + args.source + ".")
     text = [title, "=" * len(title), ""] + textwrap.wrap(paragraph, 92, break_on_hyphens=False) + ["", rule, line(header), rule]
     table_start = len(text) - 3
     text += [line(row) for row in body]

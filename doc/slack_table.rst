@@ -7,21 +7,20 @@ with the extracted parasitics of each and propagated clocks, under the top's fun
 hand-off constraints, in which the port budgets count from the top's own reference
 registers. Each corner is timed in a session of its own, and every path that the constraints
 time between the two clocks counts, port paths included. This file is written by ``make
-eco-slack-table-doc`` from the release 1.1 top (``make slack-table-doc`` writes it from the
-1.0 top).
+slack-table-doc`` from release 1.2's routed top and lane (build of commit e2427fc).
 
 ======  =======  =============  ============  =============  ============
 Launch  Capture  Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 ======  =======  =============  ============  =============  ============
-clk_s   clk_s    228.6          39.9          342.9          8.6
-clk_s   clk_h    460.9          63.0          623.6          21.2
-clk_s   clk_q    454.0          105.5         570.6          69.6
-clk_h   clk_s    447.7          182.1         630.3          69.2
-clk_h   clk_h    31.6           27.5          751.8          9.1
-clk_h   clk_q    336.7          31.1          931.4          14.7
+clk_s   clk_s    204.3          40.1          346.0          7.4
+clk_s   clk_h    489.5          31.9          638.4          9.2
+clk_s   clk_q    450.7          77.6          585.3          44.7
+clk_h   clk_s    411.0          187.3         624.8          75.2
+clk_h   clk_h    33.4           25.9          763.4          4.2
+clk_h   clk_q    103.3          24.0          834.5          9.3
 clk_q   clk_s    no path        no path       no path        no path
-clk_q   clk_h    896.9          136.2         1267.9         39.8
-clk_q   clk_q    219.8          30.7          968.8          10.9
+clk_q   clk_h    983.8          97.3          1333.6         24.4
+clk_q   clk_q    221.2          30.7          976.7          7.4
 ======  =======  =============  ============  =============  ============
 
 clk_q to clk_s: no timed path joins the two clocks. No clk_q register feeds a clk_s
