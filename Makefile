@@ -12,6 +12,19 @@ THREADS := 4
 # The layout's result depends on its thread count, so it is pinned whatever THREADS is.
 LAYOUT_THREADS := 8
 LEVELS := marne_lane marne
+# Grades
+# Each level is built for each grade: the 1.2 GHz grade in build/marne_lane and build/marne,
+# the 1.4 GHz grade in folders with the suffix _g1400. A folder's name gives its design and
+# its grade, and every step passes the grade to the constraints as MARNE_GRADE. GRADE picks the
+# grade of the hand-off views and the own checks (make checks GRADE=1400).
+BUILDS := marne_lane marne marne_lane_g1400 marne_g1400
+design_of = $(patsubst %_g1400,%,$(1))
+grade_of = $(if $(filter %_g1400,$(1)),1400,1200)
+grade_suffix = $(if $(filter 1400,$(1)),_g1400)
+GRADE := 1200
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+export MARNE_GRADE := $(GRADE)
+GRADES := 1200 1400
 # The lane's timing view, for the top's synthesis once the lane is laid out
 LANE_LIBERTY :=
 
@@ -77,16 +90,16 @@ SYNTH_WORDS_marne = $(TOP_RTL)
 MACROS_marne_lane :=
 MACROS_marne := $(LIBERTY_MEMORIES)
 
-$(foreach level,$(LEVELS),$(eval $(call content_stamp,synth-$(level),$(SYNTH_INPUTS_$(level)),$(call synthesize,$(level),FOLDER,$(SYNTH_WORDS_$(level))) $(LIBERTY_SS) $(MACROS_$(level)))))
+$(foreach build,$(BUILDS),$(eval $(call content_stamp,synth-$(build),$(SYNTH_INPUTS_$(call design_of,$(build))),$(call synthesize,$(call design_of,$(build)),FOLDER,$(SYNTH_WORDS_$(call design_of,$(build)))) $(LIBERTY_SS) $(MACROS_$(call design_of,$(build))) grade $(call grade_of,$(build)))))
 
 $(BUILD_ROOT)/%/synth.done: $(STAMPS)/synth-%.sha256
 	mkdir -p $(@D)/next
-	LAGS= LIBERTY_MACROS="$(MACROS_$*)" LANE_LIBERTY="$(LANE_LIBERTY)" \
-	    $(call synthesize,$*,$(@D)/next,$(SYNTH_WORDS_$*)) > $(@D)/synth.log 2>&1 \
+	MARNE_GRADE=$(call grade_of,$*) LAGS= LIBERTY_MACROS="$(MACROS_$(call design_of,$*))" LANE_LIBERTY="$(LANE_LIBERTY)" \
+	    $(call synthesize,$(call design_of,$*),$(@D)/next,$(SYNTH_WORDS_$(call design_of,$*))) > $(@D)/synth.log 2>&1 \
 	    || { tail -30 $(@D)/synth.log; exit 1; }
 	mv -f $(@D)/next/synth.v $(@D)/synth.v.new
 	$(call keep_if_same,$(@D)/synth.v)
-	cp constraints/$*.sdc $(@D)/synth.sdc.new
+	cp constraints/$(call design_of,$*).sdc $(@D)/synth.sdc.new
 	$(call keep_if_same,$(@D)/synth.sdc)
 	rm -rf $(@D)/stages
 	mv -f $(@D)/next/stages $(@D)/stages
@@ -98,7 +111,7 @@ $(BUILD_ROOT)/%/synth.done: $(STAMPS)/synth-%.sha256
 $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.done
 	@:
 
-synth: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/synth.v)
+synth: $(foreach build,$(BUILDS),$(BUILD_ROOT)/$(build)/synth.v)
 synth-%: $(BUILD_ROOT)/%/synth.v ;
 
 # Size study of the lane at each accepted lag count
@@ -207,7 +220,8 @@ $(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
 # its own with its time; the summary line counts them and any failure fails the target.
 CI_GROUP_1 := ci-lock ci-function-marne_lane
 CI_GROUP_2 := ci-function-marne ci-discard-tests
-CI_GROUP_3 := ci-layout ci-layout-check-bad ci-early-marne_lane ci-early-marne ci-checks ci-checks-bad
+CI_GROUP_3 := ci-layout ci-layout-check-bad ci-early-marne_lane ci-early-marne ci-checks ci-checks-bad \
+    ci-early-marne_lane_g1400 ci-early-marne_g1400
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2) $(CI_GROUP_3)
 CI_LOG := $(BUILD_ROOT)/ci
 
@@ -260,6 +274,13 @@ ci-early-marne_lane: $(BUILD_ROOT)/marne_lane/placed.def
 ci-early-marne: $(BUILD_ROOT)/marne/synth.v
 	signoff run signoff/marne.toml --early $(BUILD_ROOT)/marne/synth.v -j $(THREADS)
 
+# The same at the 1.4 GHz grade
+ci-early-marne_lane_g1400: $(BUILD_ROOT)/marne_lane_g1400/placed.def
+	signoff run signoff/marne_lane_g1400.toml --early $(BUILD_ROOT)/marne_lane_g1400/placed.def -j $(THREADS)
+
+ci-early-marne_g1400: $(BUILD_ROOT)/marne_g1400/synth.v
+	signoff run signoff/marne_g1400.toml --early $(BUILD_ROOT)/marne_g1400/synth.v -j $(THREADS)
+
 # Sign-off
 # Every level from its sources to GDS, the sign-off command on each, one at a
 # time, then the project's own checks on the routed layouts and their failing
@@ -270,16 +291,18 @@ ci-early-marne: $(BUILD_ROOT)/marne/synth.v
 SIGNOFF_FLAGS :=
 SIGNOFF_JOBS = $(THREADS)
 CHECK_JOBS := 3
-SIGNOFF_CONFIGS := $(LEVELS)
-signoff: synth layout handoff
+SIGNOFF_CONFIGS := $(BUILDS)
+signoff: synth layout
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff GRADE=$(grade);)
 	status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(config)) || status=1;) \
-	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks checks-bad check-abstract check-abstract-bad || status=1; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) GRADE=$(grade) \
+	    checks checks-bad check-abstract check-abstract-bad || status=1;) \
 	$(MAKE) --no-print-directory -k discard-tests discard-mutants || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) lags sim stamps)
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(BUILDS) lags sim stamps)
 
 # Proofs that the mutants which survive the benches change no output (about 9 minutes)
 mutant-proofs:

@@ -1,6 +1,6 @@
 # Project checks beside sign-off, each with a failing case from tests/cases
 
-CHECKS_BUILD := $(BUILD_ROOT)/checks
+CHECKS_BUILD := $(BUILD_ROOT)/checks$(GRADE_SUFFIX)
 CHECK_TIMEOUT_S := 3600
 PYTHON ?= python3
 CHECK_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)) $(MEMORY_MODELS)
@@ -15,14 +15,15 @@ UTILIZATION_TARGET_marne := 52
 INSERTION_LIMIT_PS := 700
 SKEW_LIMIT_PS := 100
 
-# Top under check
-TOP_BUILD ?= $(BUILD_ROOT)/marne
-level_build = $(if $(filter marne,$(1)),$(TOP_BUILD),$(BUILD_ROOT)/$(1))
+# Levels under check, of the grade that GRADE names
+TOP_BUILD ?= $(BUILD_ROOT)/marne$(GRADE_SUFFIX)
+LANE_BUILD_DIR ?= $(BUILD_ROOT)/marne_lane$(GRADE_SUFFIX)
+level_build = $(if $(filter marne,$(1)),$(TOP_BUILD),$(LANE_BUILD_DIR))
 
 # Layout stage under check
 # The placed databases until both levels are routed, then the routed ones. The clock tree
 # check needs a built tree, so it starts from the tree stage.
-both_have = $(and $(wildcard $(BUILD_ROOT)/marne/$(1)),$(wildcard $(BUILD_ROOT)/marne_lane/$(1)))
+both_have = $(and $(wildcard $(TOP_BUILD)/$(1)),$(wildcard $(LANE_BUILD_DIR)/$(1)))
 CHECK_STAGE ?= $(if $(call both_have,final.v),final,placed)
 CLOCK_STAGE ?= $(if $(call both_have,final.odb),final,cts)
 
@@ -97,9 +98,9 @@ scan_netlist = $(call level_build,$(1))/$(CHECK_STAGE).v
 SCAN_NETLISTS_marne_lane = $(call scan_netlist,marne_lane)
 SCAN_NETLISTS_marne = $(call scan_netlist,marne_lane) $(call scan_netlist,marne) $(MEMORY_MODELS)
 SCAN_TRACE_marne_lane = --level marne_lane --netlist $(call scan_netlist,marne_lane) \
-    --report $(BUILD_ROOT)/marne_lane/scan_chains.rpt
+    --report $(LANE_BUILD_DIR)/scan_chains.rpt
 SCAN_TRACE_marne = --level marne --netlist $(call scan_netlist,marne) --report $(TOP_BUILD)/scan_chains.rpt \
-    --lane-netlist $(call scan_netlist,marne_lane) --lane-report $(BUILD_ROOT)/marne_lane/scan_chains.rpt
+    --lane-netlist $(call scan_netlist,marne_lane) --lane-report $(LANE_BUILD_DIR)/scan_chains.rpt
 
 # $(call scan_shift,BENCH,TRACE_OPTIONS,NETLISTS,FOLDER)
 define scan_shift
@@ -131,7 +132,7 @@ check-scan-shift-bad: $(CELL_MODELS_FILE)
 # placement, against the floorplan's starting figure, and at the stage under check; neither
 # is judged here.
 CELL_MIX_STAGE = $(if $(filter final,$(CHECK_STAGE)),routed,$(CHECK_STAGE))
-cell_mix_lef = $(LEF_FILES) $(if $(filter marne,$(1)),$(BUILD_ROOT)/marne_lane/marne_lane.lef)
+cell_mix_lef = $(LEF_FILES) $(if $(filter marne,$(1)),$(LANE_BUILD_DIR)/marne_lane.lef)
 # $(call cell_mix,LEVEL,DEF,STAGE,PLACED_DEF)
 cell_mix = $(PYTHON) checks/cell_mix.py --def $(2) --stage $(3) --placed-def $(4) --lef $(call cell_mix_lef,$(1)) \
     --level $(1) --block marne_lane --slvt-max $(SLVT_LIMIT_PCT) --utilization-target $(UTILIZATION_TARGET_$(1))
@@ -140,7 +141,7 @@ check-cell-mix: check-cell-mix-marne_lane check-cell-mix-marne
 
 check-cell-mix-%:
 	mkdir -p $(CHECKS_BUILD)/cell_mix
-	$(call run_logged,$(call cell_mix,$*,$(call level_build,$*)/$(CHECK_STAGE).def,$(CELL_MIX_STAGE),$(BUILD_ROOT)/$*/placed.def),$(CHECKS_BUILD)/cell_mix/$*.log)
+	$(call run_logged,$(call cell_mix,$*,$(call level_build,$*)/$(CHECK_STAGE).def,$(CELL_MIX_STAGE),$(call level_build,$*)/placed.def),$(CHECKS_BUILD)/cell_mix/$*.log)
 	cat $(CHECKS_BUILD)/cell_mix/$*.log
 
 # The bad lane has four SLVT cells in ten
@@ -157,18 +158,18 @@ SLACK_BUILD := $(CHECKS_BUILD)/slack_table
 # read on the flat netlist, would take the reference from the mean of every register, the
 # lanes' among them.
 SLACK_SDC = $(if $(filter final,$(CHECK_STAGE)),$(HANDOFF_DIR)/marne_func.sdc,constraints/marne.sdc)
-SLACK_TABLE_DOC := doc/slack_table.rst
+SLACK_TABLE_DOC := doc/slack_table$(GRADE_SUFFIX).rst
 # The build that the table is written from, as the documents name it
 SLACK_SOURCE := the layouts in the build folder
 slack_spef = $(if $(filter final,$(CHECK_STAGE)),$(call level_build,$(1))/final.spef,$(SLACK_BUILD)/$(1).spef)
 estimate_spef = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(1) SPEF=$(2) NETLIST=$(3) \
     $(PNR) checks/estimate_spef.tcl
 flat_timing = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) STAGE=$(CHECK_STAGE) \
-    TOP_NETLIST=$(TOP_BUILD)/$(CHECK_STAGE).v LANE_NETLIST=$(BUILD_ROOT)/marne_lane/$(CHECK_STAGE).v \
+    TOP_NETLIST=$(TOP_BUILD)/$(CHECK_STAGE).v LANE_NETLIST=$(LANE_BUILD_DIR)/$(CHECK_STAGE).v \
     TOP_SPEF=$(call slack_spef,marne) LANE_SPEF=$(call slack_spef,marne_lane) SDC=$(2) ROWS=$(3) \
     $(PNR) checks/flat_timing.tcl
 
-slack_estimate = $(if $(filter placed,$(CHECK_STAGE)),$(call run_logged,$(call estimate_spef,$(BUILD_ROOT)/$(1)/placed.odb,$(SLACK_BUILD)/$(1).spef,),$(SLACK_BUILD)/estimate_$(1).log))
+slack_estimate = $(if $(filter placed,$(CHECK_STAGE)),$(call run_logged,$(call estimate_spef,$(call level_build,$(1))/placed.odb,$(SLACK_BUILD)/$(1).spef,),$(SLACK_BUILD)/estimate_$(1).log))
 
 # $(call slack_table,SDC,FOLDER)
 define slack_table
@@ -216,7 +217,7 @@ check-clock-tree: check-clock-tree-marne_lane check-clock-tree-marne
 # $(call clock_estimate,CHECKED_LEVEL,LEVEL)
 clock_estimate = $(if $(and $(filter cts,$(CLOCK_STAGE)),$(filter $(2),$(CLOCK_LEVELS_$(1)))),\
     rm -f $(CLOCK_BUILD)/$(1)/$(2).v $(CLOCK_BUILD)/$(1)/$(2).spef && \
-    $(call run_logged,$(call estimate_spef,$(BUILD_ROOT)/$(2)/cts.odb,$(CLOCK_BUILD)/$(1)/$(2).spef,$(CLOCK_BUILD)/$(1)/$(2).v),$(CLOCK_BUILD)/$(1)/estimate_$(2).log))
+    $(call run_logged,$(call estimate_spef,$(call level_build,$(2))/cts.odb,$(CLOCK_BUILD)/$(1)/$(2).spef,$(CLOCK_BUILD)/$(1)/$(2).v),$(CLOCK_BUILD)/$(1)/estimate_$(2).log))
 
 check-clock-tree-%:
 	mkdir -p $(CLOCK_BUILD)/$*
@@ -239,8 +240,8 @@ BOUNDARY_BUILD := $(CHECKS_BUILD)/lane_boundary
 BOUNDARY_LANE_SDC := constraints/marne_lane.sdc
 BOUNDARY_SCENES := SS,func TT,func FF,func SS,shift TT,shift FF,shift
 lane_boundary = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) MODE=$(2) LANE_SDC=$(3) \
-    SDC=constraints/marne.sdc TOP_NETLIST=$(TOP_BUILD)/final.v LANE_NETLIST=$(BUILD_ROOT)/marne_lane/final.v \
-    TOP_SPEF=$(TOP_BUILD)/final.spef LANE_SPEF=$(BUILD_ROOT)/marne_lane/final.spef $(PNR) checks/lane_boundary.tcl
+    SDC=constraints/marne.sdc TOP_NETLIST=$(TOP_BUILD)/final.v LANE_NETLIST=$(LANE_BUILD_DIR)/final.v \
+    TOP_SPEF=$(TOP_BUILD)/final.spef LANE_SPEF=$(LANE_BUILD_DIR)/final.spef $(PNR) checks/lane_boundary.tcl
 
 check-lane-boundary:
 	rm -rf $(BOUNDARY_BUILD)

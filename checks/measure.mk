@@ -1,6 +1,6 @@
 # Cell classes, power groups and hold buffers of the routed levels
 
-MEASURE_BUILD := $(BUILD_ROOT)/measure
+MEASURE_BUILD := $(BUILD_ROOT)/measure$(GRADE_SUFFIX)
 PYTHON ?= python3
 OPENROAD ?= openroad
 MEASURE_POWER_CORNER := TT
@@ -10,8 +10,9 @@ MEASURE_POWER_CORNER := TT
 # folder, a frozen release for example. LEVEL_NETLISTS_<level> lists the synthesized netlists
 # that its cells are named after: an ECO top takes the start's netlist first, then the new one.
 # LEVEL_DESIGN_<level> lets two folders of one design be measured side by side.
-level_layout = $(or $(LEVEL_BUILD_$(1)),$(BUILD_ROOT)/$(1))
-level_signoff = $(or $(LEVEL_SIGNOFF_$(1)),$(BUILD_ROOT)/signoff/$(1))
+# Without them a level's folders are those of the grade that GRADE names.
+level_layout = $(or $(LEVEL_BUILD_$(1)),$(BUILD_ROOT)/$(1)$(GRADE_SUFFIX))
+level_signoff = $(or $(LEVEL_SIGNOFF_$(1)),$(BUILD_ROOT)/signoff/$(1)$(GRADE_SUFFIX))
 level_netlists = $(or $(LEVEL_NETLISTS_$(1)),$(call level_layout,$(1))/synth.v)
 level_design = $(or $(LEVEL_DESIGN_$(1)),$(1))
 
@@ -25,10 +26,12 @@ level_block_reports = $(foreach block,$(call level_blocks,$(1)),--block-report $
 # Release 1.2 halves the data buffers of the top and the hold buffers of the lane against
 # release 1.1 (run 034: 18,047 data buffers at the ECO top, 1,564 hold buffers in the lane).
 # Data buffers are the port, repair, rebuffer and hold buffers; clock tree cells are apart.
-MAX_DATA_BUFFERS_marne := 9023
+# They are goals of release 1.2 at the 1.2 GHz grade; the 1.4 GHz grade's buffers are counted
+# and reported without a bound.
+MAX_DATA_BUFFERS_marne := $(if $(GRADE_SUFFIX),,9023)
 MAX_DATA_BUFFERS_marne_lane :=
 MAX_HOLD_BUFFERS_marne :=
-MAX_HOLD_BUFFERS_marne_lane := 782
+MAX_HOLD_BUFFERS_marne_lane := $(if $(GRADE_SUFFIX),,782)
 level_bounds = $(if $(MAX_DATA_BUFFERS_$(1)),--max-data-buffers $(MAX_DATA_BUFFERS_$(1))) \
     $(if $(MAX_HOLD_BUFFERS_$(1)),--max-hold-buffers $(MAX_HOLD_BUFFERS_$(1)))
 

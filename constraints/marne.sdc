@@ -8,12 +8,25 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set marne_mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set marne_mode $::SIGNOFF_MODE }
 if {$marne_mode ni {func shift}} { error "marne.sdc: unknown mode $marne_mode" }
 
+# Grade
+# The 1.2 GHz grade and the 1.4 GHz grade share these constraints. Setup uncertainty is 3% of
+# each period, rounded up; the port budgets keep their values in ps at both grades.
+set marne_grade 1200
+if {[info exists ::env(MARNE_GRADE)]} { set marne_grade $::env(MARNE_GRADE) }
+if {[info exists ::MARNE_GRADE]} { set marne_grade $::MARNE_GRADE }
+if {$marne_grade ni {1200 1400}} { error "marne.sdc: unknown grade $marne_grade" }
+
+# Functional periods and setup uncertainties of clk_s, clk_h and clk_q
+switch $marne_grade {
+    1200 { set grade_periods {833.333 1666.667 3333.333}; set grade_setup {25 50 100} }
+    1400 { set grade_periods {714.286 1428.572 2857.144}; set grade_setup {21.43 42.86 85.72} }
+}
+lassign $grade_periods grade_period_s grade_period_h grade_period_q
+
 if {$marne_mode eq "func"} {
-    set period_s 833.333
+    set period_s $grade_period_s
     set period_p 10000
-    set setup_s 25
-    set setup_h 50
-    set setup_q 100
+    lassign $grade_setup setup_s setup_h setup_q
 } else {
     set period_s 10000
     set period_p 10000
@@ -121,12 +134,12 @@ set_output_delay {*}$mean_arrival(pclk) -max 5000 $apb_outputs
 # pclk is asynchronous to the core clocks. Requests, answers and the bank-done flag cross
 # through synchronizers beside held data, so each path is bounded to the faster clock's period
 # to let the held data settle before its flag is seen, and has no hold check.
-set_max_delay -ignore_clock_latency 1666.667 -from [get_clocks pclk] -to [get_clocks clk_h]
-set_max_delay -ignore_clock_latency 1666.667 -from [get_clocks clk_h] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $grade_period_h -from [get_clocks pclk] -to [get_clocks clk_h]
+set_max_delay -ignore_clock_latency $grade_period_h -from [get_clocks clk_h] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_h]
 set_false_path -hold -from [get_clocks clk_h] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 3333.333 -from [get_clocks pclk] -to [get_clocks clk_q]
-set_max_delay -ignore_clock_latency 3333.333 -from [get_clocks clk_q] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $grade_period_q -from [get_clocks pclk] -to [get_clocks clk_q]
+set_max_delay -ignore_clock_latency $grade_period_q -from [get_clocks clk_q] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_q]
 set_false_path -hold -from [get_clocks clk_q] -to [get_clocks pclk]
 

@@ -18,11 +18,22 @@ set marne_views 0
 if {[info exists ::env(TIMING_VIEWS)]} { set marne_views $::env(TIMING_VIEWS) }
 if {[info exists ::TIMING_VIEWS]} { set marne_views $::TIMING_VIEWS }
 
+# Grade
+# The 1.2 GHz grade and the 1.4 GHz grade share these constraints. Setup uncertainty is 3% of
+# each period, rounded up.
+set marne_grade 1200
+if {[info exists ::env(MARNE_GRADE)]} { set marne_grade $::env(MARNE_GRADE) }
+if {[info exists ::MARNE_GRADE]} { set marne_grade $::MARNE_GRADE }
+if {$marne_grade ni {1200 1400}} { error "marne_lane.sdc: unknown grade $marne_grade" }
+
+switch $marne_grade {
+    1200 { set grade_periods {833.333 1666.667}; set grade_setup {25 50} }
+    1400 { set grade_periods {714.286 1428.572}; set grade_setup {21.43 42.86} }
+}
+
 if {$marne_mode eq "func"} {
-    set period_s 833.333
-    set period_h 1666.667
-    set setup_s 25
-    set setup_h 50
+    lassign $grade_periods period_s period_h
+    lassign $grade_setup setup_s setup_h
 } else {
     set period_s 10000
     set period_h 10000

@@ -2,15 +2,16 @@
 # make signoff, then make handoff; make handoff-commit copies the abstract, the
 # timing views and the constraints into handoff/, and the pin tables into doc/.
 
-HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
-HANDOFF_TOP ?= $(BUILD_ROOT)/marne
-HANDOFF_LANE := $(BUILD_ROOT)/marne_lane
+# Each grade has its own views (make handoff GRADE=1400), with the same abstract.
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff$(GRADE_SUFFIX)
+HANDOFF_TOP ?= $(BUILD_ROOT)/marne$(GRADE_SUFFIX)
+HANDOFF_LANE ?= $(BUILD_ROOT)/marne_lane$(GRADE_SUFFIX)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 # The constraints are written with the slow corner loaded, the sign-off's main corner
 HANDOFF_SDC_CORNER := SS
-HANDOFF_COMMITTED := handoff
+HANDOFF_COMMITTED := handoff$(if $(GRADE_SUFFIX),/g$(GRADE))
 
 HANDOFF_SPEF = $(foreach level,marne marne_lane,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
 HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/marne_$(mode)_$(corner).lib))
@@ -24,11 +25,11 @@ HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/,final.odb final.def final.v fina
 HANDOFF_LANE_FILES = $(addprefix $(HANDOFF_LANE)/,final.odb final.def final.v final.spef marne_lane.lef) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/marne_lane_$(corner).lib)
 $(eval $(call content_stamp,handoff-top-$(notdir $(HANDOFF_DIR)),$(HANDOFF_TOP_FILES),))
-$(eval $(call content_stamp,handoff-lane,$(HANDOFF_LANE_FILES),))
+$(eval $(call content_stamp,handoff-lane-$(notdir $(HANDOFF_DIR)),$(HANDOFF_LANE_FILES),))
 $(eval $(call content_stamp,handoff-constraints,constraints/marne.sdc /opt/signoff/sdc.tcl,))
 $(eval $(call content_stamp,handoff-lane-constraints,constraints/marne_lane.sdc /opt/signoff/sdc.tcl,))
-HANDOFF_LAYOUT = $(STAMPS)/handoff-top-$(notdir $(HANDOFF_DIR)).sha256 $(STAMPS)/handoff-lane.sha256
-HANDOFF_SETTINGS = $(call flow_stamp,flow/setup.tcl flow/marne.tcl flow/handoff_header.tcl)
+HANDOFF_LAYOUT = $(STAMPS)/handoff-top-$(notdir $(HANDOFF_DIR)).sha256 $(STAMPS)/handoff-lane-$(notdir $(HANDOFF_DIR)).sha256
+HANDOFF_SETTINGS = $(call flow_stamp,$(sort flow/setup.tcl flow/marne.tcl flow/$(notdir $(HANDOFF_TOP)).tcl flow/handoff_header.tcl))
 
 # $(call handoff_run,COMMAND,LOG)
 handoff_run = mkdir -p $(HANDOFF_LOGS) && cd $(CURDIR) && $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
@@ -51,7 +52,7 @@ $(HANDOFF_DIR)/marne.v: $(STAMPS)/handoff-top-$(notdir $(HANDOFF_DIR)).sha256
 	mkdir -p $(@D)
 	cp $(HANDOFF_TOP)/final.v $@
 
-$(HANDOFF_DIR)/marne_lane.v: $(STAMPS)/handoff-lane.sha256
+$(HANDOFF_DIR)/marne_lane.v: $(STAMPS)/handoff-lane-$(notdir $(HANDOFF_DIR)).sha256
 	mkdir -p $(@D)
 	cp $(HANDOFF_LANE)/final.v $@
 
@@ -82,8 +83,8 @@ $(HANDOFF_DIR)/marne.lef: $(HANDOFF_LAYOUT) $(call flow_stamp,flow/handoff_abstr
 # top's shift views 17 ps worse than flat timing at SS. The hand-off writes the
 # lane's views again in each mode, from the hand-off parasitics of each corner.
 define handoff_lane_view_rule
-$(HANDOFF_DIR)/lane_$(1)/marne_lane_$(2).lib: $(STAMPS)/handoff-lane.sha256 $(STAMPS)/handoff-lane-constraints.sha256 \
-        $(HANDOFF_DIR)/spef/marne_lane_$(2).spef $(call flow_stamp,flow/handoff_lane_view.tcl flow/setup.tcl flow/marne_lane.tcl)
+$(HANDOFF_DIR)/lane_$(1)/marne_lane_$(2).lib: $(STAMPS)/handoff-lane-$(notdir $(HANDOFF_DIR)).sha256 $(STAMPS)/handoff-lane-constraints.sha256 \
+        $(HANDOFF_DIR)/spef/marne_lane_$(2).spef $(call flow_stamp,$(sort flow/handoff_lane_view.tcl flow/setup.tcl flow/marne_lane.tcl flow/$(notdir $(HANDOFF_LANE)).tcl))
 	mkdir -p $(HANDOFF_DIR)/lane_$(1)
 	$$(call handoff_run,LEVEL=marne_lane BUILD=$(HANDOFF_LANE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORNER=$(2) \
 	    SIGNOFF_MODE=$(1) SDC=constraints/marne_lane.sdc SPEF=$(HANDOFF_DIR)/spef/marne_lane_$(2).spef \

@@ -5,13 +5,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= 8
 OPENROAD ?= openroad
 
-layout_sdc = $(or $(LAYOUT_SDC_$(1)),constraints/$(1).sdc)
+layout_sdc = $(or $(LAYOUT_SDC_$(1)),constraints/$(call design_of,$(1)).sdc)
+# The lane folder of a build's grade
+lane_build_of = $(dir $(1))marne_lane$(call grade_suffix,$(call grade_of,$(notdir $(1))))
 
 # $(call layout_stage,SCRIPT[,ENVIRONMENT,LOG_SUFFIX])
 define layout_stage
 	mkdir -p $(dir $@)
-	cd $(CURDIR) && LEVEL=$(notdir $*) BUILD=$* LANE_BUILD=$(dir $*)marne_lane \
-	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) SIGNOFF_MODE=func \
+	cd $(CURDIR) && LEVEL=$(call design_of,$(notdir $*)) MARNE_GRADE=$(call grade_of,$(notdir $*)) BUILD=$* \
+	    LANE_BUILD=$(call lane_build_of,$*) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) SIGNOFF_MODE=func \
 	    SDC="$(call layout_sdc,$(notdir $*))" REPAIR_SETTINGS=$(REPAIR_SETTINGS) $(2) \
 	    $(PNR) flow/$(1).tcl > $*/$(1)$(3).log 2>&1 || { tail -40 $*/$(1)$(3).log; exit 1; }
 endef
@@ -28,14 +30,15 @@ CONSTRAINT_FILES := $(wildcard constraints/*)
 $(foreach file,$(CONSTRAINT_FILES),$(eval $(call content_stamp,constraints-$(notdir $(file)),$(file),)))
 constraint_stamps = $(foreach file,$(CONSTRAINT_FILES),$(STAMPS)/constraints-$(notdir $(file)).sha256)
 
-# A stage also depends on its level's settings, named after the folder.
+# A stage also depends on its settings, named after the folder, and on its level's, which a
+# grade's settings start from.
 .SECONDEXPANSION:
 LAYOUT_COMMON = $(call flow_stamp,flow/setup.tcl flow/layer_rc.tcl flow/layout.mk $(REPAIR_SETTINGS)) \
-    $(constraint_stamps) $$(call flow_stamp,flow/$$(notdir $$*).tcl)
+    $(constraint_stamps) $$(call flow_stamp,$$(sort flow/$$(notdir $$*).tcl flow/$$(call design_of,$$(notdir $$*)).tcl))
 
-# The top places its pins by plan (flow/marne_pins.tcl).
+# The top places its pins by plan (flow/marne_pins.tcl), at both grades.
 %/floorplan.odb: %/synth.v $(call flow_stamp,flow/floorplan.tcl) $(LAYOUT_COMMON) \
-    $$(call flow_stamp,$$(wildcard flow/$$(notdir $$*)_pins.tcl))
+    $$(call flow_stamp,$$(wildcard flow/$$(call design_of,$$(notdir $$*))_pins.tcl))
 	$(call layout_stage,floorplan)
 
 # The plan holds release 1.1's pins, from its abstract as committed then.
@@ -75,10 +78,10 @@ pin-plan:
 # The routed DEF with the kit's cell layouts, and the lane's own at the top.
 KLAYOUT ?= klayout
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-gds_blocks = $(if $(filter marne,$(notdir $(1))),$(dir $(1))marne_lane/final.gds $(dir $(1))marne_lane/marne_lane.lef)
+gds_blocks = $(if $(filter marne,$(call design_of,$(notdir $(1)))),$(call lane_build_of,$(1))/final.gds $(call lane_build_of,$(1))/marne_lane.lef)
 
 %/final.gds: %/final.def $(call flow_stamp,flow/gds.py) $$(call gds_blocks,$$*)
-	cd $(CURDIR) && $(KLAYOUT) -zz -r flow/gds.py -rd design=$(notdir $*) -rd def=$*/final.def \
+	cd $(CURDIR) && $(KLAYOUT) -zz -r flow/gds.py -rd design=$(call design_of,$(notdir $*)) -rd def=$*/final.def \
 	    -rd platform=$(PLATFORM_DIR) -rd cells="$(CELL_GDS)" -rd blocks="$(call gds_blocks,$*)" \
 	    -rd output=$@ > $*/gds.log 2>&1 || { tail -20 $*/gds.log; exit 1; }
 
@@ -101,24 +104,27 @@ LANE_VIEWS = $(1)marne_lane.lef $(foreach corner,$(VIEW_CORNERS),$(1)marne_lane_
 # The top needs the lane's views before its floorplan, and is laid out again
 # when their content changes, not their dates. It builds its clock trunk in the
 # tree stage.
-LAYOUT_TOPS ?= $(BUILD_ROOT)/marne
+LAYOUT_TOPS ?= $(BUILD_ROOT)/marne $(BUILD_ROOT)/marne_g1400
 $(STAMPS)/views-%.sha256: $$(call LANE_VIEWS,$(BUILD_ROOT)/%/)
 	@mkdir -p $(@D)
 	@cd $(dir $<) && sha256sum $(notdir $^) > $(abspath $@).new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(STAMPS)/views-marne_lane.sha256))
+$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(STAMPS)/views-$(notdir $(call lane_build_of,$(top))).sha256))
 $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/cts.odb: $(call flow_stamp,flow/clock_trunk.tcl flow/clock_lags.tcl)))
 $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/final.odb: $(call flow_stamp,flow/clock_lags.tcl)))
 
 %/layout.png: %/placed.def $(call flow_stamp,flow/picture.tcl)
-	cd $(CURDIR) && LEVEL=$(notdir $*) BUILD=$* LANE_BUILD=$(dir $*)marne_lane \
-	    PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	cd $(CURDIR) && LEVEL=$(call design_of,$(notdir $*)) MARNE_GRADE=$(call grade_of,$(notdir $*)) BUILD=$* \
+	    LANE_BUILD=$(call lane_build_of,$*) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $*/picture.log 2>&1 || { tail -20 $*/picture.log; exit 1; }
 
-.PHONY: layout layout-lane layout-top layout-pictures layout-check layout-check-top layout-check-bad
+.PHONY: layout layout-lane layout-top layout-lane-g1400 layout-top-g1400 layout-pictures layout-check \
+    layout-check-top layout-check-bad
 layout-lane: $(BUILD_ROOT)/marne_lane/final.gds $(call LANE_VIEWS,$(BUILD_ROOT)/marne_lane/)
 layout-top: $(BUILD_ROOT)/marne/final.gds
-layout: layout-lane layout-top
+layout-lane-g1400: $(BUILD_ROOT)/marne_lane_g1400/final.gds $(call LANE_VIEWS,$(BUILD_ROOT)/marne_lane_g1400/)
+layout-top-g1400: $(BUILD_ROOT)/marne_g1400/final.gds
+layout: layout-lane layout-top layout-lane-g1400 layout-top-g1400
 layout-pictures: $(BUILD_ROOT)/marne_lane/layout.png $(BUILD_ROOT)/marne/layout.png
 
 .PRECIOUS: %/floorplan.odb %/grid.odb %/taps.odb %/scan.odb %/global_place.odb %/stitch.odb %/placed.odb %/placed.def \

@@ -5,7 +5,8 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
-source $flow_dir/$level.tcl
+# The settings are named after the build folder: a grade's settings start from its level's.
+source $flow_dir/[file tail $build].tcl
 
 # Hold repair cells
 # Every step but hold repair keeps to the kit's buffers. Hold repair takes its delay cells
