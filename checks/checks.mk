@@ -158,7 +158,8 @@ SLACK_BUILD := $(CHECKS_BUILD)/slack_table
 # read on the flat netlist, would take the reference from the mean of every register, the
 # lanes' among them.
 SLACK_SDC = $(if $(filter final,$(CHECK_STAGE)),$(HANDOFF_DIR)/marne_func.sdc,constraints/marne.sdc)
-SLACK_TABLE_DOC := doc/slack_table$(GRADE_SUFFIX).rst
+# Each grade's table is handed off with its views.
+SLACK_TABLE_DOC := handoff$(if $(GRADE_SUFFIX),/g$(GRADE))/slack_table.rst
 # The build that the table is written from, as the documents name it
 SLACK_SOURCE := the layouts in the build folder
 slack_spef = $(if $(filter final,$(CHECK_STAGE)),$(call level_build,$(1))/final.spef,$(SLACK_BUILD)/$(1).spef)
@@ -180,7 +181,7 @@ define slack_table
 	$(call run_logged,$(call flat_timing,SS,$(1),$(2)/SS.rows),$(2)/SS.log)
 	$(call run_logged,$(call flat_timing,FF,$(1),$(2)/FF.rows),$(2)/FF.log)
 	$(PYTHON) checks/slack_table.py --rows $(2)/SS.rows $(2)/FF.rows --stage $(CHECK_STAGE) --output $(2)/slack_table.rst \
-	    --source "$(SLACK_SOURCE)"
+	    --source "$(SLACK_SOURCE)" --grade $(GRADE)
 endef
 
 check-slack-table:

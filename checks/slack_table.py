@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--stage", choices=("placed", "final"), required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--source", default="the layouts in the build folder")
+    parser.add_argument("--grade", choices=("1200", "1400"), default="1200")
     args = parser.parse_args()
 
     corners = ("SS", "FF")
@@ -75,8 +76,11 @@ def main():
         basis = ("the placed netlists of the top and the lane, with parasitics estimated from placement "
                  "and ideal clocks, so the hold figures and those between clocks are provisional until "
                  "the clock tree is built.")
-    title = "Slack by clock pair"
-    paragraph = ("Worst setup and hold slack between the core clocks, from flat timing of the top with "
+    title = "Slack by clock pair" + (", 1.4 GHz grade" if args.grade == "1400" else "")
+    clocking = {"1200": "clk_s at 1.2 GHz (833.333 ps), clk_h at 600 MHz and clk_q at 300 MHz",
+                "1400": "clk_s at 1.4 GHz (714.286 ps), clk_h at 700 MHz and clk_q at 350 MHz"}[args.grade]
+    paragraph = ("Worst setup and hold slack between the core clocks, with " + clocking + ", "
+                 "from flat timing of the top with "
                  "all eight lanes linked in. The figures "
                  "come from " + basis + " Each corner is timed in a session of its own, and every path "
                  "that the constraints time between the two clocks counts, port paths included. "

@@ -108,9 +108,10 @@ than flat timing. `doc/integration.rst` is written for chip integration.
   ports, the digitizer reference among them.
 - `doc/design_review.rst`: the review table of the plan.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/slack_table.rst`: worst slack for each pair of clk_s, clk_h and clk_q at SS and FF, from
-  flat timing of release 1.2's routed top and lane (build of commit `e2427fc`, written by `make
-  slack-table-doc`), with the reason why no timed path joins clk_q to clk_s.
+- `handoff/slack_table.rst` and `handoff/g1400/slack_table.rst`: worst slack for each pair of clk_s,
+  clk_h and clk_q at SS and FF, from flat timing of each grade's routed top and lane (`make
+  slack-table-doc`, with `GRADE=1400` for the 1.4 GHz grade), with the reason why no timed path
+  joins clk_q to clk_s.
 - `runs/`: the run table and a record of each run that decided something.
 
 ## Tools
