@@ -70,13 +70,19 @@ set_clock_uncertainty -hold 10 [get_clocks clk_h]
 # own analysis shifts the reference early and the capture late by the window, while the top
 # launches these ports on clk_h itself, so the minimum input delay is the window's width less
 # those 10 ps.
-switch -glob -- $marne_mode,$marne_corner {
-    func,FF* - func,BC*   { set lag {-33 20};  set control_min 43 }
-    func,TT* - func,TC*   { set lag {-39 37};  set control_min 65 }
-    func,*                { set lag {-47 43};  set control_min 80 }
-    shift,FF* - shift,BC* { set lag {-71 -9};  set control_min 50 }
-    shift,TT* - shift,TC* { set lag {-83 -17}; set control_min 55 }
-    shift,*               { set lag {-109 -32}; set control_min 65 }
+#
+# At the 1.4 GHz grade the FF window is -26 to 30 ps. Routing of the 1.4 GHz top moved the FF
+# lags of the lanes in the third column 9 to 10 ps later than their trims saw, to 23.4 and
+# 27.2 ps, where no threshold voltage swap of their clock pins' buffers reached, while every
+# lane's lag stayed above -22.3 ps. The window keeps about 3 ps outside both ends.
+switch -glob -- $marne_grade,$marne_mode,$marne_corner {
+    1400,func,FF* - 1400,func,BC* { set lag {-26 30};  set control_min 46 }
+    *,func,FF* - *,func,BC*   { set lag {-33 20};  set control_min 43 }
+    *,func,TT* - *,func,TC*   { set lag {-39 37};  set control_min 65 }
+    *,func,*                { set lag {-47 43};  set control_min 80 }
+    *,shift,FF* - *,shift,BC* { set lag {-71 -9};  set control_min 50 }
+    *,shift,TT* - *,shift,TC* { set lag {-83 -17}; set control_min 55 }
+    *,shift,*               { set lag {-109 -32}; set control_min 65 }
 }
 if {!$marne_views} {
     set_clock_latency -source -early [lindex $lag 0] [get_clocks clk_h]
