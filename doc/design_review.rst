@@ -9,7 +9,11 @@ The discard interrupt of release 1.1 was reviewed the same way, from the
 specification and the change alone, before its RTL was written, and gave CR-1
 to CR-7.
 The power and area recovery of release 1.2 was reviewed in the same way
-before its first layout, and gave PR-1 to PR-10.
+before its first layout, and gave PR-1 to PR-10. The 1.4 GHz grade of release
+1.3 gave SG-01 to SG-03 in the review of its plan and G-01 to G-11 in a second
+review, from the requirements, the plan and the grade's work order, which was
+started before the grade's first layout and reported after its baseline
+layouts (run 044).
 Every finding below held for the plan it was found in, and *Marne-ETS design
 specification* and *Marne-ETS interface* describe the design after the fixes.
 The last column names the testbench runs (``marne_tb`` for the top,
@@ -461,3 +465,174 @@ is -33 to 20 ps, and ``make check-lane-boundary`` holds it at every scene of
 the routed top, where lanes whose lag routing moved near a window's end get
 their clock pins' buffers in another threshold voltage; PR-10, the abstract
 is release 1.1's byte for byte. PR-4 to PR-7 stand as above.
+
+
+The 1.4 GHz grade
+-----------------
+
+The second review retimed release 1.2's layouts at the grade's periods, with
+the port budgets kept, before any layout of the grade was judged. Its
+figures are that projection; the last column gives what the grade's own
+layouts, synthesized at 1.4 GHz (runs 044 and 045), showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-01
+     - The 1.2 GHz lane meets its cell-area goal by 0.16 um2 (2,849.8 of
+       2,850) and a scan flop is 0.36 um2. A peak-search stage shared by both
+       grades (about 27 flops, 10 um2) fails that goal as soon as the 1.2 GHz
+       grade is laid out again.
+     - high
+     - The lane's time is looked for first in threshold voltage and sizing;
+       an RTL stage is paid for by a saving shown on the 1.2 GHz lane first.
+       No RTL stage was needed: synthesis at 1.4 GHz and the layout's setup
+       repair met every path.
+     - the 1.2 GHz lane's goals after the rebuild of run 043; the RTL is
+       unchanged since release 1.2
+   * - SG-02
+     - The constraints derive clk_q and axis_aclk by dividing clk_s by four.
+       Written at the clk_s bar of 0.714286 ns, clk_q is 2.857144 ns, over a
+       first bar of 2.857143 ns.
+     - medium
+     - The clk_q and axis_aclk bar is 2.857144 ns, four times the clk_s bar,
+       and clk_h's is 1.428572 ns. The constraints set 714.286 ps and
+       uncertainties of 21.43, 42.86 and 85.72 ps.
+     - sign-off ``sdc`` and ``timing`` of both 1.4 GHz levels (runs 044,
+       045)
+   * - SG-03
+     - The needs rested on release 1.1's flat table, while release 1.2's top
+       signs off at +197.3 ps against +223.3; a clk_q path would need about
+       265 ps and a top clk_h path fail by about 34 ps, and the readout's
+       output setup keeps only about 36 ps.
+     - medium
+     - Release 1.2's table is written first (``handoff/slack_table.rst``)
+       and the needs are derived from it in *Marne-ETS design
+       specification*, section The 1.4 GHz grade. The readout outputs keep
+       about 600 ps (G-02).
+     - release 1.2's slack table; the baseline run 044
+   * - G-01
+     - The lane boundary keeps its budgets in ns, so the lane side of
+       ``rst_h_n`` has 386 ps of clk_h and of ``rst_s_n`` 293 ps of clk_s.
+       Release 1.2's lane retimed at 1.4 GHz fails them by 85.4 and 48.2 ps
+       (21 and 10 endpoints), while the whole top-to-lane paths meet by 808
+       and 134 ps. Threshold voltage on the shared hold segment of
+       ``rst_s_n`` would take shift-mode hold at FF to -11.4 ps.
+     - medium
+     - Keep the split unless the grade's own layout fails it. The lane
+       synthesized at 1.4 GHz met every port path at sign-off, so the split
+       stands.
+     - sign-off ``slack`` of the 1.4 GHz lane (runs 044, 045), ``make
+       check-lane-boundary GRADE=1400``
+   * - G-02
+     - ``axis_tready`` keeps its 1.65 ns budget from the clk_q registers'
+       mean arrival and fails by 96.6 ps in the projection. It is not in the
+       plan's needs, and its readout outputs keep +606.5 ps, not 36.
+     - medium
+     - Added to the needs; closed by the grade's synthesis and repair, with
+       a registered slice only if that fails (an RTL change for both
+       grades).
+     - sign-off ``slack`` of the 1.4 GHz top (run 045)
+   * - G-03
+     - clk_h to clk_q (the hold-buffer controller's done toggle into the
+       sequencer's 16-bit booked count) goes to -120.5 ps in flat timing and
+       -26.5 ps at sign-off. On the same netlist, parasitics and constraints
+       the flat timer reads the path 94 ps slower, all of it in six full
+       adders' carry arcs.
+     - medium
+     - Added to the needs, with the flat figure as the target. The cause of
+       the two timers' difference is not found.
+     - the 1.4 GHz slack table (clk_h to clk_q), sign-off ``slack``; the
+       timers' difference stays open
+   * - G-04
+     - Five lane cones fail in the projection, not one: the peak search
+       (-187.2 ps), the 22-bit lag accumulators (-175.1), the fit's divider
+       and differences (-81.5, -55.3) and the boundary ports (G-01). The
+       compare tree that the plan names as the RTL fallback is already in the
+       RTL. A threshold-voltage trial of 1,356 lane cells and 301 top cells
+       closes both levels.
+     - medium
+     - The lane is closed by synthesis at the grade's clock and the layout's
+       repair, which sizes and takes LVT and SLVT cells on the failing cones,
+       and the RTL option is dropped.
+     - runs 044 and 045 (lane SLVT 6.0%, setup met at sign-off and flat)
+   * - G-05
+     - Faster cells lower hold. SLVT flops launch 13 to 14 ps earlier at FF,
+       and SLVT capture needs 5 to 7 ps more, against the +3.3 ps the lane
+       keeps in shift mode. The trial's swaps give -2.4 ps (func) and -0.2 ps
+       (shift) at FF.
+     - medium
+     - Threshold voltage is chosen before the route stage's hold repair, and
+       hold is repaired at FF in both modes after it. An ECO on a routed
+       database swaps no flop without checking every path it launches or
+       captures in both modes.
+     - sign-off ``slack`` hold at FF in both modes, both 1.4 GHz levels;
+       ``make check-scan-shift GRADE=1400``
+   * - G-06
+     - The plan argues a stage's room from the top latency of 69 of 100
+       clk_h, but that figure is set by the write burst. What binds is the
+       lane's estimate, 52 clk_h after the first record word against the
+       bench's 59, and 61 before the hold-buffer controller rejects.
+     - low
+     - The margin is stated as 52 of 59 clk_h; no stage was added.
+     - ``marne_lane_tb``, ``marne_tb +test=workload`` at 1.4 GHz
+   * - G-07
+     - Pulse width at the memories cannot be checked: their Liberty views give
+       the clock pin only a minimum period (157 ps) and no minimum pulse
+       width.
+     - low
+     - Listed as not checked. The memory clock runs at 350 and 700 MHz,
+       with pulses of over 700 ps.
+     - none; the sign-off's pulse-width items cover the registers and the
+       lane clock pins
+   * - G-08
+     - The accumulation-window IR run counted the lanes at 0 mW, and its
+       window was in 1.2 GHz nanoseconds.
+     - low
+     - The window is taken per grade from the run's own markers, and the
+       lanes' power is given explicitly.
+     - PR-6 and PR-7 runs
+   * - G-09
+     - The abstract is the same for both grades, but the digitizer reference
+       register's clock arrival is not: one re-layout moved it by 9.2 ps at
+       SS and 3.7 ps at FF, against 7.4 ps of flat hold at the digitizer
+       ports at FF. A chip balanced for one grade may miss digitizer hold
+       with the other in the same slot.
+     - medium
+     - The integration notes give the reference arrival of each grade, and
+       the front ends' clock is balanced again for each grade.
+     - ``make check-lane-boundary`` (reference lines) and ``make
+       check-handoff-models`` of both grades
+   * - G-10
+     - *Marne-ETS interface* gives discard figures in ns at 1.2 GHz (165 ns,
+       93.3 ns, 84 MHz), which differ at 1.4 GHz.
+     - low
+     - The figures are given for each grade.
+     - ``marne_tb +test=discard_irq`` and ``+test=discard_rate`` at 1.4 GHz
+   * - G-11
+     - Every constraint file is stamped by content, so an edit for the grade
+       lays the 1.2 GHz grade out again, whose lane meets its area goal by
+       0.16 um2.
+     - low
+     - Every value of the 1.4 GHz grade sits in a branch of its own; the
+       1.2 GHz grade's values are unchanged, and its rebuild must give
+       release 1.2's figures.
+     - the rebuild of the 1.2 GHz grade in the release run
+   * - G-12
+     - Found while the interface's figures were written for both grades: the
+       core stays in reset for at least 26 clk_s cycles, which *Marne-ETS
+       interface* gave as more than two pclk periods so that the APB side
+       sees every core reset. At 1.4 GHz that is 18.6 ns, under two 10 ns
+       periods.
+     - low
+     - One pclk edge inside the reset is enough for the two-stage
+       synchronizer to see it, and 18.6 ns holds at least one edge with over
+       8 ns to spare; the interface states both figures.
+     - ``marne_tb +test=reset_core``, ``+test=reset_both`` at 1.4 GHz
+       (sign-off ``bench`` of ``marne_g1400``)

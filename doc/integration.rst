@@ -12,6 +12,37 @@ interface*, and the floorplan and clocking in *Marne-ETS design
 specification*.
 
 
+Changes in release 1.3
+======================
+
+Release 1.3 adds a 1.4 GHz grade of the block beside the 1.2 GHz grade of
+release 1.2. Both are the same design in the same slot. For the chip:
+
+- Outline, pins, supply pins, M7 bus bands and the LEF abstract are the same
+  for both grades, byte for byte, and equal release 1.1's (``make
+  check-abstract GRADE=1200`` and ``GRADE=1400``). Either grade can be
+  dropped into a floorplan made for the other.
+- The 1.4 GHz grade takes clk_s at 1.4 GHz (714.286 ps), so clk_h and clk_q
+  run at 700 and 350 MHz and ``axis_aclk`` at 350 MHz. pclk stays at 100 MHz
+  and scan shift at 100 MHz. Every port budget keeps its value in ns: the
+  digitizer ports' 330 ps input delay, the readout's 1.65 ns output delay
+  against ``axis_aclk`` at its pin, and the APB ports' 5 ns. At 1.4 GHz the
+  front ends and the memory controller keep the same absolute windows in a
+  shorter period.
+- Each grade has its own GDS, netlists, SPEF, Liberty views and constraints.
+  The 1.2 GHz grade's views are in ``handoff/`` and those of the 1.4 GHz
+  grade in ``handoff/g1400/``, under the same file names (``marne_func_SS.lib``
+  and so on), so a chip uses the folder of its grade. The Liberty views of
+  both grades have the same library and cell names, so a chip never reads
+  both.
+- The registers, the scan chains and their ports, the test procedure, the
+  reset lengths and the latency in clk_h cycles are the same. The 1.4 GHz
+  grade draws more power at its clock (see the README's release table) and
+  its macros are budgeted at 2.34 mW (256x64, at 350 MHz) and 1.75 mW
+  (128x64, at 700 MHz) for IR drop.
+- The slack table of each grade is in *Slack by clock pair* (1.2 GHz) and
+  *Slack by clock pair, 1.4 GHz grade*.
+
 Changes in release 1.2
 ======================
 
@@ -258,17 +289,39 @@ Digitizer timing reference
 ==========================
 
 The digitizer input delays count from the clk_s arrival at one register of the
-clock unit, ``u_crg.gen_lane_reset[3].stage_s[1]``, which the hand-off
-constraints name as the reference pin of every digitizer port. From the clk_s
-pin it is 421.6 ps at SS (395.9 to 447.4 ps early to late) and 270.7 ps at FF
-(254.4 to 287.0 ps), in flat timing of the released layout (run 025, rebuilt
-unchanged by the release run). The lanes' digitizer input registers are on
-average 10 ps earlier at SS and 7 ps earlier at FF. The chip's clock tree must
-launch the front ends from a clock balanced to the reference, at every
-corner, so that a front end launches each beat when the lane input registers
-capture the previous one. The input window of *Marne-ETS interface*, section
-Port timing, then has to hold the front end's clock-to-output, its wiring to
-the pin and the skew between the two clocks. Each digitizer port has a
+clock unit, which the hand-off constraints of each grade name as the reference
+pin of every digitizer port. The chip's clock tree must launch the front ends
+from a clock balanced to that reference, at every corner, so that a front end
+launches each beat when the lane input registers capture the previous one.
+The reference differs between the grades, because each grade's top has a
+clock tree of its own, so the front ends' clocks are balanced again when a
+chip changes grade, although the abstract is the same. The figures are the
+clk_s arrival from the clk_s pin in flat timing of each grade's routed
+levels (``make check-lane-boundary``, runs 043 and 045):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Reference register, SS
+     - Reference register, FF
+     - Lane input registers' mean, SS and FF
+   * - 1.2 GHz
+     - ``u_crg.gen_lane_reset[0].stage_s[1]``, 430.8 ps
+     - the same, 274.4 ps
+     - 437.8 and 283.0 ps
+   * - 1.4 GHz
+     - ``u_crg.gen_lane_reset[5].stage_s[1]``, 449.5 ps
+     - ``u_crg.release_pipe[0]``, 295.6 ps
+     - 451.2 and 293.2 ps
+
+The hand-off constraints name the register found at SS as the reference for
+every corner. A front end balanced for
+the 1.2 GHz grade would launch about 21 ps early at FF against the 1.4 GHz
+grade's lanes, which is more than the digitizer ports' hold margin. The input
+window of *Marne-ETS interface*, section Port timing, then has to hold the
+front end's clock-to-output, its wiring to the pin and the skew between the
+two clocks. Each digitizer port has a
 buffer in a strip of rows between the die edge and its lane, where the top's
 hold repair adds what the port budget needs.
 

@@ -33,7 +33,7 @@ Ports of marne
      - in
      - 1
      -
-     - 1.2 GHz sample clock, the 4.8 GS/s clock divided by four
+     - sample clock, the digitizer clock divided by four: 1.2 GHz (4.8 GS/s) or 1.4 GHz (5.6 GS/s) by grade
    * - ``pclk``
      - in
      - 1
@@ -69,7 +69,7 @@ Ports of marne
      - out
      - 1
      -
-     - readout clock, clk_q forwarded (300 MHz)
+     - readout clock, clk_q forwarded (300 MHz, or 350 MHz at the 1.4 GHz grade)
    * - ``axis_tdata``
      - out
      - 64
@@ -216,24 +216,37 @@ digitizer port. Its clk_s arrival from the clk_s pin is the reference against
 which the front ends must launch. The mean arrival at the lanes' digitizer
 input registers is given beside it.
 
-.. list-table:: Digitizer reference, flat timing of the routed layout (run 025, rebuilt unchanged by the release run)
+.. list-table:: Digitizer reference, flat timing of each grade's routed layout (runs 043 and 045)
    :header-rows: 1
-   :widths: 16 42 21 21
+   :widths: 14 14 36 18 18
 
-   * - Corner
+   * - Grade
+     - Corner
      - Reference register
      - Reference arrival (ps)
      - Input registers' mean (ps)
-   * - SS
-     - ``u_crg.gen_lane_reset[3].stage_s[1]``
-     - 421.6 (395.9 to 447.4)
-     - 411.6
-   * - FF
-     - ``u_crg.gen_lane_reset[3].stage_s[1]``
-     - 270.7 (254.4 to 287.0)
-     - 263.4
+   * - 1.2 GHz
+     - SS
+     - ``u_crg.gen_lane_reset[0].stage_s[1]``
+     - 430.8
+     - 437.8
+   * - 1.2 GHz
+     - FF
+     - ``u_crg.gen_lane_reset[0].stage_s[1]``
+     - 274.4
+     - 283.0
+   * - 1.4 GHz
+     - SS
+     - ``u_crg.gen_lane_reset[5].stage_s[1]``
+     - 449.5
+     - 451.2
+   * - 1.4 GHz
+     - FF
+     - ``u_crg.release_pipe[0]``
+     - 295.6
+     - 293.2
 
-The range is early to late with the 5% derate. The reference is not the mean
+The hand-off constraints name the register found at SS for every corner. The reference is not the mean
 that the sign-off's helper computes over every clk_s register of the top,
 because that mean counts the divider's two counter flops, which the trunk
 clocks ahead of the tree (406.5 ps at SS, 262.0 ps at FF). The front ends must
@@ -684,15 +697,18 @@ came while it waited, although the clear followed the discard.
      - one more
 
 So with DISCARD enabled and no earlier discard crossing, ``irq`` rises at
-most 69 clk_h cycles and 5 pclk cycles (165 ns) after the lane input
-registers take the trigger beat of the discarded acquisition.
+most 69 clk_h cycles and 5 pclk cycles (165 ns at 1.2 GHz, 148.6 ns at
+1.4 GHz) after the lane input registers take the trigger beat of the discarded
+acquisition.
 
 The crossing works at any pclk frequency up to 100 MHz, and the bounds above
-hold over that range. Discards come at least 65 clk_h cycles (108 ns) apart,
-one per write burst of 64 cycles, and a whole crossing takes at most 8 pclk
-and 8 clk_h cycles (93.3 ns at 100 MHz). So at 100 MHz a discard never waits
-and DISCARD is set within 4 pclk cycles, while below about 84 MHz a discard
-can come while an earlier one is crossing and then waits. The other rules of
+hold over that range. Discards come at least 65 clk_h cycles apart, one per
+write burst of 64 cycles, and a whole crossing takes at most 8 pclk and 8
+clk_h cycles. At 1.2 GHz that is 108 ns against 93.3 ns at 100 MHz, and at
+1.4 GHz 92.9 ns against 91.4 ns. So at 100 MHz a discard never waits and
+DISCARD is set within 4 pclk cycles, while below about 84 MHz (1.2 GHz grade)
+or 98 MHz (1.4 GHz grade) a discard can come while an earlier one is crossing
+and then waits. The other rules of
 this document assume pclk at 100 MHz.
 
 Lane interface
@@ -901,7 +917,7 @@ What each reset does alone
 Minimum lengths
 ---------------
 
-rst_n must be held low for at least 16 clk_s cycles (13.3 ns) with clk_s
+rst_n must be held low for at least 16 clk_s cycles (13.3 ns, or 11.4 ns at 1.4 GHz) with clk_s
 running. The reset pipeline delays the assertion and the release of the
 synchronized reset alike, so its length is kept down the pipeline, less one
 cycle that the synchronizer can lose on the asynchronous edges. The domain
@@ -927,9 +943,11 @@ divider is parked.
    * - **Minimum rst_n low time**
      - **16**
 
-The core is then in reset for at least 26 clk_s cycles (21.7 ns) from the
-synchronizer to the domain release, more than two pclk periods, so the APB side
-always sees a core reset through its own two-stage synchronizer and ends a
+The core is then in reset for at least 26 clk_s cycles from the synchronizer
+to the domain release: 21.7 ns at 1.2 GHz, more than two pclk periods, and
+18.6 ns at 1.4 GHz, more than one. Either way at least one pclk edge falls well
+inside the core's reset, so the APB side always sees a core reset through its
+own two-stage synchronizer and ends a
 pending core access with ``pslverr``. The core side of the handshake is reset
 by the same pulse.
 
@@ -977,7 +995,7 @@ No port accepts a transfer while the logic behind it is in reset.
 First access after a reset
 --------------------------
 
-The core leaves reset 17 to 18 clk_s cycles (14.2 to 15.0 ns) after rst_n
+The core leaves reset 17 to 18 clk_s cycles (14.2 to 15.0 ns at 1.2 GHz, 12.1 to 12.9 ns at 1.4 GHz) after rst_n
 rises, and the APB side sees this at the second pclk rising edge after that.
 Counting pclk cycles from the first rising edge after rst_n rises, a core
 register access whose setup phase lies in the first or second cycle ends with

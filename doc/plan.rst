@@ -601,6 +601,87 @@ capture different beats. The front ends must launch from a clock balanced to
 that mean arrival, as given in *Marne-ETS interface*, section Port timing.
 
 
+The 1.4 GHz grade
+=================
+
+The block is also built as a faster grade for a 5.6 GS/s digitizer: clk_s at
+1.4 GHz, clk_h at 700 MHz and clk_q at 350 MHz, with pclk and scan shift at
+100 MHz as before. It takes one acquisition every 128 clk_h cycles, which is
+5.47 M/s. Both grades share the RTL, the testbenches, the outline of both
+levels and every pin, so the top's abstract is the same file and either grade
+fits the same slot. Each grade has its own synthesis, layout, sign-off
+configuration and hand-off views. The 1.2 GHz grade keeps the names
+``marne_lane`` and ``marne`` and the build folders of those names; the 1.4 GHz
+grade is ``marne_lane_g1400`` and ``marne_g1400`` (``build/marne_lane_g1400``,
+``signoff/marne_g1400.toml`` and so on). The constraints of each level take
+the grade as ``MARNE_GRADE`` beside the mode and the corner.
+
+The grade shortens every period and leaves every port budget at its value in
+ns, since the front ends, the memory controller and the APB master keep their
+own timing. The insertion delay, skew and SLVT limits, the IR shares, the hold
+uncertainty and the lanes' lag windows are absolute. The table gives what a
+path may take at SS, with setup uncertainty at 3% of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 30 14 14
+
+   * - Path
+     - Clocks
+     - Derivation (ps)
+     - 1.2 GHz
+     - 1.4 GHz
+   * - Digitizer pin to lane input register
+     - clk_s
+     - period - 330 input - uncertainty
+     - 478
+     - 363
+   * - clk_s to clk_s, and clk_s to and from the divided clocks
+     - clk_s
+     - period - uncertainty
+     - 808
+     - 693
+   * - clk_h to clk_h, clk_h to and from clk_q
+     - clk_h
+     - period - uncertainty
+     - 1,617
+     - 1,386
+   * - Lane boundary, lane side (the top keeps 1,000)
+     - clk_h
+     - period - uncertainty - 1,000
+     - 617
+     - 386
+   * - clk_q to clk_q, read-modify-write
+     - clk_q
+     - period - uncertainty
+     - 3,233
+     - 2,771
+   * - Readout register to pin
+     - axis_aclk
+     - period - 1,650 output - uncertainty
+     - 1,583
+     - 1,121
+
+Release 1.2's flat table (*Slack by clock pair*, 1.2 GHz) gives what each pair
+needs if its delays stayed as they are. A path keeps its slack less the time
+that the period loses: 115 ps on paths of one clk_s period, 231 ps on those of
+one clk_h period and 462 ps on clk_q to clk_q. That leaves clk_s to clk_s at
++89 ps and clk_s to clk_h at +374 ps, but clk_h to clk_h at -198 ps, clk_h to
+clk_q at -128 ps and clk_q to clk_q at -241 ps. These cones are the lane's
+peak search (lag accumulator to split value), the sequencer's booking from the
+hold-buffer controller, and the accumulators' read-modify-write through the
+SRAMs, each synthesized and repaired for 833 ps.
+
+Synthesized at the grade's own clock, with the layout settings of the 1.2 GHz
+grade, both levels met these paths. The lane placed at -76 ps on the peak
+search and met after the clock tree, where setup repair sized the cone and
+took LVT and SLVT cells on it (5.4% SLVT in the lane, 3.7% at the top). The
+grade's flat table (*Slack by clock pair*, 1.4 GHz) shows no negative slack,
+so no RTL stage was added, and the 1.2 GHz grade keeps release 1.2's
+layouts. The one setting that differs is the lanes' FF lag window, which
+routing of the 1.4 GHz top moved (see Clock tree).
+
+
 Cell budget
 ===========
 
@@ -893,7 +974,13 @@ The layout builds the tree in these steps, each in the clock tree stage:
   lag range, early against late from the trunk's end, nearest the middle of
   the lane constraints' windows in both modes at SS and FF. The trims see
   estimated wires, and routing moved the lags by 2 to 13 ps, so they aim 5 ps
-  above the windows' middles.
+  above the windows' middles. At the 1.4 GHz grade the trims aim at the same
+  ranges, and routing of its first top moved the FF lags of lanes 2 and 6
+  (the third column) 9 to 10 ps later than the trims saw, to 23.4 and 27.2 ps,
+  past the FF window's 20 ps, where no threshold voltage swap of their clock
+  pins' buffers reached. Every lane's FF lag stayed above -22.3 ps. The
+  1.4 GHz lane therefore takes an FF window of -26 to 30 ps, about 3 ps outside
+  both ends, and the lag repair on the routed top keeps 2 ps inside it.
 * The SRAM clock pins are off the tree while it is built. Each is then driven
   by a buffer of its own beside the pin, which taps the tree two levels above
   the leaves of most of its launching registers (found through three cells of
