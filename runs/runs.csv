@@ -45,3 +45,8 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 040,2026-12-24,marne_lane,sign-off,43.7,0.0,3.3,0,0,2849.8,"lane of 2da1177 and e2427fc (same DEF and GDS); signoff --record: SIGNOFF PASS, 27 passed; power 3.575 mW; 234 hold cells; cell area goal met by 0.16 um2"
 041,2026-12-24,marne,sign-off,197.3,0.0,4.1,0,0,4758.9,"build of e2427fc (slow nets on global routes buffered); signoff --record: SIGNOFF PASS, 30 passed; power 88.74 mW; 8,845 data buffers; own checks pass (flat setup +33.4 SS, hold +4.2 FF)"
 042,2026-12-24,marne,sign-off,197.3,0.0,4.1,0,0,4758.9,"signoff run --release on the build of e2427fc: top SIGNOFF PASS (31 passed, record among them); lane SIGNOFF PASS (28 passed)"
+043,2026-12-24,marne,sign-off,197.3,0.0,4.1,0,0,4758.9,"make signoff on a clean clone of e7d72fe (release 1.2 from an empty build): exit 0 in 8,757 s; lane SIGNOFF PASS (28 passed, 2,849.8 um2, 3.575 mW), top SIGNOFF PASS (31 passed, 88.74 mW); own checks and failing cases pass; figures equal runs 040 and 041"
+044,2026-12-24,marne_lane_g1400,sign-off,25.0,0.0,6.9,0,0,2885.0,"1.4 GHz baseline, build of 88d4ec8: placed at -76.3 ps on clk_h (peak search, 36 ends), routed met; signoff: 27 passed, record missing; 4.206 mW; lane boundary check fails at FF func (lanes 2 and 6 at 23.4 and 27.2 ps against 20)"
+044,2026-12-24,marne_g1400,route,53.4,0.0,5.7,,,4884.1,"1.4 GHz baseline top, build of 88d4ec8: placed +32.0 ps (clk_q), flow setup +53.4 ps at SS after routing; flat table +28.7 / +5.7 ps; not signed off (its lane had no passing run)"
+045,2026-12-25,marne_lane_g1400,sign-off,25.0,0.0,3.5,0,0,2916.3,"build of 091aa33 (lane FF window -26/30 ps at 1.4 GHz): signoff --record SIGNOFF PASS, 27 passed; 4.216 mW; 787 hold cells"
+045,2026-12-25,marne_g1400,sign-off,54.7,0.0,2.5,0,0,4720.3,"build of 091aa33: signoff --record SIGNOFF PASS, 30 passed; 103.36 mW; IR 0.92%; flat +30.2 SS / +2.5 FF; own checks of the grade pass, lane boundary at every scene; 1.2 GHz grade rebuilt byte-identical"

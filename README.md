@@ -1,12 +1,13 @@
 # Marne-ETS
 
 Marne-ETS is the band-stitched equivalent-time recombiner of a sampling-oscilloscope
-acquisition ASIC, in ASAP7 at 1.2 GHz. Eight hardened lane partitions (`marne_lane`) each
+acquisition ASIC, in ASAP7. Eight hardened lane partitions (`marne_lane`) each
 correlate one band of the digitizer stream against a 64-sample template and estimate the band's
 offset in 1/16 sample. The top (`marne`) holds each band's record in a hold buffer, turns the
 eight offsets into the acquisition's phase and per-band shifts, aligns and adds the bands, and
 accumulates the stitched 512-sample record into one of sixteen phase bins in sixteen SRAMs.
-The bins are streamed out over AXI4-Stream, and the block is controlled over APB4.
+The bins are streamed out over AXI4-Stream, and the block is controlled over APB4. It is built
+in two grades from one RTL: clk_s at 1.2 GHz (a 4.8 GS/s digitizer) and at 1.4 GHz (5.6 GS/s).
 
 ![Routed top level](doc/images/marne_layout.png)
 
@@ -17,7 +18,61 @@ straps. Purple hatching: the M7 chip-bus bands kept free. The routed lane is pic
 `doc/plan.rst`.
 
 
-## Release 1.2: power and area recovery
+## Release 1.3: a 1.4 GHz grade
+
+Release 1.3 adds a 1.4 GHz grade of the same block: clk_s at 1.4 GHz, clk_h at 700 MHz and
+clk_q at 350 MHz, with pclk and scan shift at 100 MHz. Both grades share the RTL, the
+testbenches, the outline of both levels, every pin and the LEF abstract, which is release 1.1's
+byte for byte at both grades. Each grade has its own synthesis, layout, sign-off configuration
+and hand-off views: the 1.2 GHz grade is `marne_lane` and `marne` (`signoff/marne_lane.toml`,
+`signoff/marne.toml`), the 1.4 GHz grade `marne_lane_g1400` and `marne_g1400`
+(`signoff/marne_lane_g1400.toml`, `signoff/marne_g1400.toml`). The constraints take the grade
+as `MARNE_GRADE` beside the mode and the corner, and every port budget keeps its value in ns.
+The RTL is release 1.2's, and so are the 1.2 GHz grade's layouts, which release 1.3's scripts
+rebuild byte for byte.
+
+The grade was reached by implementation alone. Synthesized at its own clock, with the layout
+settings of the 1.2 GHz grade, both levels met every path (baseline, `runs/044_g1400_baseline.rst`).
+The one change is the lane's FF lag window at this grade (-26 to 30 ps), taken from the routed
+1.4 GHz top, where routing had moved two lanes' lags past the 1.2 GHz grade's 20 ps
+(`runs/045_g1400_closure.rst`).
+
+Figures of both grades (1.2 GHz: build of `e2427fc`, runs 040 and 041, rebuilt unchanged in run
+043; 1.4 GHz: build of `091aa33`, run 045):
+
+| Figure | Limit or goal | 1.2 GHz grade | 1.4 GHz grade |
+|---|---|---|---|
+| Lane setup / hold (sign-off, every mode, SS and FF) | met | +43.7 / +3.3 ps | +25.0 / +3.5 ps |
+| Top setup / hold (sign-off) | met | +197.3 / +4.1 ps | +54.7 / +2.5 ps |
+| Flat setup at SS / hold at FF, both levels (slack table) | no negative slack | +33.4 / +4.2 ps | +30.2 / +2.5 ps |
+| Top `power_mw` (sign-off workload at the grade's clock) | 110.0 | 88.7 | 103.4 |
+| Lane `power_mw` | 3.95 at 1.2 GHz, 4.45 at 1.4 GHz | 3.58 | 4.22 |
+| Top `cell_area_um2` | 5,260 | 4,758.9 | 4,720.3 |
+| Lane `cell_area_um2` | 2,850 at 1.2 GHz, 3,135 at 1.4 GHz | 2,849.8 | 2,916.3 |
+| SLVT share, top / lane (own check) | 35% | 4.21% / 1.45% | 3.67% / 5.44% |
+| Insertion from the clk_s pin at SS, top (own check) | 700 ps | 518.9 ps | 514.3 ps |
+| Skew in a domain / between domains, top (own check) | 100 ps | 56.1 / 47.3 ps | 60.3 / 33.8 ps |
+| Trigger to offset at the sequencer (own check) | 100 clk_h | 69 | 69 |
+| `bench_acq_interval_cycles` | 128 | 128 | 128 |
+| Static IR drop, lane / top (sign-off) | 1.0% / 2.0% | 0.18% / 0.86% | 0.24% / 0.92% |
+| Top data buffers / lane hold buffers (class script) | 9,023 / 782 at 1.2 GHz | 8,845 / 234 | 8,334 / 787 |
+
+**Both grades are signed off at both levels.** At 1.4 GHz the lane's sign-off (`signoff run
+signoff/marne_lane_g1400.toml --record`) gives SIGNOFF PASS with 27 checks passed, and the
+top's (`signoff run signoff/marne_g1400.toml --record`, its `levels` check reading the 1.4 GHz
+lane's run) SIGNOFF PASS with 30 passed, `goals` among them. The own checks of the grade
+(`make checks checks-bad check-abstract check-abstract-bad GRADE=1400`) pass with their
+failing cases: flat timing at SS and FF, scan shift on all 36 chains, latency, SLVT share,
+insertion and skew, the lane boundary at every scene, the cell classes, the abstract, and
+every hand-off view within 1.7 ps worse and 0.2 ps better than flat timing. `signoff/pending`
+is empty. The 1.4 GHz grade's hold at FF is thin at both levels (+3.5 and +2.5 ps), and its
+lane keeps 787 hold buffers against release 1.2's 234, because the wider FF window asks the
+lane's hold repair for 10 ps more on the clk_s to clk_h transfers.
+
+Release 1.2 was also rebuilt once from an empty build folder (run 043, `make signoff` on a
+clean clone of `e7d72fe`): every figure equals the table's, in 2 h 26 min.
+
+## Release 1.2: power and area recovery (the 1.2 GHz grade)
 
 Release 1.2 has the function, the ports, the outline and the LEF abstract of release 1.1, and
 both levels laid out again for less power and cell area. Release 1.1's discard interrupt is
@@ -83,23 +138,28 @@ leakage at SS and IR drop at that power (PR-6, PR-7).
 
 ## Earlier releases
 
-Release 1.1 is commit `20459b7` (its figures come from the build of commit `a7c49c8`, runs 031 to
-033) and release 1.0 is commit `1fbaad3` (runs 026 to 028). A checkout may lack the tags, so
-check out the commit itself: `git checkout 20459b7 && make signoff` builds release 1.1 (the 1.0
-levels, then the ECO on the 1.0 top), and `git checkout 1fbaad3 && make signoff` builds release
-1.0. Their records are `runs/031_release_1_1.rst` and `runs/028_release.rst`.
+Release 1.2 is commit `c7763c5` (its figures come from the build of commit `e2427fc`, runs 039
+to 043), release 1.1 is commit `20459b7` (build of `a7c49c8`, runs 031 to 033) and release 1.0
+is commit `1fbaad3` (runs 026 to 028). A checkout may lack the tags, so check out the commit
+itself: `git checkout c7763c5 && make signoff` builds release 1.2, `git checkout 20459b7 && make
+signoff` builds release 1.1 (the 1.0 levels, then the ECO on the 1.0 top), and `git checkout
+1fbaad3 && make signoff` builds release 1.0. Their records are `runs/039_release_1_2.rst`,
+`runs/031_release_1_1.rst` and `runs/028_release.rst`. The 1.2 GHz grade of release 1.3 is
+release 1.2's layout, byte for byte.
 
 ## Hand-off
 
-`make handoff` (which `make signoff` runs before the sign-off) builds the views that chip integration receives into
-`build/handoff/`: the merged GDS, the Verilog netlists of both levels, SPEF of both levels at
-SS, TT and FF, the top's LEF abstract (M7 open in the chip-bus bands), a Liberty view of the top
-for each mode (func, shift) at SS, TT and FF, and a self-contained SDC for each mode. The
-abstract, the Liberty views and the constraints are also committed in `handoff/`, and the top's
-sign-off checks that they equal the built ones. `make check-abstract` holds the built LEF to
-release 1.1's, byte for byte. `make check-handoff-models` compares each Liberty view's port
-slacks with flat timing and fails when a port reads more than 8 ps worse or 2 ps better
-than flat timing. `doc/integration.rst` is written for chip integration.
+`make handoff` (`make handoff GRADE=1400` for the 1.4 GHz grade; `make signoff` runs both)
+builds the views that chip integration receives into `build/handoff/` (`build/handoff_g1400/`):
+the merged GDS, the Verilog netlists of both levels, SPEF of both levels at SS, TT and FF, the
+top's LEF abstract (M7 open in the chip-bus bands), a Liberty view of the top for each mode
+(func, shift) at SS, TT and FF, and a self-contained SDC for each mode. The abstract, the
+Liberty views, the constraints and the slack table are committed in `handoff/` for the 1.2 GHz
+grade and in `handoff/g1400/` for the 1.4 GHz grade, and each top's sign-off checks that they
+equal the built ones. `make check-abstract` holds the built LEF of each grade to release 1.1's,
+byte for byte. `make check-handoff-models` compares each Liberty view's port slacks with flat
+timing and fails when a port reads more than 8 ps worse or 2 ps better than flat timing.
+`doc/integration.rst` is written for chip integration and says what differs between the grades.
 
 ## Documents
 
@@ -118,8 +178,9 @@ than flat timing. `doc/integration.rst` is written for chip integration.
 
 The project needs these installed tools:
 
-- `signoff`, the project's sign-off command, configured in `signoff/` for each level
-  (`signoff/marne_lane.toml`, `signoff/marne.toml`), with the open items in `signoff/pending`.
+- `signoff`, the project's sign-off command, configured in `signoff/` for each level and grade
+  (`signoff/marne_lane.toml`, `signoff/marne.toml`, `signoff/marne_lane_g1400.toml`,
+  `signoff/marne_g1400.toml`), with the open items in `signoff/pending`.
 - The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`,
   which also says which tool runs each step.
 - OpenROAD (SPEF of the hand-off), KLayout (GDS merge, pictures), SymbiYosys (mutant proofs),
@@ -131,15 +192,16 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the lock; bench, coverage and mutants of the lane and of the top, each on its own RTL; the discard runs on the RTL at three seeds; the lane through placement with its equivalence proof, the floorplan check and that check's failing case; the own checks that need no routed layout, with their failing cases; and the early sign-off of the lane on its placement and of the top on its synthesized netlist. The steps run in three groups side by side. Ends with `N passed, N failed`. |
-| `make synth` | Synthesis of both levels |
-| `make layout` | Both levels to GDS, with the lane's abstract and timing views for the top |
+| `make ci` | The test command: the lock; bench, coverage and mutants of the lane and of the top, each on its own RTL; the discard runs on the RTL at three seeds; the lane through placement with its equivalence proof, the floorplan check and that check's failing case; the own checks that need no routed layout, with their failing cases; and the early sign-off of both levels at both grades, each lane on its placement and each top on its synthesized netlist. The steps run in three groups side by side. Ends with `N passed, N failed`. |
+| `make synth` | Synthesis of both levels at both grades |
+| `make layout` | Both levels of both grades to GDS, with each lane's abstract and timing views for its top (`make layout-lane`, `layout-top`, `layout-lane-g1400`, `layout-top-g1400` for one) |
 | `make sim` | Every bench run of both levels in the simulator |
-| `make signoff` | Both levels from a clean checkout to GDS and the hand-off views, the sign-off command on the lane and the top, the project's own checks with their failing cases (classes and power groups, abstract, flat timing, clocks, scan, lane boundary, hand-off views), the discard runs and their mutants (`SIGNOFF_FLAGS=--record` or `--release` is passed on, `SIGNOFF_FLAGS_NAME` to one configuration) |
+| `make signoff` | Both levels of both grades from a clean checkout to GDS and the hand-off views, the sign-off command on all four configurations, the project's own checks of each grade with their failing cases (classes and power groups, abstract, flat timing, clocks, scan, lane boundary, hand-off views), the discard runs and their mutants (`SIGNOFF_FLAGS=--record` or `--release` is passed on, `SIGNOFF_FLAGS_NAME` to one configuration) |
+| `make checks GRADE=1400` | Any own check or measure below at the 1.4 GHz grade; without `GRADE` the 1.2 GHz grade |
 | `make discard-tests`, `make discard-mutants` | The discard interrupt's runs on the RTL and the routed netlist, and the mutants of its logic |
 | `make fold-proof`, `make top-equivalence` | The fold commit's RTL and synthesized top against release 1.1's patched RTL, both from their commits; the top's netlist against its own RTL |
 | `make measure-power-LEVEL`, `make check-cell-classes`, `make extraction-compare-LEVEL` | Power by group, cells by class with the buffer bounds, and the flow's parasitics against the sign-off's |
-| `make handoff` | The hand-off views from the built layouts; `make handoff-commit` refreshes `handoff/` |
+| `make handoff` | The hand-off views from the built layouts; `make handoff-commit` refreshes `handoff/` (`handoff/g1400/` with `GRADE=1400`) |
 | `make mutant-proofs` | Proofs that the surviving mutants change no output (about 9 minutes) |
 | `make readme-picture`, `make layout-picture` | The pictures of the routed layouts in `doc/images/` |
 
