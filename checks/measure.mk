@@ -74,7 +74,7 @@ measure-power-%: measure-classes-%
 	    || { tail -20 $(MEASURE_BUILD)/$*/register_clock_power.log; exit 1; }
 	$(PYTHON) checks/power_groups.py --instances $(call level_signoff,$*)/power/instances.tsv \
 	    --report $(call level_signoff,$*)/report.json --cells $(MEASURE_BUILD)/$*/cells.tsv \
-	    --limits signoff/$(call level_design,$*).limits.toml $(call level_block_reports,$*) \
+	    --limits signoff/$(call level_design,$*)$(GRADE_SUFFIX).limits.toml $(call level_block_reports,$*) \
 	    --reproduced $(MEASURE_BUILD)/$*/power_instances.tsv --clock-pins $(MEASURE_BUILD)/$*/register_clock_pins.tsv \
 	    --level $* --output $(MEASURE_BUILD)/$* > $(MEASURE_BUILD)/$*/power.log 2>&1 \
 	    || { tail -5 $(MEASURE_BUILD)/$*/power.log; exit 1; }

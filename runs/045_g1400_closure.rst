@@ -159,6 +159,47 @@ GRADE=1400``):
      - 31,978
      - 4,720.3
 
+Power by group
+--------------
+
+From ``make measure-power-marne_lane measure-power-marne GRADE=1400``, which
+splits the sign-off's power (TT, the workload at 1.4 GHz) by group and checks
+that the groups add up to it. The top's macros count with the fixed figures of
+the grade's limits (2.34 mW a 256x64 macro, 1.75 mW a 128x64 macro) beside
+their Liberty power, and each lane with its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lane (mW)
+     - Top (mW)
+   * - clock network (tree cells and register clock pins)
+     - 2.818
+     - 7.452
+   * - registers without clock pins
+     - 0.643
+     - 0.554
+   * - combinational logic
+     - 0.441
+     - 0.607
+   * - added buffers (port, repair, rebuffer, hold)
+     - 0.315
+     - 1.469
+   * - macros
+     -
+     - 59.554
+   * - hardened blocks (8 lanes)
+     -
+     - 33.728
+   * - total, equal to the sign-off's power_mw
+     - 4.216
+     - 103.364
+
+Against release 1.2's top at 1.2 GHz (88.74 mW), the fixed macro figures add
+7.4 mW, the lanes 5.1 mW and the top's own cells about 2 mW, roughly the
+ratio of the clocks.
+
 The 1.2 GHz grade
 -----------------
 
@@ -168,6 +209,6 @@ stage ran again. The lane's and the top's routed DEF, GDS and netlists, and the
 lane's timing views, came out byte-identical with run 043's, so release 1.2's
 sign-off figures stand for the 1.2 GHz grade of release 1.3.
 
-Not run in this record: the power by group of the 1.4 GHz levels (see below,
-if added), a sequential proof of the gated lane against release 1.1's, and
-the IR drop at the accumulation part's power.
+Not run in this record: a sequential proof of the gated lane against release
+1.1's lane, and the power and IR drop over the accumulation part of the
+workload at this grade (review rows PR-4, PR-6, PR-7 and G-08).
