@@ -339,6 +339,8 @@ include checks/checks.mk
 include checks/measure.mk
 # The flow's parasitics against the sign-off's
 include checks/extraction.mk
+# Power and IR drop over the workload's first accumulation (1.2 GHz grade)
+include checks/power_window.mk
 
 # Hand-off views for chip integration
 include flow/handoff.mk

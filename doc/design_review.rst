@@ -466,6 +466,12 @@ the routed top, where lanes whose lag routing moved near a window's end get
 their clock pins' buffers in another threshold voltage; PR-10, the abstract
 is release 1.1's byte for byte. PR-4 to PR-7 stand as above.
 
+In release 1.3: PR-6 and PR-7 were measured at the 1.2 GHz grade (run 046,
+``make power-window``): the accumulation part draws 106.5 mW against the
+workload's 88.7, the top's static drop there is 0.957% and the lane's
+0.184%, and the eight lanes' load step is about 17 mA; the 1.4 GHz grade's
+figures are estimates from that run. PR-4 and PR-5 are answered in run 047.
+
 
 The 1.4 GHz grade
 -----------------
@@ -595,9 +601,11 @@ layouts, synthesized at 1.4 GHz (runs 044 and 045), showed.
      - The accumulation-window IR run counted the lanes at 0 mW, and its
        window was in 1.2 GHz nanoseconds.
      - low
-     - The window is taken per grade from the run's own markers, and the
-       lanes' power is given explicitly.
-     - PR-6 and PR-7 runs
+     - The lanes' power is given explicitly (3.70 mW, held to the lane's
+       window run within 1%). The window is a pair of constants from a probe
+       run of the 1.2 GHz workload, so only that grade was measured.
+     - run 046 (``make power-window``); the 1.4 GHz grade's window is not
+       run
    * - G-09
      - The abstract is the same for both grades, but the digitizer reference
        register's clock arrival is not: one re-layout moved it by 9.2 ps at

@@ -360,10 +360,21 @@ M8. Their positions are in `Supply pins`_. The static IR drop limit of 3% per ra
 is taken from these pins, 1.0% in the lanes and 2.0% at the top, at the
 typical corner with the sustained workload's power and 2.0 mW a 256x64 macro
 and 1.5 mW a 128x64 macro. The chip's own drop above the M7 pins is outside
-this budget. The sign-off measured 0.25% in a lane (run 027) and 0.95% at
-the top (runs 026 and 028), at 116.0 mW for the block, of which 106.6 mW are the SRAMs at the
-figures above. The SRAM figures rest on typical-only models and are estimates,
-as are the SRAM timing arcs in the Liberty views.
+this budget. In release 1.3 the sign-off measured 0.18% in a lane and 0.86% at
+the top at the 1.2 GHz grade (88.7 mW for the block), and 0.24% and 0.92% at
+the 1.4 GHz grade (103.4 mW), where the macros count at 2.34 mW (256x64) and
+1.75 mW (128x64) for their faster clocks. The SRAM figures rest on
+typical-only models and are estimates, as are the SRAM timing arcs in the
+Liberty views.
+
+The workload's mean is not its peak. While acquisitions are accumulated the
+1.2 GHz block draws 106.5 mW (run 046), the top's drop is then 0.96%, and
+the 1.4 GHz block is estimated at about 124 mW. All eight lanes load their
+sample registers in the same clk_h cycle, since the trigger falls in the same
+beat on every band, so the block's supply current steps up by about 17 mA in
+that cycle and stays about 30 mA above idle for the next 63 ns (1.2 GHz
+grade, cycle averages); a group of eight accumulator macros also starts on one
+clk_q edge. The chip's decoupling near the block should take such steps.
 
 
 Scan
