@@ -341,6 +341,8 @@ include checks/measure.mk
 include checks/extraction.mk
 # Power and IR drop over the workload's first accumulation (1.2 GHz grade)
 include checks/power_window.mk
+# The gated lane against release 1.1's lane, and the sample counter's mutants
+include tests/lane_release/lane_release.mk
 
 # Hand-off views for chip integration
 include flow/handoff.mk

@@ -470,7 +470,13 @@ In release 1.3: PR-6 and PR-7 were measured at the 1.2 GHz grade (run 046,
 ``make power-window``): the accumulation part draws 106.5 mW against the
 workload's 88.7, the top's static drop there is 0.957% and the lane's
 0.184%, and the eight lanes' load step is about 17 mA; the 1.4 GHz grade's
-figures are estimates from that run. PR-4 and PR-5 are answered in run 047.
+figures are estimates from that run. PR-4: the direct proof of the lane
+against release 1.1's from reset does not end (``make lane-release-proof``,
+a listed miss), and the correlators of both releases are proved equal by model
+checking at LAGS 24, 22, 18 and 14 (``make lane-release-correlator``, run
+047). PR-5: at seeds 1 to 3 the sign-off drew three surviving counter
+mutants, each proved equal at the outputs with every single-bit change of the
+load value (``make sample-counter-proofs``), and two caught ones.
 
 
 The 1.4 GHz grade

@@ -72,6 +72,19 @@ lane's hold repair for 10 ps more on the clk_s to clk_h transfers.
 Release 1.2 was also rebuilt once from an empty build folder (run 043, `make signoff` on a
 clean clone of `e7d72fe`): every figure equals the table's, in 2 h 26 min.
 
+The grade was reviewed before its layouts were judged (`doc/design_review.rst`, rows SG-01 to
+SG-03 and G-01 to G-12). What stays open or was not run:
+
+- The two timers read one clk_h to clk_q path 94 ps apart on release 1.2's layout (G-03); the
+  flat timer, which gives the slack table, is the slower one, and the cause is not found.
+- Pulse width at the SRAM clock pins cannot be checked, because their views give no minimum
+  pulse width (G-07).
+- The digitizer reference differs between the grades by about 20 ps, so the front ends' clocks
+  are balanced again when a chip changes grade (G-09, `doc/integration.rst`).
+- Power and IR drop over the workload's accumulation part were measured at the 1.2 GHz grade
+  only (run 046: 106.5 mW, drop 0.96% at the top); the 1.4 GHz grade's are estimates (about
+  124 mW and 1.1%). Electromigration is not judged: the kit has no current-density rule.
+
 ## Release 1.2: power and area recovery (the 1.2 GHz grade)
 
 Release 1.2 has the function, the ports, the outline and the LEF abstract of release 1.1, and
@@ -132,9 +145,9 @@ every scene, the cell classes within their bounds, the top's abstract byte for b
 release 1.1's, and every hand-off view within 2.4 ps worse and 0.7 ps better than flat timing.
 Their failing cases were last run on the build of `2da1177`, one commit of layout scripts
 earlier. Not run for release 1.2: a sequential proof of the new lane against release 1.1's
-(review row PR-4; the benches and the equivalence with its own RTL pass), a separate list of the
-sample counter's mutants (PR-5), and the power of the accumulation part of the workload alone,
-leakage at SS and IR drop at that power (PR-6, PR-7).
+(review row PR-4; the benches and the equivalence with its own RTL pass) and a separate list of the
+sample counter's mutants (PR-5); release 1.3 takes both up in run 047. The power of the
+accumulation part, leakage at SS and IR drop at that power (PR-6, PR-7) are in run 046.
 
 ## Earlier releases
 
