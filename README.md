@@ -84,6 +84,10 @@ SG-03 and G-01 to G-12). What stays open or was not run:
 - Power and IR drop over the workload's accumulation part were measured at the 1.2 GHz grade
   only (run 046: 106.5 mW, drop 0.96% at the top); the 1.4 GHz grade's are estimates (about
   124 mW and 1.1%). Electromigration is not judged: the kit has no current-density rule.
+- The gated lane is not proved equal to release 1.1's lane from reset: `make lane-release-proof`
+  ends undecided and fails, a listed miss. The changed part, the correlator, is proved equal at
+  LAGS 24, 22, 18 and 14, and the sample counter's surviving mutants are proved equivalent
+  (run 047, review rows PR-4 and PR-5).
 
 ## Release 1.2: power and area recovery (the 1.2 GHz grade)
 
@@ -215,6 +219,8 @@ The project needs these installed tools:
 | `make fold-proof`, `make top-equivalence` | The fold commit's RTL and synthesized top against release 1.1's patched RTL, both from their commits; the top's netlist against its own RTL |
 | `make measure-power-LEVEL`, `make check-cell-classes`, `make extraction-compare-LEVEL` | Power by group, cells by class with the buffer bounds, and the flow's parasitics against the sign-off's |
 | `make handoff` | The hand-off views from the built layouts; `make handoff-commit` refreshes `handoff/` (`handoff/g1400/` with `GRADE=1400`) |
+| `make power-window` | Power and IR drop of both levels over the workload's first accumulation, at TT and SS (1.2 GHz grade) |
+| `make lane-release-proof`, `make lane-release-correlator`, `make sample-counter-proofs` | The lane against release 1.1's lane RTL from reset (ends undecided, a listed miss), the correlators of both releases by model checking, and the sample counter's mutants |
 | `make mutant-proofs` | Proofs that the surviving mutants change no output (about 9 minutes) |
 | `make readme-picture`, `make layout-picture` | The pictures of the routed layouts in `doc/images/` |
 
