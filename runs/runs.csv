@@ -50,3 +50,5 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 044,2026-12-24,marne_g1400,route,53.4,0.0,5.7,,,4884.1,"1.4 GHz baseline top, build of 88d4ec8: placed +32.0 ps (clk_q), flow setup +53.4 ps at SS after routing; flat table +28.7 / +5.7 ps; not signed off (its lane had no passing run)"
 045,2026-12-25,marne_lane_g1400,sign-off,25.0,0.0,3.5,0,0,2916.3,"build of 091aa33 (lane FF window -26/30 ps at 1.4 GHz): signoff --record SIGNOFF PASS, 27 passed; 4.216 mW; 787 hold cells"
 045,2026-12-25,marne_g1400,sign-off,54.7,0.0,2.5,0,0,4720.3,"build of 091aa33: signoff --record SIGNOFF PASS, 30 passed; 103.36 mW; IR 0.92%; flat +30.2 SS / +2.5 FF; own checks of the grade pass, lane boundary at every scene; 1.2 GHz grade rebuilt byte-identical"
+046,2026-12-25,marne,sign-off (power and ir only),,,,,,4758.9,"make power-window on release 1.2's layouts (1.2 GHz grade): accumulation part 106.50 mW (whole run 88.74), top drop 0.957%, lane 3.70 mW and 0.184%; leakage at SS 0.080 mW a lane; lanes' load step about 17 mA"
+047,2026-12-25,marne_lane,proof,,,,,,2849.8,"make lane-release-proof undecided after 1,314 s (listed miss); make lane-release-correlator PASS at LAGS 24/22/18/14, bad case fails; sign-off mutants at seeds 1-3 pass bars; three counter survivors and five load-value changes proved equivalent"
