@@ -69,8 +69,15 @@ is empty. The 1.4 GHz grade's hold at FF is thin at both levels (+3.5 and +2.5 p
 lane keeps 787 hold buffers against release 1.2's 234, because the wider FF window asks the
 lane's hold repair for 10 ps more on the clk_s to clk_h transfers.
 
-Release 1.2 was also rebuilt once from an empty build folder (run 043, `make signoff` on a
-clean clone of `e7d72fe`): every figure equals the table's, in 2 h 26 min.
+Release 1.3 was built once from an empty build folder with the release bars (run 048, `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone of `1cdd6ba`, 2 h 33 min): SIGNOFF PASS for
+all four configurations (lane 28 and top 31 checks at each grade, `record` among them), the own
+checks and failing cases of both grades pass, and all four routed layouts are byte-identical
+with the builds in the table. Release 1.2 was likewise rebuilt from empty (run 043, clean clone
+of `e7d72fe`, 2 h 26 min) with every figure equal to the table's. Release 1.3 is the commit
+tagged `v1.3`; its figures come from the build of `091aa33` (1.4 GHz) and `e2427fc` (1.2 GHz),
+which run 048 rebuilt unchanged from commit `1cdd6ba`. Later commits add documents and
+measurement targets only.
 
 The grade was reviewed before its layouts were judged (`doc/design_review.rst`, rows SG-01 to
 SG-03 and G-01 to G-12). What stays open or was not run:
