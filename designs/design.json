@@ -28,6 +28,7 @@
     "rtl/top/marne_hold_ctrl.v",
     "rtl/top/marne_readout.v",
     "rtl/top/marne_regfile.v",
+    "rtl/top/marne_revision.v",
     "rtl/top/marne_sequencer.v",
     "rtl/top/marne_stitch.v"
   ],

@@ -57,6 +57,7 @@
       "rtl/top/marne_hold_ctrl.v",
       "rtl/top/marne_readout.v",
       "rtl/top/marne_regfile.v",
+      "rtl/top/marne_revision.v",
       "rtl/top/marne_sequencer.v",
       "rtl/top/marne_stitch.v",
       "tb/model/marne_model_pkg.sv",

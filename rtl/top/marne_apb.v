@@ -1,4 +1,4 @@
-// APB4 slave: the interrupt registers at pclk and the request side of the core handshake
+// APB4 slave: the pclk registers and the request side of the core handshake
 //
 // Every response is registered. Local registers and refused accesses are answered at the end of
 // the setup phase, so they take no wait state. A transfer whose setup phase fell into the APB
@@ -58,6 +58,7 @@ module marne_apb (
     wire       discard_rise;
     wire       status_write;
     wire       enable_write;
+    wire [7:0] revision;
     reg [31:0] local_value;
 
     // Synchronizers
@@ -85,12 +86,17 @@ module marne_apb (
         .q   (discard_sync)
     );
 
+    // Metal revision
+    marne_revision u_revision (
+        .revision (revision)
+    );
+
     // Decode
     assign start             = psel && !pready;
     assign word              = paddr[11:2];
     assign template_register = (word[9:7] == 3'b010);
     assign core_register     = (word <= 10'h004) || template_register;
-    assign local_register    = (word == 10'h008) || (word == 10'h009) || (word == 10'h00A);
+    assign local_register    = (word == 10'h008) || (word == 10'h009) || (word == 10'h00A) || (word == 10'h00B);
     assign refused           = !(core_register || local_register)
                             || (core_register && !core_ready_sync)
                             || (template_register && pwrite && (pstrb != 4'hF));
@@ -99,6 +105,7 @@ module marne_apb (
         case (word)
             10'h008: local_value = {30'd0, discard_status, irq_status};
             10'h009: local_value = {30'd0, discard_enable, irq_enable};
+            10'h00B: local_value = {24'd0, revision};
             default: local_value = ID_VALUE;
         endcase
     end
