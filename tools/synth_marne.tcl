@@ -20,6 +20,13 @@ set SIGNOFF_MODE func
 set SIGNOFF_CORNER SS
 read_sdc -read_dir /opt/signoff constraints/marne.sdc
 
+# Metal revision cells
+# Without these the unread tie-high cells are dropped, and the low cells' nets may be merged or
+# buffered. Kept as written, every bit is read from its own low cell's net, so that moving a
+# bit's wire to its high cell in metal flips that bit.
+set_dont_touch [get_cells u_apb.u_revision.u_*]
+set_dont_touch [get_nets u_apb.u_revision.low_*]
+
 synthesize -stages $build/stages
 
 write_netlist $build/synth.v
