@@ -14,7 +14,9 @@ and sets CTRL.RUN. The block then accepts triggers, accumulates ACQ_COUNT
 acquisitions into the bank, streams the bank out, sets IRQ_STATUS.BANK_DONE
 and starts the next bank for as long as RUN stays 1. From release 1.1 the
 block also sets IRQ_STATUS.DISCARD whenever it discards an acquisition, so
-software can take an interrupt instead of polling DISCARDS.
+software can take an interrupt instead of polling DISCARDS. Release 1.4 adds
+REVISION, which reads the metal revision of the die, and its metal revision 1
+adds IRQ_SET, with which software can raise either interrupt to test ``irq``.
 
 
 Ports of marne
@@ -553,6 +555,16 @@ registers are 32 bits wide, and bits not listed read as 0 and ignore writes.
      - RO
      - 0x4D52_4E45
      - constant
+   * - 0x02C
+     - REVISION
+     - RO
+     -
+     - [7:0] metal revision (from release 1.4)
+   * - 0x030
+     - IRQ_SET
+     - WO, reads 0
+     -
+     - [0] sets BANK_DONE, [1] sets DISCARD (from metal revision 1)
    * - 0x400 to 0x5FC
      - TEMPLATE
      - WO, reads 0
@@ -562,8 +574,10 @@ registers are 32 bits wide, and bits not listed read as 0 and ignore writes.
 
 Registers 0x000 to 0x010 and TEMPLATE are core registers. They live at clk_h,
 are reset by rst_n and are reached over a request and acknowledge handshake.
-IRQ_STATUS, IRQ_ENABLE and ID live at pclk and are reset by presetn. All
-other addresses are unmapped.
+IRQ_STATUS, IRQ_ENABLE, ID, REVISION and IRQ_SET live at pclk, and
+IRQ_STATUS and IRQ_ENABLE are reset by presetn. ID and REVISION are wired
+constants with no reset. Before metal revision 1, while REVISION reads 0x00,
+0x030 is unmapped. All other addresses are unmapped.
 
 Fields
 ------
@@ -612,6 +626,14 @@ Fields
      - bit 0 enables BANK_DONE and bit 1 enables DISCARD onto ``irq``.
        ``irq`` follows a change of IRQ_STATUS or IRQ_ENABLE one pclk cycle
        later.
+   * - REVISION
+     - the metal revision of the die, as in Metal revision. It reads 0x00 on
+       the base layers of release 1.4 and 0x01 from metal revision 1. Writes
+       are ignored without error, as for ID, and neither reset changes it.
+   * - IRQ_SET
+     - from metal revision 1. A write sets each IRQ_STATUS bit written with 1
+       and leaves the others, without a readout or a discard. A read returns
+       0.
    * - TEMPLATE
      - word w of lane n holds T[4w] to T[4w+3], T[4w] in bits 7:0. The
        template is not reset and is undefined after power-up until written.
@@ -619,10 +641,11 @@ Fields
 Access rules
 ------------
 
-RW registers honour ``pstrb`` byte by byte. IRQ_STATUS and IRQ_ENABLE hold
-their bits in byte 0, so a write changes them only with ``pstrb[0]`` at 1,
-and a W1C write clears each bit written with 1. A write to them takes effect
-at the pclk edge that ends its setup phase. Writes to RO registers are ignored
+RW registers honour ``pstrb`` byte by byte. IRQ_STATUS, IRQ_ENABLE and
+IRQ_SET hold their bits in byte 0, so a write to them acts only with
+``pstrb[0]`` at 1. A W1C write clears each bit written with 1, and an IRQ_SET
+write sets each bit written with 1. A write to them takes effect at the pclk
+edge that ends its setup phase. Writes to RO registers are ignored
 without error, except that a write to DISCARDS clears it. ``pprot`` is
 ignored. ``prdata`` is 0 except in the completing cycle of a read, and a read
 that ends with ``pslverr`` returns 0. An access that ends with ``pslverr``
@@ -635,10 +658,11 @@ writes nothing.
    * - Access
      - Completion
      - ``pslverr``
-   * - IRQ_STATUS, IRQ_ENABLE, ID
+   * - IRQ_STATUS, IRQ_ENABLE, ID, REVISION, and IRQ_SET from metal
+       revision 1
      - first access cycle
      - 0
-   * - Unmapped address
+   * - Unmapped address, and 0x030 before metal revision 1
      - first access cycle
      - 1
    * - Core register, core running
@@ -660,6 +684,33 @@ writes nothing.
 ``pready`` is low while presetn is asserted, and a master must accept wait
 states on every access.
 
+Metal revision
+--------------
+
+Each bit N of REVISION comes from a pair of tie cells in ``marne_revision``,
+one tie-high cell (``u_apb.u_revision.u_high_N``) and one tie-low cell
+(``u_apb.u_revision.u_low_N``). The read path of each bit is wired to one of
+them, and both cells of every pair are kept through synthesis and layout.
+The base layers of release 1.4 wire every bit to its low cell, so REVISION
+reads 0x00. A change made in the metal layers alone sets bit N by moving the
+bit's wire from the output of its low cell to that of its high cell, which
+needs no cell added or moved. Each metal revision wires the bits to its own
+number, so software can tell the dies apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - REVISION
+     - Layers
+     - Change
+   * - 0x00
+     - base layers of release 1.4
+     - REVISION added, 0x030 unmapped
+   * - 0x01
+     - metal revision 1
+     - IRQ_SET at 0x030, bit 0 wired to ``u_high_0``
+
 Discard interrupt
 -----------------
 
@@ -679,9 +730,9 @@ A discard that comes while an earlier one is crossing is kept as one pending
 flag, and crosses as soon as the earlier crossing ends. Several discards that
 are pending together set DISCARD once. Every setting of DISCARD follows at
 least one discard that came after the previous setting's request was raised,
-so DISCARD is never set without a discard, and a discard after a W1C clear
-sets it again. A pending discard may set DISCARD again after a clear that
-came while it waited, although the clear followed the discard.
+so DISCARD is never set without a discard (or an IRQ_SET write), and a discard
+after a W1C clear sets it again. A pending discard may set DISCARD again after
+a clear that came while it waited, although the clear followed the discard.
 
 .. list-table::
    :header-rows: 1
@@ -876,14 +927,15 @@ What each reset does alone
        values. The template keeps its contents.
    * - APB side
      - accesses to core registers end with ``pslverr``. IRQ_STATUS,
-       IRQ_ENABLE, ID and ``irq`` are unaffected.
+       IRQ_ENABLE, ID, REVISION and ``irq`` are unaffected.
    * - DISCARD
      - a discard whose crossing has not set DISCARD when the core enters
        reset is delivered or lost, and a pending one is lost. A delivered one
        sets DISCARD no later than the 6th pclk rising edge after rst_n falls.
-       After that DISCARD is set only by discards after the release, and the
-       first of them crosses once the acknowledge of any earlier crossing has
-       fallen. DISCARD is never set without a discard.
+       After that DISCARD is set only by discards after the release (and by
+       IRQ_SET writes), and the first of them crosses once the acknowledge of
+       any earlier crossing has fallen. DISCARD is never set without a discard
+       or an IRQ_SET write.
    * - Clocks
      - clk_h, clk_q and ``axis_aclk`` keep running, and no phase is shorter
        than nominal
@@ -905,14 +957,15 @@ What each reset does alone
    * - BANK_DONE
      - a readout that ends while presetn is asserted, or within 3 pclk cycles
        after its release, may or may not set it. BANK_DONE is never set
-       without a readout having ended.
+       without a readout having ended or an IRQ_SET write.
    * - DISCARD
      - a discard whose request reaches the APB side while presetn is
        asserted, or within 3 pclk cycles after its release, may or may not set
        it, and if it does, no later than the 7th pclk rising edge after
        presetn rises. The APB side acknowledges requests while presetn is
        asserted, so the handshake completes and later discards set DISCARD as
-       in Discard interrupt. DISCARD is never set without a discard.
+       in Discard interrupt. DISCARD is never set without a discard or an
+       IRQ_SET write.
 
 Minimum lengths
 ---------------
@@ -1053,6 +1106,11 @@ listed.
    * - IRQ_STATUS write that clears one bit while the other is set
      - each bit follows its own set and clear, so only the bit written with
        1 is cleared
+   * - IRQ_SET write of 1 and BANK_DONE or DISCARD set in the same cycle
+     - the bit is set (metal revision 1)
+   * - IRQ_SET write and an IRQ_STATUS W1C write
+     - cannot meet in one cycle, because each is an access of its own. The
+       later one decides the bits that both write.
    * - A discard while an earlier one is crossing
      - pending, and delivered after the earlier crossing, as in Discard
        interrupt
