@@ -25,6 +25,20 @@ GRADE := 1200
 GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
 export MARNE_GRADE := $(GRADE)
 GRADES := 1200 1400
+# Metal revisions of the top
+# Each grade's top is built twice: the base (build/marne, build/marne_g1400), laid out from
+# the RTL with spare cells, and the metal-only ECO on its routed database (build/marne_eco,
+# build/marne_g1400_eco), which is the release. TOP_LAYOUT=base points the hand-off views and
+# the own checks at the base (make checks TOP_LAYOUT=base GRADE=1400); their folders then end
+# in _base.
+TOP_LAYOUTS := base eco
+TOP_LAYOUT := eco
+LAYOUT_SUFFIX := $(if $(filter eco,$(TOP_LAYOUT)),_eco)
+BASE_SUFFIX := $(if $(filter base,$(TOP_LAYOUT)),_base)
+ECO_BUILDS := marne_eco marne_g1400_eco
+# The top's folder of the grade and metal revision under check, and any level's
+TOP_FOLDER := marne$(GRADE_SUFFIX)$(LAYOUT_SUFFIX)
+level_folder = $(1)$(GRADE_SUFFIX)$(if $(filter marne,$(1)),$(LAYOUT_SUFFIX))
 # The lane's timing view, for the top's synthesis once the lane is laid out
 LANE_LIBERTY :=
 

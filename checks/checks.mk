@@ -1,6 +1,6 @@
 # Project checks beside sign-off, each with a failing case from tests/cases
 
-CHECKS_BUILD := $(BUILD_ROOT)/checks$(GRADE_SUFFIX)
+CHECKS_BUILD := $(BUILD_ROOT)/checks$(GRADE_SUFFIX)$(BASE_SUFFIX)
 CHECK_TIMEOUT_S := 3600
 PYTHON ?= python3
 CHECK_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)) $(MEMORY_MODELS)
@@ -16,7 +16,7 @@ INSERTION_LIMIT_PS := 700
 SKEW_LIMIT_PS := 100
 
 # Levels under check, of the grade that GRADE names
-TOP_BUILD ?= $(BUILD_ROOT)/marne$(GRADE_SUFFIX)
+TOP_BUILD ?= $(BUILD_ROOT)/$(TOP_FOLDER)
 LANE_BUILD_DIR ?= $(BUILD_ROOT)/marne_lane$(GRADE_SUFFIX)
 level_build = $(if $(filter marne,$(1)),$(TOP_BUILD),$(LANE_BUILD_DIR))
 

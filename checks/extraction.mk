@@ -1,6 +1,6 @@
 # The flow's parasitics against the sign-off's extraction, and the fit of the flow's layer values
 
-EXTRACTION_BUILD := $(BUILD_ROOT)/extraction$(GRADE_SUFFIX)
+EXTRACTION_BUILD := $(BUILD_ROOT)/extraction$(GRADE_SUFFIX)$(BASE_SUFFIX)
 PYTHON ?= python3
 OPENROAD ?= openroad
 EXTRACTION_SCRIPT := checks/extraction_compare.tcl
@@ -15,8 +15,8 @@ EXTRACTION_LIMIT_PS := 16.7
 # LEVEL_BUILD_<level> and LEVEL_SIGNOFF_<level> point a level at another layout and sign-off
 # folder, a frozen release for example, and LEVEL_DESIGN_<level> names its design. The sign-off
 # folder must be of the level's final.def.
-extraction_layout = $(or $(LEVEL_BUILD_$(1)),$(BUILD_ROOT)/$(1)$(GRADE_SUFFIX))
-extraction_signoff = $(or $(LEVEL_SIGNOFF_$(1)),$(BUILD_ROOT)/signoff/$(1)$(GRADE_SUFFIX))
+extraction_layout = $(or $(LEVEL_BUILD_$(1)),$(BUILD_ROOT)/$(call level_folder,$(1)))
+extraction_signoff = $(or $(LEVEL_SIGNOFF_$(1)),$(BUILD_ROOT)/signoff/$(call level_folder,$(1)))
 extraction_design = $(or $(LEVEL_DESIGN_$(1)),$(1))
 extraction_lef = $(LEF_FILES) \
     $(if $(filter marne,$(call extraction_design,$(1))),$(call extraction_layout,marne_lane)/marne_lane.lef)

@@ -1,6 +1,6 @@
 # Cell classes, power groups and hold buffers of the routed levels
 
-MEASURE_BUILD := $(BUILD_ROOT)/measure$(GRADE_SUFFIX)
+MEASURE_BUILD := $(BUILD_ROOT)/measure$(GRADE_SUFFIX)$(BASE_SUFFIX)
 PYTHON ?= python3
 OPENROAD ?= openroad
 MEASURE_POWER_CORNER := TT
@@ -11,9 +11,10 @@ MEASURE_POWER_CORNER := TT
 # that its cells are named after: an ECO top takes the start's netlist first, then the new one.
 # LEVEL_DESIGN_<level> lets two folders of one design be measured side by side.
 # Without them a level's folders are those of the grade that GRADE names.
-level_layout = $(or $(LEVEL_BUILD_$(1)),$(BUILD_ROOT)/$(1)$(GRADE_SUFFIX))
-level_signoff = $(or $(LEVEL_SIGNOFF_$(1)),$(BUILD_ROOT)/signoff/$(1)$(GRADE_SUFFIX))
-level_netlists = $(or $(LEVEL_NETLISTS_$(1)),$(call level_layout,$(1))/synth.v)
+level_layout = $(or $(LEVEL_BUILD_$(1)),$(BUILD_ROOT)/$(call level_folder,$(1)))
+level_signoff = $(or $(LEVEL_SIGNOFF_$(1)),$(BUILD_ROOT)/signoff/$(call level_folder,$(1)))
+# The ECO top's cells keep the names of its base's netlist.
+level_netlists = $(or $(LEVEL_NETLISTS_$(1)),$(BUILD_ROOT)/$(1)$(GRADE_SUFFIX)/synth.v)
 level_design = $(or $(LEVEL_DESIGN_$(1)),$(1))
 
 # Hardened blocks of each design, with their abstract and sign-off from the lane's own folders

@@ -2,9 +2,10 @@
 # make signoff, then make handoff; make handoff-commit copies the abstract, the
 # timing views and the constraints into handoff/, and the pin tables into doc/.
 
-# Each grade has its own views (make handoff GRADE=1400), with the same abstract.
-HANDOFF_DIR ?= $(BUILD_ROOT)/handoff$(GRADE_SUFFIX)
-HANDOFF_TOP ?= $(BUILD_ROOT)/marne$(GRADE_SUFFIX)
+# Each grade has its own views (make handoff GRADE=1400), with the same abstract. They are
+# written from the ECO top, the release; TOP_LAYOUT=base writes the base's into handoff_base.
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff$(GRADE_SUFFIX)$(BASE_SUFFIX)
+HANDOFF_TOP ?= $(BUILD_ROOT)/$(TOP_FOLDER)
 HANDOFF_LANE ?= $(BUILD_ROOT)/marne_lane$(GRADE_SUFFIX)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_MODES := func shift

@@ -124,19 +124,12 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=discard_irq", "+test=discard_clear", "+test=discard_rate", "+test=discard_reset", "+test=discard_scan"]
 
-# Hand-off views of the grade (make handoff GRADE=1400, then make handoff-commit GRADE=1400),
-# the same as the layout gives
+# Hand-off abstract of the grade (make handoff GRADE=1400 TOP_LAYOUT=base)
+# The ECO changes no pin or outline, so the base's abstract is the one handed off. The timing
+# views and constraints are the ECO's and are compared in its own configuration.
 [[rebuilt]]
 committed = "handoff/g1400/marne.lef"
-built = "build/handoff_g1400/marne.lef"
-
-[[rebuilt]]
-committed = "handoff/g1400/marne_*.lib"
-built = "build/handoff_g1400/marne_*.lib"
-
-[[rebuilt]]
-committed = "handoff/g1400/marne_*.sdc"
-built = "build/handoff_g1400/marne_*.sdc"
+built = "build/handoff_g1400_base/marne.lef"
 
 # Goals of the 1.4 GHz grade
 # Release 1.2's top drew 88.7 mW at 1.2 GHz, about 104 mW scaled with the clocks, and took
