@@ -558,10 +558,16 @@ layouts, synthesized at 1.4 GHz (runs 044 and 045), showed.
        the flat timer reads the path 94 ps slower, all of it in six full
        adders' carry arcs.
      - medium
-     - Added to the needs, with the flat figure as the target. The cause of
-       the two timers' difference is not found.
-     - the 1.4 GHz slack table (clk_h to clk_q), sign-off ``slack``; the
-       timers' difference stays open
+     - Added to the needs, with the flat figure as the target. In release
+       1.4 the cause was found (run 050): the flat timer adds a term where it
+       takes two inputs of a gate to switch together, and it adds 9 to 21 ps
+       on six adders because the increment and the carry come from one launch
+       edge. The Liberty files, loads and arcs are the same in both timers,
+       and with the term off flat timing reads +198.9 ps against the
+       sign-off's +197.3 ps. The late carry edge comes about 650 ps after the
+       increment settles, so the term is pessimism and the sign-off's reading
+       is not the optimistic one. The flat figure stays the target.
+     - run 050; the 1.4 GHz slack table (clk_h to clk_q), sign-off ``slack``
    * - G-04
      - Five lane cones fail in the projection, not one: the peak search
        (-187.2 ps), the 22-bit lag accumulators (-175.1), the fit's divider

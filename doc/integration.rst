@@ -41,7 +41,11 @@ release 1.2. Both are the same design in the same slot. For the chip:
   its macros are budgeted at 2.34 mW (256x64, at 350 MHz) and 1.75 mW
   (128x64, at 700 MHz) for IR drop.
 - The slack table of each grade is in *Slack by clock pair* (1.2 GHz) and
-  *Slack by clock pair, 1.4 GHz grade*.
+  *Slack by clock pair, 1.4 GHz grade*. The tables come from flat timing,
+  whose timer adds a delay where it takes two inputs of a gate to switch
+  together, so they read some paths slower than the sign-off. On the clk_h
+  to clk_q path this is 94 ps at 1.2 GHz and 49 ps at 1.4 GHz (run 050), so
+  the tables are the conservative reading there.
 
 Changes in release 1.2
 ======================

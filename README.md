@@ -82,8 +82,10 @@ measurement targets only.
 The grade was reviewed before its layouts were judged (`doc/design_review.rst`, rows SG-01 to
 SG-03 and G-01 to G-12). What stays open or was not run:
 
-- The two timers read one clk_h to clk_q path 94 ps apart on release 1.2's layout (G-03); the
-  flat timer, which gives the slack table, is the slower one, and the cause is not found.
+- The two timers read one clk_h to clk_q path 94 ps apart on release 1.2's layout (G-03). Flat
+  timing, which gives the slack table, adds a delay where it takes two inputs of a gate to switch
+  together, and run 050 shows that on this path that delay is pessimism. The sign-off's reading
+  is therefore not the optimistic one.
 - Pulse width at the SRAM clock pins cannot be checked, because their views give no minimum
   pulse width (G-07).
 - The digitizer reference differs between the grades by about 20 ps, so the front ends' clocks
