@@ -112,6 +112,8 @@ $(STAMPS)/views-%.sha256: $$(call LANE_VIEWS,$(BUILD_ROOT)/%/)
 $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/floorplan.odb: $(STAMPS)/views-$(notdir $(call lane_build_of,$(top))).sha256))
 $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/cts.odb: $(call flow_stamp,flow/clock_trunk.tcl flow/clock_lags.tcl)))
 $(foreach top,$(LAYOUT_TOPS),$(eval $(top)/final.odb: $(call flow_stamp,flow/clock_lags.tcl)))
+# The top's stitch stage places the spare clusters first.
+$(foreach top,$(LAYOUT_TOPS),$(eval $(top)/stitch.odb: $(call flow_stamp,flow/spares.tcl)))
 
 %/layout.png: %/placed.def $(call flow_stamp,flow/picture.tcl)
 	cd $(CURDIR) && LEVEL=$(call design_of,$(notdir $*)) MARNE_GRADE=$(call grade_of,$(notdir $*)) BUILD=$* \
@@ -148,7 +150,8 @@ layout-check-top: $(BUILD_ROOT)/marne/placed.odb
 	grep -h "LAYOUT CHECK" $(BUILD_ROOT)/marne/layout_check.log
 
 # The check must fail on a lane with pins on the wrong edge, mixed clocks in a
-# chain, missing chains and settings that leave the plan.
+# chain, missing chains and settings that leave the plan, and on top settings whose
+# spare grid leaves the reach and a unit without a cluster.
 LAYOUT_BAD_CASE := tests/cases/layout_bad
 layout-check-bad:
 	mkdir -p $(BUILD_ROOT)/layout_check_bad
@@ -157,3 +160,26 @@ layout-check-bad:
 	    echo "layout check passed a bad lane"; exit 1; fi
 	grep -q "LAYOUT CHECK FAIL" $(BUILD_ROOT)/layout_check_bad/check.log
 	grep -h "CHECK FAIL" $(BUILD_ROOT)/layout_check_bad/check.log
+	if $(call layout_check,marne,settings,$(SPARES_BAD_CASE)/settings.tcl,,) > $(BUILD_ROOT)/layout_check_bad/spares.log 2>&1; then \
+	    echo "layout check passed a spare grid that leaves the reach"; exit 1; fi
+	grep -q "spare grid reaches" $(BUILD_ROOT)/layout_check_bad/spares.log
+	grep -q "no spare cluster beside u_readout" $(BUILD_ROOT)/layout_check_bad/spares.log
+	grep -h "CHECK FAIL" $(BUILD_ROOT)/layout_check_bad/spares.log
+
+# Spare clusters
+# The spare script measures a stitched top that already holds clusters, and must fail on one
+# with a cluster taken out.
+SPARES_BAD_CASE := tests/cases/spares_bad
+SPARES_REMOVED := spare_32
+SPARES_BAD_TOP := marne$(GRADE_SUFFIX)
+SPARES_BAD_BUILD := $(BUILD_ROOT)/spares_bad/$(SPARES_BAD_TOP)
+.PHONY: spares-check-bad
+checks-bad: spares-check-bad
+spares-check-bad: $(BUILD_ROOT)/$(SPARES_BAD_TOP)/stitch.odb
+	mkdir -p $(SPARES_BAD_BUILD)
+	if LEVEL=marne MARNE_GRADE=$(GRADE) BUILD=$(SPARES_BAD_BUILD) LANE_BUILD=$(call lane_build_of,$(BUILD_ROOT)/$(SPARES_BAD_TOP)) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) DESIGN=$< REMOVED=$(SPARES_REMOVED) \
+	    $(PNR) $(SPARES_BAD_CASE)/remove_cluster.tcl > $(SPARES_BAD_BUILD)/check.log 2>&1; then \
+	    echo "the spare check passed a top without $(SPARES_REMOVED)"; exit 1; fi
+	grep -q "FLOW FAIL: spare clusters" $(SPARES_BAD_BUILD)/check.log
+	grep -h -A3 "FLOW FAIL" $(SPARES_BAD_BUILD)/check.log

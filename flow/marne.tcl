@@ -64,6 +64,20 @@ set place_density 0.62
 # where a limit of 24 added 470 buffers after placement, on scan_en and the wide
 # mux selects of the accumulator and stitch units.
 
+# Spares
+# Clusters of spare cells for metal-only changes: a grid over the center band and one
+# beside each unit where late control changes land. The edge strips get none.
+set spare_grid {9 3}
+set spare_units {u_apb u_regfile u_sequencer u_combiner u_readout}
+set spare_cells {inv INVx1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+    delay HB1xp67_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R}
+set spare_reach 25.0
+set spare_added_max 12
+# Twice release 1.1's functional ECO (56 gates, 9 registers)
+set spare_min_gates 112
+set spare_min_flops 18
+
 # Scan
 set scan_clock_chains {clk_s 32 clk_h 33 clk_q 34 pclk 35}
 set scan_chain_ports {scan_in[%d] scan_out[%d]}
@@ -110,6 +124,9 @@ set clock_delay_cells {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_S
     HB4xp67_ASAP7_75t_R}
 
 # Repair
+# The revision field's tie cells are the metal-programmable bits, so repair must not
+# merge or resize them.
+set kept_cells {u_apb.u_revision.*}
 set setup_margin 10
 # Setup repair after the tree sizes, swaps and takes buffers out, but adds none and
 # moves no cells. Sizing alone met every endpoint with 191 ps to spare, where

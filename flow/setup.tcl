@@ -156,6 +156,27 @@ proc open_stage {name} {
     if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
         source $::env(REPAIR_SETTINGS)
     }
+    keep_cells
+}
+
+# Kept cells
+# Cells that the settings name in kept_cells are set dont_touch before any repair of the
+# stage. A pattern that matches nothing is no fault, as a netlist may not hold them yet.
+proc keep_cells {} {
+    if {![info exists ::kept_cells]} {
+        return
+    }
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $::kept_cells {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+                break
+            }
+        }
+    }
+    puts "kept cells: $kept match {$::kept_cells}"
 }
 
 proc save_stage {name} {
@@ -222,6 +243,11 @@ proc check_design_rules {legal} {
             continue
         }
         if {[regexp {unconstrained endpoints?\.} $line]} {
+            continue
+        }
+        # Spare flops have their clock tied until an ECO uses them. Each unclocked pin is
+        # listed below its count, so the count is left to the pins.
+        if {[string match spare_*_flop/CLK $item] || [regexp {unclocked register/latch pins?\.} $line]} {
             continue
         }
         # An input that no cell reads has no path to constrain

@@ -3,6 +3,11 @@ open_stage global_place
 
 set block [ord::get_db_block]
 
+# Spare clusters, which the chains leave out
+if {[info exists spare_cells]} {
+    source [file join $flow_dir spares.tcl]
+}
+
 proc first_stage {name} {
     foreach pattern $::sync_first_stages {
         if {[string match $pattern $name]} {
