@@ -278,7 +278,7 @@ ci-checks: $(BUILD_ROOT)/marne_lane/placed.def
 	$(MAKE) --no-print-directory check-four-state check-latency check-scan-shift-marne_lane check-cell-mix-marne_lane
 
 ci-checks-bad:
-	$(MAKE) --no-print-directory check-four-state-bad check-latency-bad check-scan-shift-bad check-cell-mix-bad \
+	$(MAKE) --no-print-directory check-four-state-bad check-latency-bad check-scan-shift-bad check-scan-spares-bad check-cell-mix-bad \
 	    check-cell-classes-bad check-power-groups-bad check-abstract-bad
 
 # Constraints and taps of each level before routing

@@ -26,6 +26,7 @@ CLASSES = [
     ("hold", "hold buffers", "repair_timing -hold"),
     ("repair_logic", "resized and remapped", "synthesized cells resized, remapped or cloned by repair"),
     ("tie", "tie cells", "synthesis and repair_tie_fanout"),
+    ("spare", "spare cells", "spare clusters placed after global placement"),
     ("fill", "fill", "filler_placement"),
     ("decap", "decaps", "decap cells"),
     ("taps", "taps and end caps", "tapcell"),
@@ -54,6 +55,21 @@ ADDED_NAMES = [
     (re.compile(r"^clone\d+$"), "repair_logic", "cloned gate"),
 ]
 CASE_PORT_CHAIN = re.compile(r"^(\w+)_column\d*$")
+
+# Spare clusters: each kind of cell by its name, with the cells it may be
+SPARE = re.compile(r"^spare_\d+_(\w+)$")
+SPARE_KINDS = {
+    "inv": re.compile(r"^INV"),
+    "nand2": re.compile(r"^NAND2"),
+    "nor2": re.compile(r"^NOR2"),
+    "aoi21": re.compile(r"^AOI21"),
+    "oai21": re.compile(r"^OAI21"),
+    "xor2": re.compile(r"^XOR2"),
+    "buf": re.compile(r"^BUF"),
+    "delay": re.compile(r"^HB"),
+    "flop": re.compile(r"^DFFHQN"),
+    "tie": re.compile(r"^TIELO"),
+}
 
 # Names of the cells on the clock network
 CLOCK_NAMES = [
@@ -373,6 +389,12 @@ def classify(name, master_name, masters, layout, reference, clock_cells, blocks)
         return ("decap", "decap") if master_name.startswith("DECAP") else ("fill", "filler")
     if kind == "CORE WELLTAP" or kind.startswith("ENDCAP"):
         return "taps", "tap or end cap"
+    spare = SPARE.match(name)
+    if spare and name not in reference:
+        pattern = SPARE_KINDS.get(spare.group(1))
+        if pattern is None or not pattern.match(master_name):
+            raise CheckError(f"spare cell {name} is {master_name}, which no spare cluster holds so named")
+        return "spare", spare.group(1)
     if kind in ("CORE TIEHIGH", "CORE TIELOW"):
         return "tie", "synthesized" if name in reference else "added"
 
@@ -482,8 +504,9 @@ def main():
         for name, master in layout.components.items():
             classes[name] = classify(name, master, masters, layout, reference, clock_cells, set(args.blocks))
 
+        # A spare flop has its clock tied until an ECO takes it
         unclocked = sorted(name for name, master in layout.components.items()
-                           if masters[master].is_sequential()
+                           if masters[master].is_sequential() and classes[name][0] != "spare"
                            and name not in (clock_cells if CLOCK_GATE.match(master) else clocked))
         if unclocked:
             raise CheckError(f"{len(unclocked)} registers take no clock from a clock port: {' '.join(unclocked[:5])}")
@@ -589,6 +612,8 @@ def main():
     print(f"FIGURE cell_area_um2 {cell_area:.5f}")
     print(f"FIGURE data_buffers {data_buffers}")
     print(f"FIGURE hold_buffers {hold_buffers}")
+    print(f"FIGURE spare_cells {counts['spare']}")
+    print(f"FIGURE spare_area_um2 {areas['spare']:.5f}")
     failed = False
     for figure, value, bound in (("data buffers", data_buffers, args.max_data_buffers),
                                  ("hold buffers", hold_buffers, args.max_hold_buffers)):

@@ -39,12 +39,12 @@ define must_fail
 endef
 
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad \
-    check-latency check-latency-bad check-cell-mix check-cell-mix-bad check-slack-table check-slack-table-bad \
+    check-scan-spares-bad check-latency check-latency-bad check-cell-mix check-cell-mix-bad check-slack-table check-slack-table-bad \
     slack-table-doc check-clock-tree check-clock-tree-bad check-lane-boundary check-lane-boundary-bad
 
 checks: check-four-state check-scan-shift check-latency check-cell-mix check-slack-table check-clock-tree \
     check-lane-boundary check-handoff-models
-checks-bad: check-four-state-bad check-scan-shift-bad check-latency-bad check-cell-mix-bad \
+checks-bad: check-four-state-bad check-scan-shift-bad check-scan-spares-bad check-latency-bad check-cell-mix-bad \
     check-slack-table-bad check-clock-tree-bad check-lane-boundary-bad check-handoff-models-bad
 
 # Four-state reset
@@ -126,6 +126,14 @@ check-scan-shift-bad: $(CELL_MODELS_FILE)
 	$(call must_fail,$(CHECK_MAKE) check-scan-shift-marne_lane \
 	    SCAN_TRACE_marne_lane="--level marne_lane --netlist $(SCAN_BAD_CASE)/marne_lane.v --report $(SCAN_BAD_CASE)/scan_chains.rpt" \
 	    SCAN_NETLISTS_marne_lane=$(SCAN_BAD_CASE)/marne_lane.v CHECKS_BUILD=$(CHECKS_BUILD)/scan_bad,$(CHECKS_BUILD)/scan_shift_bad.log,SCAN SHIFT FAIL)
+
+# The lane with good chains and a spare flop on clk_h fails before it is shifted
+SCAN_SPARE_BAD_CASE := tests/cases/scan_spare_bad
+
+check-scan-spares-bad: $(CELL_MODELS_FILE)
+	$(call must_fail,$(CHECK_MAKE) check-scan-shift-marne_lane \
+	    SCAN_TRACE_marne_lane="--level marne_lane --netlist $(SCAN_SPARE_BAD_CASE)/marne_lane.v --report $(SCAN_SPARE_BAD_CASE)/scan_chains.rpt" \
+	    SCAN_NETLISTS_marne_lane=$(SCAN_SPARE_BAD_CASE)/marne_lane.v CHECKS_BUILD=$(CHECKS_BUILD)/scan_spare_bad,$(CHECKS_BUILD)/scan_spare_bad.log,spare flop spare_00_flop takes CLK)
 
 # SLVT share and utilization
 # Taps, fillers and decaps are left out of the cell count. Utilization is reported at

@@ -8,7 +8,11 @@ set plan [dict create \
     marne_lane [dict create utilization 56.0 top_layer M6 supply_layer M6 pin_layer M5 \
         chains {0 {} 1 {} 2 {} 3 {}}] \
     marne [dict create utilization 52.0 top_layer M7 supply_layer M7 pin_layer M5 \
-        chains {32 clk_s 33 clk_h 34 clk_q 35 pclk} bus_share [expr {1.0 / 3}]]]
+        chains {32 clk_s 33 clk_h 34 clk_q 35 pclk} bus_share [expr {1.0 / 3}] \
+        spare_reach 25.0 spare_gates 112 spare_flops 18 \
+        spare_units {u_apb u_regfile u_sequencer u_combiner u_readout} \
+        spare_kinds {inv INV nand2 NAND2 nor2 NOR2 aoi21 AOI21 oai21 OAI21 xor2 XOR2 buf BUF delay HB
+            flop DFFHQN tie TIELO}]]
 set utilization_margin 5.0
 set channel_max 12.0
 set keep_out 1.0
@@ -86,6 +90,9 @@ proc run_check {} {
             fault "settings: bus bands take [format %.3f $share] of $flow_settings::bus_layer"
         }
     }
+    if {[dict exists $expect spare_reach]} {
+        check_spare_settings $expect
+    }
     if {$::env(DESIGN) eq "settings"} {
         return
     }
@@ -150,6 +157,170 @@ proc run_check {} {
         check_macros $block
     }
     check_chains $block $chains
+    if {[dict exists $expect spare_reach]} {
+        check_spares $block $expect
+    }
+}
+
+# Spare clusters
+# From the settings alone: the kit of a cluster, the units that get one, the count, and the
+# reach of the grid over the open band between the lane rows. The band's macros and pin
+# channels need more clusters than the grid, which only the layout shows.
+proc check_spare_settings {expect} {
+    foreach name {spare_grid spare_units spare_cells spare_reach spare_min_gates spare_min_flops} {
+        if {![info exists ::flow_settings::$name]} {
+            fault "settings: no $name"
+            return
+        }
+    }
+    set kinds [dict get $expect spare_kinds]
+    set cells $::flow_settings::spare_cells
+    if {[lsort [dict keys $cells]] ne [lsort [dict keys $kinds]]} {
+        fault "settings: spare cluster holds {[dict keys $cells]}, plan {[dict keys $kinds]}"
+    }
+    dict for {kind prefix} $kinds {
+        if {[dict exists $cells $kind] && ![string match $prefix* [dict get $cells $kind]]} {
+            fault "settings: spare $kind is [dict get $cells $kind], plan a $prefix cell"
+        }
+    }
+    foreach unit [dict get $expect spare_units] {
+        if {[lsearch -exact $::flow_settings::spare_units $unit] < 0} {
+            fault "settings: no spare cluster beside $unit"
+        }
+    }
+    if {$::flow_settings::spare_reach > [dict get $expect spare_reach]} {
+        fault "settings: spare reach $::flow_settings::spare_reach um, plan [dict get $expect spare_reach]"
+    }
+    lassign $::flow_settings::spare_grid columns rows
+    set clusters [expr {$columns * $rows + [llength $::flow_settings::spare_units]}]
+    set gates [expr {$clusters * ([dict size $cells] - 2)}]
+    if {$gates < [dict get $expect spare_gates] || $clusters < [dict get $expect spare_flops]} {
+        fault "settings: $clusters spare clusters give $gates gates and $clusters flops, plan [dict get $expect spare_gates] and [dict get $expect spare_flops]"
+    }
+
+    set lane_settings [file join $::flow_settings::flow_dir $::flow_settings::block_master.tcl]
+    need_file $lane_settings
+    namespace eval lane_settings [list source $lane_settings]
+    lassign $::flow_settings::die_size width height
+    set band [expr {$height - 2 * ($::flow_settings::edge_strip + [lindex $::lane_settings::die_size 1])}]
+    set reach [expr {hypot($width / $columns / 2, $band / $rows / 2)}]
+    puts [format "spare grid %d x %d over a band of %.1f x %.1f um: %d clusters, reach %.2f um" \
+        $columns $rows $width $band $clusters $reach]
+    if {$reach > $::flow_settings::spare_reach} {
+        fault [format "settings: the spare grid reaches %.2f um over the open band, over %.1f um" $reach \
+            $::flow_settings::spare_reach]
+    }
+}
+
+# On the layout: every cluster whole, fixed, kept from repair but for its flop, tied, in
+# the band, and every sampled point of the band's rows within the reach.
+proc check_spares {block expect} {
+    set kinds [dict get $expect spare_kinds]
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number kind]} {
+            dict set clusters $number $kind $inst
+        }
+    }
+    set die [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    set band_bottom [$die yMin]
+    set band_top [$die yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "marne_lane"} {
+            set box [$inst getBBox]
+            if {[$box yMax] < $middle} {
+                set band_bottom [expr {max($band_bottom, [$box yMax])}]
+            } else {
+                set band_top [expr {min($band_top, [$box yMin])}]
+            }
+        }
+    }
+
+    set centres {}
+    dict for {number cells} $clusters {
+        if {[lsort [dict keys $cells]] ne [lsort [dict keys $kinds]]} {
+            fault "spare_$number holds {[dict keys $cells]}, plan {[dict keys $kinds]}"
+            continue
+        }
+        set tie [[dict get $cells tie] findITerm L]
+        set sum_x 0.0
+        set sum_y 0.0
+        dict for {kind inst} $cells {
+            if {![string match [dict get $kinds $kind]* [[$inst getMaster] getName]]} {
+                fault "[$inst getName] is [[$inst getMaster] getName], plan a [dict get $kinds $kind] cell"
+            }
+            if {![$inst isFixed]} {
+                fault "[$inst getName] is not fixed"
+            }
+            if {[$inst isDoNotTouch] != ($kind ne "flop")} {
+                fault "[$inst getName] is [expr {[$inst isDoNotTouch] ? "" : "not "}]dont_touch"
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne [$tie getNet]} {
+                    fault "[$inst getName]/[[$iterm getMTerm] getName] is not on its cluster's tie cell"
+                }
+            }
+            set box [$inst getBBox]
+            if {[$box yMin] < $band_bottom || [$box yMax] > $band_top} {
+                fault "[$inst getName] lies outside the center band"
+            }
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        lappend centres [list [expr {$sum_x / [dict size $cells]}] [expr {$sum_y / [dict size $cells]}]]
+    }
+    lassign $::flow_settings::spare_grid columns rows
+    set wanted [expr {$columns * $rows + [llength $::flow_settings::spare_units]}]
+    if {[dict size $clusters] < $wanted} {
+        fault "[dict size $clusters] spare clusters, the settings place at least $wanted"
+    }
+    if {![llength $centres]} {
+        return
+    }
+
+    # Every other row height, every micron along the row and at both ends
+    set heights {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+            lappend heights [$box yMin]
+        }
+    }
+    set sampled {}
+    set index 0
+    foreach y [lsort -integer -unique $heights] {
+        dict set sampled $y [expr {[incr index] % 2}]
+    }
+    set step [$block getDbUnitsPerMicron]
+    set reach 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {![dict exists $sampled [$box yMin]] || ![dict get $sampled [$box yMin]]} {
+            continue
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set xs {}
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+            lappend xs $x
+        }
+        lappend xs [expr {[$box xMax] - 1}]
+        foreach x $xs {
+            set nearest ""
+            foreach centre $centres {
+                set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            set reach [expr {max($reach, $nearest)}]
+        }
+    }
+    set reach [microns $reach]
+    puts [format "spare clusters %d, reach %.2f um" [dict size $clusters] $reach]
+    if {$reach > $::flow_settings::spare_reach} {
+        fault [format "a point of the center band lies %.2f um from the nearest spare cluster" $reach]
+    }
 }
 
 # Utilization and keep-outs

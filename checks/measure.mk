@@ -109,7 +109,9 @@ measure-hold-marne_lane: measure-classes-marne_lane
 # Failing cases
 # A tiny lane with one cell of each kind that the layout adds passes, and each bad input
 # fails for its own reason: a line that is no DEF, a missing netlist, a cell that has no
-# LEF, a cell that nothing names, and more data or hold buffers than their bounds.
+# LEF, a cell that nothing names, and more data or hold buffers than their bounds. Spare
+# cells count in a class of their own, with a spare flop whose clock is tied; a spare flop
+# that is a scan flop fails.
 CELL_CLASSES_CASES := tests/cases/cell_classes
 CELL_CLASSES_BAD := $(MEASURE_BUILD)/bad
 bad_classes = $(PYTHON) checks/cell_classes.py --def $(CELL_CLASSES_CASES)/$(1).def \
@@ -126,6 +128,10 @@ check-cell-classes-bad:
 	$(call must_fail,$(call bad_classes,unknown),$(CELL_CLASSES_BAD)/unknown.log,cannot classify)
 	$(call must_fail,$(call bad_classes,good,--max-data-buffers 4),$(CELL_CLASSES_BAD)/data_bound.log,5 data buffers over the bound of 4)
 	$(call must_fail,$(call bad_classes,good,--max-hold-buffers 1),$(CELL_CLASSES_BAD)/hold_bound.log,2 hold buffers over the bound of 1)
+	$(call bad_classes,spare_good,--max-data-buffers 5) > $(CELL_CLASSES_BAD)/spare_good.log 2>&1 \
+	    || { cat $(CELL_CLASSES_BAD)/spare_good.log; exit 1; }
+	grep -q "^FIGURE spare_cells 3$$" $(CELL_CLASSES_BAD)/spare_good.log
+	$(call must_fail,$(call bad_classes,spare_bad),$(CELL_CLASSES_BAD)/spare_bad.log,spare cell spare_00_flop is SDFHx1)
 
 # The power groups of the tiny lane add up, and fail on an instance that has no class, a line
 # that is no power table, and a total that is not the sign-off's.

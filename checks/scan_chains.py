@@ -10,6 +10,9 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+NON_SCAN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
 
 
 class CheckError(Exception):
@@ -163,11 +166,17 @@ class Level:
         self.module = module
         self.drivers = {}
         self.flops = []
+        self.functional_flops = []
+        self.spare_flops = []
         self.cells = {}
         for cell, instance, pins in module.instances:
             self.cells[instance] = (cell, pins)
-            if FLOP.match(cell):
+            if SPARE_FLOP.match(instance):
+                self.spare_flops.append(instance)
+            elif FLOP.match(cell):
                 self.flops.append(instance)
+            elif NON_SCAN_FLOP.match(cell):
+                self.functional_flops.append(instance)
             cell_pins = directions.get(cell)
             if cell_pins is None:
                 raise CheckError(f"no model for cell {cell} ({instance})")
@@ -197,6 +206,23 @@ class Level:
             nets = pins[match.group(1)]
             return self.resolve(nets[len(nets) - 1 - int(match.group(2))])
         raise CheckError(f"{instance} has no connection on {pin}")
+
+
+def check_spare_flops(level, label):
+    """Spare flops are functional flops outside the chains, with their clock and data tied."""
+    for instance in level.spare_flops:
+        cell, _ = level.cells[instance]
+        if not NON_SCAN_FLOP.match(cell):
+            raise CheckError(f"spare flop {instance} is {cell}, not a non-scan flop")
+        for pin in ("CLK", "D"):
+            driver = level.drivers.get(level.input_net(instance, pin))
+            driver_cell = level.cells[driver[0]][0] if driver else None
+            if driver_cell is None or not TIE.match(driver_cell):
+                raise CheckError(f"spare flop {instance} takes {pin} from "
+                                 f"{driver[0] + '/' + driver[1] if driver else 'a port or no driver'}, not a tie cell")
+    print(f"{label} functional flops outside the chains: {len(level.spare_flops)} spare, "
+          f"{len(level.functional_flops)} other")
+    print(f"FIGURE spare_flops {len(level.spare_flops)}")
 
 
 def trace(level, chain, lane_chains):
@@ -336,6 +362,7 @@ def main():
             if lane_missed:
                 raise CheckError(f"{len(lane_missed)} lane scan flops on no chain, e.g. {sorted(lane_missed)[0]}")
             top_level = Level(modules["marne"], directions, widths)
+            check_spare_flops(top_level, "top")
             report = read_report(args.report)
             own, traced = chains_of(top_level, range(32, 36), None, report, "top")
             through_lanes, _ = chains_of(top_level, range(32), lane_chains, None, "top")
@@ -344,6 +371,7 @@ def main():
             missed = set(top_level.flops) - traced
         else:
             level = Level(modules["marne_lane"], directions, {})
+            check_spare_flops(level, "lane")
             chain_lengths, traced = chains_of(level, range(4), None, read_report(args.report), "lane")
             missed = set(level.flops) - traced
         if missed:
