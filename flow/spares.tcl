@@ -287,7 +287,7 @@ proc add_cluster {number target} {
             $group addInst $inst
         }
         foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
                 continue
             }
             if {[$iterm isInputSignal]} {
