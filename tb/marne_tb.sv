@@ -102,6 +102,7 @@ module marne_tb;
     marne_random rng_ready;
     marne_random rng_apb;
     marne_tuner  tuner;
+    marne_pclk_registers pclk_model;
 
     int errors = 0;
     bit verbose = 1'b0;
@@ -1430,7 +1431,7 @@ module marne_tb;
         longint beat;
         trigger_cfg_t cfg;
         bit [31:0] data;
-        bit [11:0] unmapped [0:9] = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h030, 12'h100,
+        bit [11:0] unmapped [0:9] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h100,
                                       12'h3FC, 12'h600, 12'h7FC, 12'hFFC};
         power_up(1'b0);
         write_templates();
@@ -1445,6 +1446,9 @@ module marne_tb;
         apb_expect(REG_IRQ_STATUS, 32'd0);
         apb_expect(REG_IRQ_ENABLE, 32'd0);
         apb_expect(REG_ID, ID_VALUE);
+        apb_expect(REG_REVISION, pclk_model.read(REG_REVISION));
+        check(apb_last_cycles == 2, $sformatf("apb: REVISION read took %0d cycles", apb_last_cycles));
+        apb_expect(REG_REVISION | 12'h003, pclk_model.read(REG_REVISION));
         apb_expect(REG_TEMPLATE, 32'd0);
         apb_expect(REG_TEMPLATE + 12'h07C, 32'd0);
         apb_expect(REG_TEMPLATE + 12'h1FC, 32'd0);
@@ -1473,10 +1477,15 @@ module marne_tb;
         apb_write(REG_STATUS, 32'hFFFF_FFFF);
         apb_write(REG_LAST_ACQ, 32'hFFFF_FFFF);
         apb_write(REG_ID, 32'h0000_0000);
+        apb_write(REG_REVISION, 32'hFFFF_FFFF);
+        apb_write(REG_REVISION, 32'h5A5A_A5A5, 4'b0001);
         apb_write(REG_DISCARDS, 32'hFFFF_FFFF);
         apb_expect(REG_STATUS, 32'd0);
         apb_expect(REG_LAST_ACQ, 32'd0);
         apb_expect(REG_ID, ID_VALUE);
+        apb_expect(REG_REVISION, pclk_model.read(REG_REVISION));
+        apb_expect(REG_IRQ_STATUS, 32'd0);
+        apb_expect(REG_IRQ_ENABLE, 32'd0);
         apb_expect(REG_DISCARDS, 32'd0);
 
         // unmapped addresses
@@ -1677,6 +1686,7 @@ module marne_tb;
                 apb_read(REG_CTRL, data, 1'b1);
                 apb_write(REG_ACQ_COUNT, 32'd9, 4'hF, 1'b1);
                 apb_expect(REG_ID, ID_VALUE);
+                apb_expect(REG_REVISION, pclk_model.read(REG_REVISION));
                 apb_write(REG_IRQ_ENABLE, 32'd1);
             end
         join
@@ -1690,6 +1700,7 @@ module marne_tb;
     task automatic check_apb_side_reset();
         apb_expect(REG_IRQ_ENABLE, 32'd0);
         apb_expect(REG_IRQ_STATUS, 32'd0);
+        apb_expect(REG_REVISION, pclk_model.read(REG_REVISION));
         check(irq === 1'b0, "irq high after the APB reset");
     endtask
 
@@ -2648,6 +2659,7 @@ module marne_tb;
             for (int i = 0; i < 64; i++)
                 templates[b][i] = template_sample(b, i);
         tuner = new(seed, templates);
+        pclk_model = new();
         bank_counter = 0;
         current_bank = new(0);
         $display("marne_tb: test %s seed %0d clk_s period %0d ps", test_name, seed, period_ps);

@@ -5,6 +5,9 @@ package marne_top_model_pkg;
     localparam int READOUT_BEATS = 4104;
     localparam int ACCUMULATOR_BEATS = 4096;
 
+    // metal revision read from REVISION[7:0]
+    localparam bit [7:0] METAL_REVISION = 8'h00;
+
     class marne_acquisition;
         longint     trigger_beat;
         sample_t    records [0:7][0:511];
@@ -97,6 +100,55 @@ package marne_top_model_pkg;
             end
             pair = number - ACCUMULATOR_BEATS;
             return {hits[2 * pair + 1], hits[2 * pair]};
+        endfunction
+    endclass
+
+    // Registers at pclk, addressed by paddr[11:2]. One call of edge_update is one pclk edge, with
+    // its hardware sets and the write whose setup phase ends there.
+    class marne_pclk_registers;
+        bit [1:0] status;
+        bit [1:0] enable;
+
+        function new();
+            reset();
+        endfunction
+
+        function void reset();
+            status = 2'b00;
+            enable = 2'b00;
+        endfunction
+
+        function bit mapped(bit [11:0] address);
+            case (address[11:2])
+                10'h008, 10'h009, 10'h00A, 10'h00B: return 1'b1;
+                default: return 1'b0;
+            endcase
+        endfunction
+
+        function bit [31:0] read(bit [11:0] address);
+            case (address[11:2])
+                10'h008: return {30'd0, status};
+                10'h009: return {30'd0, enable};
+                10'h00A: return 32'h4D52_4E45;
+                10'h00B: return {24'd0, METAL_REVISION};
+                default: return 32'd0;
+            endcase
+        endfunction
+
+        // a hardware set wins over a clear in the same edge
+        function void edge_update(bit [1:0] events, bit write, bit [11:0] address, bit [31:0] data,
+                                  bit [3:0] strobe);
+            bit [1:0] cleared;
+            cleared = 2'b00;
+            if (write && strobe[0] && address[11:2] == 10'h008)
+                cleared = data[1:0];
+            status = (status & ~cleared) | events;
+            if (write && strobe[0] && address[11:2] == 10'h009)
+                enable = data[1:0];
+        endfunction
+
+        function bit irq();
+            return |(status & enable);
         endfunction
     endclass
 endpackage
