@@ -10,7 +10,7 @@ diff -ruN a/tb/marne_tb.sv b/tb/marne_tb.sv
                                        12'h3FC, 12'h600, 12'h7FC, 12'hFFC};
          power_up(1'b0);
          write_templates();
-@@ -2617,6 +2617,212 @@
+@@ -2617,6 +2617,304 @@
          report_latency();
      endtask
  
@@ -163,6 +163,57 @@ diff -ruN a/tb/marne_tb.sv b/tb/marne_tb.sv
 +        model_check("the discards");
 +    endtask
 +
++    // IRQ_SET of DISCARD around the edge at which a readout sets BANK_DONE, one readout of an
++    // empty bank for each edge, after one that finds the edge from the last beats
++    task automatic test_irq_set_done();
++        int reference;
++        int predicted;
++        int offset;
++        int rises;
++        int write_edge;
++        int same_edge;
++        int readouts;
++        bit [31:0] data;
++
++        power_up(1'b0);
++        pclk_model.reset();
++        discard_watch = 1'b0;
++        start_bank(1000);
++        model_write(REG_IRQ_ENABLE, 32'd1, 4'hF, "IRQ_ENABLE of BANK_DONE");
++        offset = 0;
++        same_edge = 0;
++        for (int k = -3; k <= 2; k++) begin
++            rises = irq_rises;
++            readouts = readouts_done;
++            flush_bank();
++            wait (readout_active && readout_beat >= READOUT_BEATS - 8);
++            reference = pclk_edges;
++            predicted = reference + offset;
++            write_edge = -1;
++            if (k > -3) begin
++                write_at_edge(predicted + k, REG_IRQ_SET, IRQ_DISCARD);
++                write_edge = apb_setup_edge;
++            end
++            wait (readouts_done != readouts);
++            repeat (8) @(negedge pclk);
++            check(irq_rises == rises + 1, $sformatf("irq: %0d rises for a readout and IRQ_SET of DISCARD %0d cycles from its end",
++                                                    irq_rises - rises, k));
++            if (k == -3) begin
++                offset = irq_rise_edge - 1 - reference;
++                $display("BANK_DONE set %0d pclk edges after beat %0d of the readout", offset, READOUT_BEATS - 8);
++            end else if (irq_rise_edge - 1 == write_edge) begin
++                same_edge++;
++            end
++            apb_read(REG_IRQ_STATUS, data);
++            check(data == (k == -3 ? 32'd1 : 32'd3),
++                  $sformatf("apb: IRQ_STATUS reads %h after a readout and IRQ_SET of DISCARD %0d cycles from its end", data, k));
++            apb_write(REG_IRQ_STATUS, 32'd3);
++        end
++        check(same_edge > 0, "stimulus: no IRQ_SET fell on the edge that set BANK_DONE");
++        model_write(REG_IRQ_ENABLE, 32'd0, 4'hF, "IRQ_ENABLE of 0");
++        set_run(1'b0);
++    endtask
++
 +    task automatic test_irq_set_reset();
 +        bit [31:0] value;
 +        string what;
@@ -203,6 +254,47 @@ diff -ruN a/tb/marne_tb.sv b/tb/marne_tb.sv
 +            model_check($sformatf("presetn %0d cycles into an IRQ_SET write", cycle));
 +        end
 +
++        // An IRQ_SET write of DISCARD that starts in the synchronized presetn and is held through
++        // it. The reset must still clear IRQ_ENABLE and BANK_DONE and hold irq low, whatever
++        // becomes of the write.
++        model_write(REG_IRQ_ENABLE, 32'd3, 4'hF, "IRQ_ENABLE");
++        model_write(REG_IRQ_SET, 32'd1, 4'hF, "IRQ_SET of BANK_DONE");
++        wait (!apb_busy);
++        apb_busy = 1'b1;
++        @(negedge pclk);
++        presetn = 1'b0;
++        apb_judge = 1'b0;
++        repeat (2) @(negedge pclk);
++        psel = 1'b1;
++        pwrite = 1'b1;
++        paddr = REG_IRQ_SET;
++        pwdata = IRQ_DISCARD;
++        pstrb = 4'hF;
++        @(negedge pclk);
++        penable = 1'b1;
++        repeat (2) @(negedge pclk);
++        check(irq === 1'b0, "irq: high in presetn with an IRQ_SET write held");
++        presetn = 1'b1;
++        apb_release_ns = $realtime;
++        for (int cycle = 0; cycle < 8 && pready !== 1'b1; cycle++)
++            @(posedge pclk);
++        check(pready === 1'b1, "apb: IRQ_SET write held through presetn not served within 8 cycles");
++        @(negedge pclk);
++        psel = 1'b0;
++        penable = 1'b0;
++        pwrite = 1'b0;
++        pstrb = 4'd0;
++        apb_idle_at = $realtime;
++        apb_busy = 1'b0;
++        apb_judge = monitor_on;
++        pclk_model.reset();
++        apb_read(REG_IRQ_STATUS, value);
++        check(value[0] == 1'b0 && value[31:2] == 30'd0, $sformatf("apb: IRQ_STATUS reads %h after presetn with an IRQ_SET write held", value));
++        apb_expect(REG_IRQ_ENABLE, 32'd0);
++        check(irq === 1'b0, "irq: high after presetn with an IRQ_SET write held");
++        apb_write(REG_IRQ_STATUS, 32'd3);
++        model_check("presetn with an IRQ_SET write held");
++
 +        // served while the core is held in reset
 +        fork
 +            core_reset_pulse(600);
@@ -223,12 +315,13 @@ diff -ruN a/tb/marne_tb.sv b/tb/marne_tb.sv
      task automatic print_summary();
          $display("axis_aclk: %0d phases judged, shortest %0.3f ns, rst_n released at clk_q phases %0d/%0d/%0d/%0d",
                   aclk_phases, aclk_shortest_ns, release_phases[0], release_phases[1], release_phases[2],
-@@ -2688,6 +2894,8 @@
+@@ -2688,6 +2986,9 @@
              "discard_rate":  begin watchdog_ns = 60000.0; test_discard_rate(); end
              "discard_reset": begin watchdog_ns = 60000.0; test_discard_reset(); end
              "discard_scan":  begin watchdog_ns = 30000.0; test_discard_scan(); end
 +            "irq_set":       begin watchdog_ns = 60000.0; test_irq_set(); end
 +            "irq_set_reset": begin watchdog_ns = 30000.0; test_irq_set_reset(); end
++            "irq_set_done":  begin watchdog_ns = 150000.0; test_irq_set_done(); end
              default:        fail($sformatf("unknown test %s", test_name));
          endcase
  

@@ -6,7 +6,7 @@
 
 ECO_BENCH_SOURCE := $(BUILD_ROOT)/eco
 ECO_BENCH_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_BENCH_TESTS := irq_set irq_set_reset
+ECO_BENCH_TESTS := irq_set irq_set_done irq_set_reset
 ECO_BENCH_SEEDS := 1 11 22
 ECO_BENCH_BASE_TESTS := apb reset_apb reset_both discard_clear
 ECO_BENCH_BUILD := $(BUILD_ROOT)/eco_bench

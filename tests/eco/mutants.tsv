@@ -13,5 +13,5 @@ set_hides_done	top/marne_apb.v	1	if (bank_done_rise || (set_write && pwdata[0]))
 set_hides_discard	top/marne_apb.v	1	if (discard_rise || (set_write && pwdata[1])) begin	if (set_write ? pwdata[1] : discard_rise) begin	a discard lost under an IRQ_SET write in its cycle
 set_zero_clears	top/marne_apb.v	1	end else if (status_write && pwdata[0]) begin	end else if ((status_write && pwdata[0]) || (set_write && !pwdata[0])) begin	IRQ_SET clears BANK_DONE written with 0
 set_zero_clears_discard	top/marne_apb.v	1	end else if (status_write && pwdata[1]) begin	end else if ((status_write && pwdata[1]) || (set_write && !pwdata[1])) begin	IRQ_SET clears DISCARD written with 0
-set_in_reset	top/marne_apb.v	2	if (!preset_n) begin	if (!preset_n && !set_write) begin	IRQ_SET sets its bits while presetn holds the interrupt registers
+set_in_reset	top/marne_apb.v	2	if (!preset_n) begin	if (!preset_n && !set_write) begin	an IRQ_SET write held in presetn keeps IRQ_ENABLE and irq from their reset
 revision_base	top/marne_revision.v	1	assign revision[0] = high_0;	assign revision[0] = low_0;	REVISION reads the base's 0x00
