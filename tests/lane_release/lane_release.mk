@@ -91,3 +91,43 @@ sample-counter-proofs:
 	rm -rf $(COUNTER_PROOF_DIR)
 	mkdir -p $(COUNTER_PROOF_DIR)
 	$(call run_proofs,tests/lane_release,counter_mutants.sby,$(COUNTER_PROOF_TASKS),$(abspath $(COUNTER_PROOF_DIR)))
+
+# Release 1.1's lane RTL with every module renamed, so that both releases elaborate together.
+# $(call renamed_release,FOLDER,PATCH,OUTPUT)
+define renamed_release
+	rm -rf $(1)/release_rtl
+	mkdir -p $(1)/release_rtl
+	git archive $(LANE_RELEASE) rtl/common rtl/lane | tar -x -C $(1)/release_rtl
+	$(if $(2),patch -p1 -d $(1)/release_rtl --no-backup-if-mismatch < $(2))
+	cat $(1)/release_rtl/rtl/common/*.v $(1)/release_rtl/rtl/lane/*.v | sed -E 's/\bmarne_([a-z_]+)/marne_\1_release/g' > $(3)
+endef
+
+# The sample lemma by k-induction on both releases' correlators alone, at LAGS 24 and 14.
+# The changed release 1.1 must fail.
+LANE_LEMMA_DIR := $(LANE_RELEASE_BUILD)/lemma
+LANE_LEMMA_TASKS := lags24:PASS lags14:PASS bad:FAIL
+
+.PHONY: lane-release-invariant lane-release-assumed
+lane-release-invariant:
+	rm -rf $(LANE_LEMMA_DIR)
+	mkdir -p $(LANE_LEMMA_DIR)
+	$(call renamed_release,$(LANE_LEMMA_DIR),,$(LANE_LEMMA_DIR)/release.v)
+	$(call renamed_release,$(LANE_LEMMA_DIR),$(LANE_RELEASE_BAD),$(LANE_LEMMA_DIR)/release_bad.v)
+	cp tests/lane_release/sample_lemma.sv tests/lane_release/icg_model.v tests/lane_release/lemma.sby \
+	    rtl/common/marne_clock_gate.v rtl/lane/marne_lane_lag_unit.v rtl/lane/marne_lane_correlator.v $(LANE_LEMMA_DIR)
+	$(call run_proofs,$(LANE_LEMMA_DIR),lemma.sby,$(LANE_LEMMA_TASKS),$(abspath $(LANE_LEMMA_DIR)))
+
+# Both whole lanes at RTL from reset, with the lemma assumed, so it runs after the lemma's
+# own proof. The lemma assumed of the changed release 1.1 leaves only an all-zero window, so
+# its failing case is the lemma's, and the task asserted asserts the lemma in the lane as well.
+LANE_MITER_DIR := $(LANE_RELEASE_BUILD)/lane
+LANE_MITER_TASKS := assumed:PASS
+
+lane-release-assumed: lane-release-invariant
+	rm -rf $(LANE_MITER_DIR)
+	mkdir -p $(LANE_MITER_DIR)
+	$(call renamed_release,$(LANE_MITER_DIR),,$(LANE_MITER_DIR)/release.v)
+	$(call renamed_release,$(LANE_MITER_DIR),$(LANE_RELEASE_BAD),$(LANE_MITER_DIR)/release_bad.v)
+	cat rtl/common/marne_clock_gate.v rtl/lane/*.v > $(LANE_MITER_DIR)/lane.v
+	cp tests/lane_release/lane_miter.sv tests/lane_release/icg_model.v tests/lane_release/lane_miter.sby $(LANE_MITER_DIR)
+	$(call run_proofs,$(LANE_MITER_DIR),lane_miter.sby,$(LANE_MITER_TASKS),$(abspath $(LANE_MITER_DIR)))
