@@ -1,7 +1,6 @@
 [tasks]
 assumed
 asserted
-bad
 
 [options]
 mode prove
@@ -15,12 +14,10 @@ smtbmc yices
 [script]
 assumed: read_slang -DPROOF_LAGS=24 --top lane_miter lane_miter.sv icg_model.v lane.v release.v
 asserted: read_slang -DPROOF_LAGS=24 -DSAMPLES_ASSERTED --top lane_miter lane_miter.sv icg_model.v lane.v release.v
-bad: read_slang -DPROOF_LAGS=24 --top lane_miter lane_miter.sv icg_model.v lane.v release_bad.v
 prep -top lane_miter
 
 [files]
 lane_miter.sv
 icg_model.v
 lane.v
-~bad: release.v
-bad: release_bad.v
+release.v

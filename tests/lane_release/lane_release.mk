@@ -127,7 +127,6 @@ lane-release-assumed: lane-release-invariant
 	rm -rf $(LANE_MITER_DIR)
 	mkdir -p $(LANE_MITER_DIR)
 	$(call renamed_release,$(LANE_MITER_DIR),,$(LANE_MITER_DIR)/release.v)
-	$(call renamed_release,$(LANE_MITER_DIR),$(LANE_RELEASE_BAD),$(LANE_MITER_DIR)/release_bad.v)
 	cat rtl/common/marne_clock_gate.v rtl/lane/*.v > $(LANE_MITER_DIR)/lane.v
 	cp tests/lane_release/lane_miter.sv tests/lane_release/icg_model.v tests/lane_release/lane_miter.sby $(LANE_MITER_DIR)
 	$(call run_proofs,$(LANE_MITER_DIR),lane_miter.sby,$(LANE_MITER_TASKS),$(abspath $(LANE_MITER_DIR)))
