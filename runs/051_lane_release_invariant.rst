@@ -108,4 +108,7 @@ Open and not run
   LAGS 24 and 14 only.
 * The lane runs above were started from the build folder by hand with the
   files that the targets copy, not through ``make lane-release-assumed``. The
-  lemma ran through ``make lane-release-invariant``.
+  lemma ran through ``make lane-release-invariant``. The target itself was
+  started once to check its steps: the lemma passed inside it, and the miter
+  was stopped after about a minute, which the target reports as a failure
+  (status MISSING).
