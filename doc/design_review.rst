@@ -478,6 +478,15 @@ checking at LAGS 24, 22, 18 and 14 (``make lane-release-correlator``, run
 mutants, each proved equal at the outputs with every single-bit change of the
 load value (``make sample-counter-proofs``), and two caught ones.
 
+In release 1.4, run 051 made a second attempt at the direct proof of PR-4, of
+another kind. A lemma that the two releases' sample registers are equal after
+any load taken out of reset, and that release 1.2's is zero above a frontier
+set by its shift count, is proved by k-induction on the correlators (``make
+lane-release-invariant``, about 10 s at LAGS 24 and 14, and the changed
+release 1.1 fails). The miter of the two whole lanes at RTL that assumes it
+stays undecided after 1,500 s (``make lane-release-assumed``), so the direct
+proof remains a listed miss, with both attempts recorded.
+
 
 The 1.4 GHz grade
 -----------------

@@ -93,8 +93,10 @@ SG-03 and G-01 to G-12). What stays open or was not run:
 - Power and IR drop over the workload's accumulation part were measured at the 1.2 GHz grade
   only (run 046: 106.5 mW, drop 0.96% at the top); the 1.4 GHz grade's are estimates (about
   124 mW and 1.1%). Electromigration is not judged: the kit has no current-density rule.
-- The gated lane is not proved equal to release 1.1's lane from reset: `make lane-release-proof`
-  ends undecided and fails, a listed miss. The changed part, the correlator, is proved equal at
+- The gated lane is not proved equal to release 1.1's lane from reset. Run 047's equivalence run
+  and run 051's whole-lane miter, which assumes a separately proved lemma on the sample registers
+  (`make lane-release-invariant` passes), both end undecided, so `make lane-release-proof` and
+  `make lane-release-assumed` fail as listed misses. The changed part, the correlator, is proved equal at
   LAGS 24, 22, 18 and 14, and the sample counter's surviving mutants are proved equivalent
   (run 047, review rows PR-4 and PR-5).
 
