@@ -85,7 +85,8 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [lsearch -exact $changed [$net getName]] >= 0} {
+        if {$net ne "NULL" && ![string match spare_*_tie_lo [$net getName]] &&
+            [lsearch -exact $changed [$net getName]] >= 0} {
             lappend spares_used [list $name [[$inst getMaster] getName] [$inst getLocation]]
             break
         }

@@ -92,6 +92,19 @@ def components(lines):
     return cells
 
 
+def groups(lines):
+    """Members of each group, whose order a DEF reader need not keep."""
+    tokens = " ".join(section(lines, "GROUPS")[1:-1]).split(";")
+    result = {}
+    for statement in tokens:
+        words = statement.split()
+        if words:
+            if words[0] != "-" or len(words) < 2:
+                raise DefError(f"unparsed group: {statement.strip()[:80]}")
+            result[words[1]] = sorted(words[2:])
+    return result
+
+
 def read_changed(path):
     with open(path) as handle:
         names = [match.group(1) for match in (re.match(r"^  net (\S+)$", line) for line in handle) if match]
@@ -139,8 +152,9 @@ def compare(arguments):
     for name in ("DIEAREA", "ROW", "TRACKS"):
         same_sections[name] = [line for line in base_lines if line.startswith(name + " ")] == \
             [line for line in eco_lines if line.startswith(name + " ")]
-    for name in ("VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "BLOCKAGES", "SPECIALNETS", "GROUPS"):
+    for name in ("VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "BLOCKAGES", "SPECIALNETS"):
         same_sections[name] = section(base_lines, name) == section(eco_lines, name)
+    same_sections["GROUPS"] = groups(base_lines) == groups(eco_lines)
 
     changed = []
     rerouted = []

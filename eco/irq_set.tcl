@@ -1,0 +1,254 @@
+# IRQ_SET (0x030) and metal revision 1, made of the base's spare gates
+#
+# A write to IRQ_SET in the setup phase, with pstrb[0] set and the APB block out of reset,
+# sets each IRQ_STATUS bit written with 1; an access to IRQ_SET no longer ends with pslverr.
+# The read data stay 0 there, because the base's read path already gives 0 for a refused
+# word. The gates come from the spare clusters nearest the APB block's flops, each with its
+# tied inputs taken off the cluster's tie net. Sourced by the connection stage, which has
+# $block and checks that no cell was added, removed, moved or resized.
+
+# Nets of the base
+proc apb_flop {name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        # Database names keep the netlist's escapes before brackets
+        set plain [string map {\\ {}} [$inst getName]]
+        if {[string first "u_apb.$name\$" $plain] == 0 && [[$inst getMaster] isSequential]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "[llength $found] flops match u_apb.$name"
+    }
+    return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        fail "[$inst getName]/$pin is open"
+    }
+    return $net
+}
+
+# An input reaches the logic through its port buffer where it has one.
+proc input_net {port_name} {
+    set port [$::block findBTerm $port_name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no net at port $port_name"
+    }
+    set net [$port getNet]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [$master getName]] && [llength [$net getITerms]] == 1} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# The reset term is the APB block's synchronized presetn at its true polarity, taken from
+# the buffers and inverters after the synchronizer's last stage, at the net that the
+# pslverr flop's data gate reads.
+proc reset_term {} {
+    set stage [$::block findInst {u_crg.u_preset_sync.u_sync.stage2$_DFF_P_}]
+    if {$stage eq "NULL"} {
+        foreach inst [$::block getInsts] {
+            if {[string match {u_crg.u_preset_sync.u_sync.stage2*} [$inst getName]]} {
+                set stage $inst
+            }
+        }
+    }
+    if {$stage eq "NULL"} {
+        fail "no last stage of the APB reset synchronizer"
+    }
+    set true_nets {}
+    set front [list [list [pin_net $stage QN] 1]]
+    while {[llength $front]} {
+        lassign [lindex $front 0] net inverted
+        set front [lrange $front 1 end]
+        if {!$inverted} {
+            lappend true_nets $net
+        }
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+                set out [[[$iterm getInst] findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend front [list $out [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+                }
+            }
+        }
+    }
+    set data_gate [[pin_net [apb_flop pslverr] D] getFirstOutput]
+    foreach iterm [[$data_gate getInst] getITerms] {
+        if {[$iterm isInputSignal] && [lsearch $true_nets [$iterm getNet]] >= 0} {
+            return [$iterm getNet]
+        }
+    }
+    fail "the pslverr flop's data gate reads no true-polarity APB reset net"
+}
+
+set irq_status [apb_flop irq_status]
+set discard_status [apb_flop discard_status]
+set pslverr [apb_flop pslverr]
+set old_irq_status [pin_net $irq_status D]
+set old_discard_status [pin_net $discard_status D]
+set old_pslverr [pin_net $pslverr D]
+set state0_n [pin_net [apb_flop {state[0]}] QN]
+set state1_n [pin_net [apb_flop {state[1]}] QN]
+set pready_n [pin_net [apb_flop pready] QN]
+set reset_ok [reset_term]
+foreach port {psel pwrite pstrb[0] pwdata[0] pwdata[1]} {
+    set input($port) [input_net $port]
+}
+foreach bit {2 3 4 5 6 7 8 9 10 11} {
+    set paddr($bit) [input_net "paddr\[$bit\]"]
+}
+puts "eco: base nets: irq_status D [$old_irq_status getName], discard_status D [$old_discard_status getName],\
+    pslverr D [$old_pslverr getName], state QN [$state0_n getName] [$state1_n getName], pready QN [$pready_n getName],\
+    reset [$reset_ok getName], psel [$input(psel) getName], paddr\[2\] [$paddr(2) getName]"
+
+# Spare clusters, nearest the APB block's flops first
+set apb_x 0
+set apb_y 0
+set apb_flops 0
+foreach inst [$block getInsts] {
+    if {[string match u_apb.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lassign [$inst getLocation] x y
+        incr apb_x $x
+        incr apb_y $y
+        incr apb_flops
+    }
+}
+set apb_x [expr {$apb_x / $apb_flops}]
+set apb_y [expr {$apb_y / $apb_flops}]
+
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_tie$} [$inst getName] -> cluster]} {
+        lassign [$inst getLocation] x y
+        lappend clusters [list [expr {abs($x - $apb_x) + abs($y - $apb_y)}] $cluster]
+    }
+}
+set clusters [lmap item [lsort -integer -index 0 $clusters] {lindex $item 1}]
+if {![llength $clusters]} {
+    fail "the base has no spare clusters"
+}
+
+# A spare is free while its inputs are on its cluster's tie net and its output drives nothing.
+proc spare_free {inst tie} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Each function lists the spares that can serve it, with the pins its inputs go to. An
+# OAI21 with both A inputs joined is a NAND2, an AOI21 so joined a NOR2.
+set spare_uses {
+    NAND2 {nand2 {{A} {B}} oai21 {{A1 A2} {B}}}
+    NOR2  {nor2 {{A} {B}} aoi21 {{A1 A2} {B}}}
+    INV   {inv {{A}} nand2 {{A B}} nor2 {{A B}}}
+    AOI21 {aoi21 {{A1} {A2} {B}}}
+}
+
+proc gate {function name args} {
+    foreach cluster $::clusters {
+        set tie [$::block findNet ${cluster}_tie_lo]
+        foreach {kind pins} [dict get $::spare_uses $function] {
+            set inst [$::block findInst ${cluster}_$kind]
+            if {$inst eq "NULL" || $tie eq "NULL" || ![spare_free $inst $tie]} {
+                continue
+            }
+            if {[llength $pins] != [llength $args]} {
+                fail "$function $name takes [llength $pins] inputs, not [llength $args]"
+            }
+            foreach group $pins net $args {
+                foreach pin $group {
+                    set iterm [$inst findITerm $pin]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            set output [odb::dbNet_create $::block eco_$name]
+            [$inst findITerm Y] connect $output
+            puts [format "eco: %-16s %-5s on %s" $name $function [$inst getName]]
+            return $output
+        }
+    }
+    fail "no free spare left for $function $name"
+}
+
+# Decode of an access to word 0x00C in the setup phase, in IDLE
+set upper_11 [gate NOR2 upper_11 $paddr(11) $paddr(10)]
+set upper_9 [gate NOR2 upper_9 $paddr(9) $paddr(8)]
+set upper_7 [gate NOR2 upper_7 $paddr(7) $paddr(6)]
+set upper_5 [gate NOR2 upper_5 $paddr(5) $paddr(4)]
+set upper_high_n [gate NAND2 upper_high_n $upper_11 $upper_9]
+set upper_low_n [gate NAND2 upper_low_n $upper_7 $upper_5]
+set word_low_n [gate NAND2 word_low_n $paddr(3) $paddr(2)]
+set idle_n [gate NAND2 idle_n $state0_n $state1_n]
+set start_n [gate NAND2 start_n $input(psel) $pready_n]
+set upper_zero [gate NOR2 upper_zero $upper_high_n $upper_low_n]
+set word_idle [gate NOR2 word_idle $word_low_n $idle_n]
+set access_n [gate NAND2 access_n $upper_zero $word_idle]
+set irq_set_access [gate NOR2 irq_set_access $access_n $start_n]
+
+# Set of the status bits on a write with pstrb[0], out of reset
+set access_reset_n [gate NAND2 access_reset_n $irq_set_access $reset_ok]
+set write_n [gate NAND2 write_n $input(pwrite) $input(pstrb\[0\])]
+set irq_set [gate NOR2 irq_set $access_reset_n $write_n]
+set irq_status_n [gate AOI21 irq_status_n $input(pwdata\[0\]) $irq_set $old_irq_status]
+set irq_status_d [gate INV irq_status_d $irq_status_n]
+set discard_status_n [gate AOI21 discard_status_n $input(pwdata\[1\]) $irq_set $old_discard_status]
+set discard_status_d [gate INV discard_status_d $discard_status_n]
+
+# No error on an access to IRQ_SET
+set pslverr_old_n [gate INV pslverr_old_n $old_pslverr]
+set pslverr_d [gate NOR2 pslverr_d $pslverr_old_n $irq_set_access]
+
+foreach {flop net} [list $irq_status $irq_status_d $discard_status $discard_status_d $pslverr $pslverr_d] {
+    set iterm [$flop findITerm D]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Metal revision 1: REVISION bit 0 reads its tie-high cell
+proc tie_output {name} {
+    set inst [$::block findInst u_apb.u_revision.$name]
+    if {$inst eq "NULL"} {
+        fail "no revision tie cell u_apb.u_revision.$name"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    fail "u_apb.u_revision.$name has no output"
+}
+set low [tie_output u_low_0]
+set high [tie_output u_high_0]
+if {[$low getNet] eq "NULL"} {
+    fail "REVISION bit 0 is not read from u_low_0"
+}
+if {[$high getNet] eq "NULL"} {
+    $high connect [odb::dbNet_create $block eco_revision_high_0]
+}
+set moved 0
+foreach iterm [[$low getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect [$high getNet]
+        incr moved
+    }
+}
+if {!$moved} {
+    fail "u_low_0 drives no load"
+}
+puts "eco: REVISION bit 0 moved to u_high_0 ($moved loads)"
