@@ -145,6 +145,8 @@ $(BUILD_ROOT)/lags/%/synth.done: $(STAMPS)/lags-%.sha256
 
 # Layout
 include flow/layout.mk
+# Metal-only ECO of each grade's routed base
+include flow/eco.mk
 
 # Simulation
 # make sim-marne_lane TEST=sweep SEED=3 runs one test; make sim runs every test of both benches.
