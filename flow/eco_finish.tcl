@@ -14,6 +14,12 @@ set_wire_rc -clock -layer M5
 # Routing check of the whole layout
 # The held session's own report covers the changed nets; this one covers every wire as spliced.
 detailed_route -check_only -output_drc $build/eco_drc.rpt -verbose 1
+set file [open $build/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$violations} {
+    fail "$violations routing violations in the spliced layout, see eco_drc.rpt"
+}
 
 # Fill
 # The base is filled already and no cell moves, so the step must place nothing.

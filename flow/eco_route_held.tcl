@@ -34,8 +34,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
         continue
     }
+    # A net without wires is made special too, so that the routers take up only the changed nets
     set wire [$net getWire]
     if {$wire eq "NULL"} {
+        $net setSpecial
         continue
     }
     set special [odb::dbSWire_create $net ROUTED]
@@ -79,6 +81,16 @@ puts "eco: global route in [format %.1f [expr {([clock milliseconds] - $start) /
 set start [clock milliseconds]
 detailed_route -no_timing -output_drc $build/eco_route_drc.rpt -verbose 1
 puts "eco: detailed route in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
+
+proc violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+if {[violations $build/eco_route_drc.rpt]} {
+    fail "[violations $build/eco_route_drc.rpt] routing violations left, see eco_route_drc.rpt"
+}
 
 set open {}
 foreach name [dict keys $changed] {
