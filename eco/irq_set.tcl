@@ -86,7 +86,20 @@ proc reset_term {} {
             return [$iterm getNet]
         }
     }
-    fail "the pslverr flop's data gate reads no true-polarity APB reset net"
+    # Else the true-polarity net whose driver sits nearest the pslverr flop
+    lassign [[apb_flop pslverr] getLocation] x y
+    set best {}
+    foreach net $true_nets {
+        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {![llength $best]} {
+        fail "no true-polarity net after the APB reset synchronizer"
+    }
+    return [lindex $best 1]
 }
 
 set irq_status [apb_flop irq_status]

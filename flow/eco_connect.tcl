@@ -12,6 +12,8 @@ set_wire_rc -clock -layer M5
 # Timing of the base on its own extraction
 read_spef $::env(START_SPEF)
 report_corner_slack eco_base_timing.rpt
+source [file join $flow_dir eco_lags.tcl]
+report_lane_lags eco_base_lags.rpt
 
 # Cells and connections of the base
 proc net_pins {net} {

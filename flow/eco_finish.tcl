@@ -68,6 +68,8 @@ if {[catch {exec $openroad -no_splash -no_init -exit $build/final_extraction.tcl
 }
 read_spef $build/final.spef
 report_corner_slack eco_timing.rpt
+source [file join $flow_dir eco_lags.tcl]
+report_lane_lags eco_lags.rpt
 report_clock_tree eco_clocks.rpt $balanced_clocks
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner FF > $build/eco_hold_paths.rpt
@@ -99,6 +101,34 @@ dict for {key values} $before {
         $base_tns $eco_tns]
 }
 close $report
+
+# Lane lags before and after
+proc read_lags {name} {
+    set file [open $::build/$name]
+    set rows [dict create]
+    foreach line [lrange [split [read $file] "\n"] 1 end] {
+        if {[llength $line] == 6} {
+            dict set rows [lrange $line 0 1] [lrange $line 2 5]
+        }
+    }
+    close $file
+    return $rows
+}
+set before [read_lags eco_base_lags.rpt]
+set after [read_lags eco_lags.rpt]
+set report [open $build/eco_lags_change.rpt w]
+puts $report [format "%-8s %-8s %17s %17s %9s %17s" lane scene base_ps eco_ps move_ps limits_ps]
+set worst 0.0
+dict for {key values} $before {
+    lassign $values base_low base_high limit_low limit_high
+    lassign [dict get $after $key] eco_low eco_high
+    set move [expr {max(abs($eco_low - $base_low), abs($eco_high - $base_high))}]
+    set worst [expr {max($worst, $move)}]
+    puts $report [format "%-8s %-8s %8.1f %8.1f %8.1f %8.1f %9.1f %8s %8s" {*}$key $base_low $base_high $eco_low $eco_high \
+        $move $limit_low $limit_high]
+}
+close $report
+puts "eco: lane lags moved by [format %.1f $worst] ps at most"
 
 # Wiring against the base
 if {[catch {exec $::env(PYTHON) $flow_dir/eco_wires.py compare --base $::env(START_DEF) --eco $build/final.def \
