@@ -90,3 +90,10 @@ eco-sources: $(ECO_SOURCE)/applied
 eco-layout: $(BUILD_ROOT)/marne_eco/final.gds $(BUILD_ROOT)/marne_eco/synth.v
 eco-layout-g1400: $(BUILD_ROOT)/marne_g1400_eco/final.gds $(BUILD_ROOT)/marne_g1400_eco/synth.v
 eco: eco-layout eco-layout-g1400
+
+# The wiring comparison must fail on an ECO whose unchanged net took another track
+.PHONY: eco-wires-bad
+eco-wires-bad:
+	mkdir -p $(BUILD_ROOT)/checks/eco_wires_bad
+	$(call must_fail,$(PYTHON) flow/eco_wires.py compare --base tests/cases/eco_wires_bad/base.def \
+	    --eco tests/cases/eco_wires_bad/eco.def --report $(BUILD_ROOT)/checks/eco_wires_bad/eco_wires.rpt,$(BUILD_ROOT)/checks/eco_wires_bad/check.log,1 unchanged nets rerouted)

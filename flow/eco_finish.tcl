@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 
 # Routing check of the whole layout
 # The held session's own report covers the changed nets; this one covers every wire as spliced.
-detailed_route -check_only -output_drc $build/eco_drc.rpt -verbose 1
+drt::check_drc -output_file $build/eco_drc.rpt
 set file [open $build/eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file

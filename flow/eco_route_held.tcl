@@ -75,11 +75,12 @@ foreach name [dict keys $changed] {
 }
 
 # Routes of the changed nets
+# The session reads no constraints, so both routers route by length alone.
 set start [clock milliseconds]
 global_route -critical_nets_percentage 0 -congestion_report_file $build/eco_congestion.rpt -verbose
 puts "eco: global route in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
 set start [clock milliseconds]
-detailed_route -no_timing -output_drc $build/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/eco_route_drc.rpt -verbose 1
 puts "eco: detailed route in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
 
 proc violations {report} {

@@ -194,7 +194,7 @@ def compare(arguments):
           f"nets rerouted, cells {len(added)} added, {len(removed)} removed, {len(moved)} moved, "
           f"{len(resized)} resized")
     if faults:
-        print(f"ECO WIRES FAIL: see {arguments.report}")
+        print(f"CHECK FAIL: eco wires, see {arguments.report}")
         return 1
     return 0
 
@@ -215,7 +215,7 @@ def main():
     try:
         return splice(arguments) if arguments.command == "splice" else compare(arguments)
     except DefError as error:
-        print(f"ECO WIRES FAIL: {error}")
+        print(f"CHECK FAIL: eco wires: {error}")
         return 1
 
 
