@@ -171,6 +171,28 @@ set spare_uses {
     AOI21 {aoi21 {{A1} {A2} {B}}}
 }
 
+# Spare gates and the revision cells are dont_touch, which bars any change of their pins, so
+# each pin is moved with the flag lifted and the flag set again after.
+proc rewire {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach other [list [$iterm getNet] $net] {
+        if {$other ne "NULL" && [$other isDoNotTouch]} {
+            lappend held_nets $other
+            $other setDoNotTouch 0
+        }
+    }
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+    if {[info exists held_nets]} {
+        foreach other $held_nets {
+            $other setDoNotTouch 1
+        }
+    }
+}
+
 proc gate {function name args} {
     foreach cluster $::clusters {
         set tie [$::block findNet ${cluster}_tie_lo]
@@ -184,13 +206,11 @@ proc gate {function name args} {
             }
             foreach group $pins net $args {
                 foreach pin $group {
-                    set iterm [$inst findITerm $pin]
-                    $iterm disconnect
-                    $iterm connect $net
+                    rewire [$inst findITerm $pin] $net
                 }
             }
             set output [odb::dbNet_create $::block eco_$name]
-            [$inst findITerm Y] connect $output
+            rewire [$inst findITerm Y] $output
             puts [format "eco: %-16s %-5s on %s" $name $function [$inst getName]]
             return $output
         }
@@ -227,9 +247,7 @@ set pslverr_old_n [gate INV pslverr_old_n $old_pslverr]
 set pslverr_d [gate NOR2 pslverr_d $pslverr_old_n $irq_set_access]
 
 foreach {flop net} [list $irq_status $irq_status_d $discard_status $discard_status_d $pslverr $pslverr_d] {
-    set iterm [$flop findITerm D]
-    $iterm disconnect
-    $iterm connect $net
+    rewire [$flop findITerm D] $net
 }
 
 # Metal revision 1: REVISION bit 0 reads its tie-high cell
@@ -251,13 +269,12 @@ if {[$low getNet] eq "NULL"} {
     fail "REVISION bit 0 is not read from u_low_0"
 }
 if {[$high getNet] eq "NULL"} {
-    $high connect [odb::dbNet_create $block eco_revision_high_0]
+    rewire $high [odb::dbNet_create $block eco_revision_high_0]
 }
 set moved 0
 foreach iterm [[$low getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect [$high getNet]
+        rewire $iterm [$high getNet]
         incr moved
     }
 }
