@@ -237,7 +237,7 @@ $(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
 CI_GROUP_1 := ci-lock ci-function-marne_lane
 CI_GROUP_2 := ci-function-marne ci-discard-tests
 CI_GROUP_3 := ci-layout ci-layout-check-bad ci-early-marne_lane ci-early-marne ci-checks ci-checks-bad \
-    ci-early-marne_lane_g1400 ci-early-marne_g1400
+    ci-early-marne_lane_g1400 ci-early-marne_g1400 ci-eco-bench
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2) $(CI_GROUP_3)
 CI_LOG := $(BUILD_ROOT)/ci
 
@@ -270,6 +270,11 @@ ci-function-%:
 
 # The discard runs at every seed
 ci-discard-tests: discard-tests-rtl
+
+# The ECO's bench on the patched copies: its runs at every seed, and the design check and the
+# bench of its sign-off configuration
+ci-eco-bench: eco-bench
+	signoff run signoff/marne_eco.toml --only design,bench -j $(THREADS) --out $(BUILD_ROOT)/signoff/ci-marne_eco
 
 ci-layout: $(BUILD_ROOT)/marne_lane/placed.def equivalence layout-check
 
@@ -307,18 +312,20 @@ ci-early-marne_g1400: $(BUILD_ROOT)/marne_g1400/synth.v
 SIGNOFF_FLAGS :=
 SIGNOFF_JOBS = $(THREADS)
 CHECK_JOBS := 3
-SIGNOFF_CONFIGS := $(BUILDS)
-signoff: synth layout
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff GRADE=$(grade);)
+# The lanes, the bases and the ECOs, in that order, since each level's sign-off reads the one
+# below it, and every own check on the base and the ECO of each grade.
+SIGNOFF_CONFIGS := $(BUILDS) $(ECO_BUILDS)
+signoff: synth layout eco
+	$(foreach grade,$(GRADES),$(foreach top,$(TOP_LAYOUTS),$(MAKE) --no-print-directory handoff GRADE=$(grade) TOP_LAYOUT=$(top);))
 	status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(config)) || status=1;) \
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) GRADE=$(grade) \
-	    checks checks-bad check-abstract check-abstract-bad || status=1;) \
-	$(MAKE) --no-print-directory -k discard-tests discard-mutants || status=1; \
+	$(foreach grade,$(GRADES),$(foreach top,$(TOP_LAYOUTS),$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) GRADE=$(grade) \
+	    TOP_LAYOUT=$(top) checks checks-bad check-abstract check-abstract-bad || status=1;)) \
+	$(MAKE) --no-print-directory -k discard-tests discard-mutants eco-bench eco-bench-mutants || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,$(BUILDS) lags sim stamps)
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(BUILDS) $(ECO_BUILDS) eco lags sim stamps)
 
 # Proofs that the mutants which survive the benches change no output (about 9 minutes)
 mutant-proofs:
@@ -366,3 +373,5 @@ include checks/abstract.mk
 
 # Discard interrupt runs and mutants
 include tests/discard/discard.mk
+# Bench and mutants of the metal-only ECO on the patched copies
+include tests/eco/eco_bench.mk

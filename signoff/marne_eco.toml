@@ -110,14 +110,15 @@ scheme = "qualified"
 from = ["u_regfile.response_rdata", "u_regfile.response_error"]
 reason = "the answer is held in core registers from the acknowledge toggle until the next request; the APB side reads it only on the synchronized acknowledge"
 
-# Directed runs of the discard interrupt, in the patched bench
-# The bench's own list holds twelve runs, as many as a bench may hold, so these five run here.
+# Directed runs of the discard interrupt and of IRQ_SET, in the patched bench
+# The bench's own list holds twelve runs, as many as a bench may hold, so these eight run here.
 [[extra_bench]]
 top = "marne_tb"
 files = ["build/eco/tb/model/marne_model_pkg.sv", "build/eco/tb/model/marne_top_model_pkg.sv", "build/eco/tb/marne_tb_pkg.sv", "build/eco/tb/marne_tb.sv"]
 inc = ["build/eco/tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=discard_irq", "+test=discard_clear", "+test=discard_rate", "+test=discard_reset", "+test=discard_scan"]
+plusargs = ["+test=discard_irq", "+test=discard_clear", "+test=discard_rate", "+test=discard_reset", "+test=discard_scan",
+    "+test=irq_set", "+test=irq_set_done", "+test=irq_set_reset"]
 
 # The routed base is the start: a metal-only change keeps every cell, fill included, in its
 # place, and the pins, outline and clock tree

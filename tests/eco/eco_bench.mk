@@ -1,11 +1,10 @@
 # Bench of the metal-only ECO on patched copies of rtl/ and tb/
 #
-# eco/rtl.patch and eco/tb.patch are applied to copies under build/eco, so the base sources stay
-# as they are. The new runs go at three seeds, the base runs that read the pclk registers at one,
-# and the mutants of the new logic at every seed of the new runs.
+# The patched copies under build/eco come from flow/eco.mk. The new runs go at three seeds, the
+# base runs that read the pclk registers at one, and the mutants of the new logic at every seed
+# of the new runs.
 
-ECO_BENCH_SOURCE := $(BUILD_ROOT)/eco
-ECO_BENCH_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_BENCH_SOURCE = $(ECO_SOURCE)
 ECO_BENCH_TESTS := irq_set irq_set_done irq_set_reset
 ECO_BENCH_SEEDS := 1 11 22
 ECO_BENCH_BASE_TESTS := apb reset_apb reset_both discard_clear
@@ -13,19 +12,6 @@ ECO_BENCH_BUILD := $(BUILD_ROOT)/eco_bench
 ECO_BENCH_RTL = $(patsubst rtl/%,$(ECO_BENCH_SOURCE)/rtl/%,$(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)))
 ECO_BENCH_FILES = $(MEMORY_MODELS) \
     $(patsubst tb/%,$(ECO_BENCH_SOURCE)/tb/%,$(MODEL_PACKAGES) tb/marne_tb_pkg.sv tb/marne_tb.sv)
-
-# Patched copies
-# A hunk that needs fuzz or fails stops the build, since the patches must fit the base exactly.
-$(eval $(call content_stamp,eco-bench-sources,$(sort $(wildcard rtl/*/*.v tb/*.sv tb/model/*.sv)) $(ECO_BENCH_PATCHES),))
-
-$(ECO_BENCH_SOURCE)/applied: $(STAMPS)/eco-bench-sources.sha256
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl tb $(@D)/
-	patch -p1 -d $(@D) --forward --no-backup-if-mismatch < eco/rtl.patch > $(@D)/patch.log
-	patch -p1 -d $(@D) --forward --no-backup-if-mismatch < eco/tb.patch >> $(@D)/patch.log
-	! grep -n -i -e 'fail' -e 'reject' -e 'fuzz' $(@D)/patch.log
-	touch $@
 
 # $(call eco_bench_run,TEST,SEED)
 define eco_bench_run
@@ -36,9 +22,7 @@ define eco_bench_run
 	else echo "eco $(1) seed $(2): FAIL ($$log)"; exit 1; fi
 endef
 
-.PHONY: eco-bench-sources eco-bench eco-bench-mutants
-eco-bench-sources: $(ECO_BENCH_SOURCE)/applied
-
+.PHONY: eco-bench eco-bench-mutants
 eco-bench: $(ECO_BENCH_SOURCE)/applied
 	mkdir -p $(ECO_BENCH_BUILD)
 	status=0; \
