@@ -768,6 +768,7 @@ module marne_tb;
                 if (readout_aborted && axis_tvalid === 1'b0)
                     readout_aborted = 1'b0;
                 if (axis_tvalid === 1'b1 && !readout_active && !readout_aborted) begin
+                    $display("ACCUMULATION END %0.3f ns: readout of the bank starts", $realtime);
                     readout_active = 1'b1;
                     readout_beat = 0;
                     readout_mismatches = 0;
@@ -1070,6 +1071,8 @@ module marne_tb;
             tuner.tune(beat, cfg, i % 4 >= 2, rng_test);
             cfg.wanted = OUTCOME_ACCEPT;
             trigger_at(beat, cfg);
+            if (i == 0)
+                $display("ACCUMULATION START %0.3f ns: first trigger of the bank at beat %0d", $realtime, beat);
             last_beat = beat;
             beat += 256 + (((i + 1) % step_every == 0) ? spacing_step : 0);
         end
