@@ -286,7 +286,7 @@ ci-checks: $(BUILD_ROOT)/marne_lane/placed.def
 
 ci-checks-bad:
 	$(MAKE) --no-print-directory check-four-state-bad check-latency-bad check-scan-shift-bad check-scan-spares-bad check-cell-mix-bad \
-	    check-cell-classes-bad check-power-groups-bad check-abstract-bad
+	    check-cell-classes-bad check-power-groups-bad check-abstract-bad check-accumulation-window-bad
 
 # Constraints and taps of each level before routing
 ci-early-marne_lane: $(BUILD_ROOT)/marne_lane/placed.def
@@ -362,7 +362,7 @@ include checks/checks.mk
 include checks/measure.mk
 # The flow's parasitics against the sign-off's
 include checks/extraction.mk
-# Power and IR drop over the workload's first accumulation (1.2 GHz grade)
+# Power and IR drop over the workload's first accumulation at each grade
 include checks/power_window.mk
 # The gated lane against release 1.1's lane, and the sample counter's mutants
 include tests/lane_release/lane_release.mk

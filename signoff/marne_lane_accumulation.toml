@@ -1,5 +1,5 @@
 # Lane power and IR drop over the top workload's first accumulation, measured where the lane stands
-include = "signoff/marne_lane.limits.toml"
+include = ["signoff/marne_lane.limits.toml", "signoff/marne_accumulation_window.toml"]
 design = "designs/marne_lane_accumulation.json"
 related_clocks = [["clk_s", "clk_h"]]
 
@@ -39,9 +39,7 @@ model = ["sim/fakeram7_128x64.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
-# The same window as signoff/marne_accumulation.toml. Every lane runs as the routed netlist, and
-# the power is that of lane 0.
+# The top's window (make accumulation-window). Every lane runs as the routed netlist, and the
+# power is that of lane 0.
 [power]
 corner = "$corner"
-from_ns = 8062.0
-to_ns = 11502.0
