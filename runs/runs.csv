@@ -53,5 +53,7 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 046,2026-12-25,marne,sign-off (power and ir only),,,,,,4758.9,"make power-window on release 1.2's layouts (1.2 GHz grade): accumulation part 106.50 mW (whole run 88.74), top drop 0.957%, lane 3.70 mW and 0.184%; leakage at SS 0.080 mW a lane; lanes' load step about 17 mA"
 047,2026-12-25,marne_lane,proof,,,,,,2849.8,"make lane-release-proof undecided after 1,314 s (listed miss); make lane-release-correlator PASS at LAGS 24/22/18/14, bad case fails; sign-off mutants at seeds 1-3 pass bars; three counter survivors and five load-value changes proved equivalent"
 048,2026-12-25,marne_g1400,sign-off,54.7,0.0,2.5,0,0,4720.3,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a clean clone of 1cdd6ba: exit 0 in 9,176 s; SIGNOFF PASS for marne_lane (28), marne (31), marne_lane_g1400 (28), marne_g1400 (31), record among them; own checks and failing cases of both grades pass; all four layouts byte-identical with the recorded builds"
+049,2026-12-25,marne_g1400,sign-off (power and ir only),,,,,,4720.3,"power and ir over the printed window of bank 0 (8050.35 to 11019.52 ns) on release 1.3's layouts: top 123.81 mW, drop 1.102%; lane 4.349 mW, 0.248%; the estimate was about 124 mW and 1.1%"
+049,2026-12-25,marne,sign-off (power and ir only),,,,,,4758.9,"power and ir over the printed window of bank 0 (8062.61 to 11526.64 ns) on release 1.3's layouts: top 106.36 mW (run 046 106.50), drop 0.956%; lane 3.695 mW, 0.184%"
 050,2026-12-25,marne,timing (SS setup only),,,,,,4758.9,"G-03 on release 1.2's top: clk_h to clk_q +197.3 ps at sign-off, +103.3 flat; the flat timer's term for inputs that switch together adds 94.8 ps on six full adders (+198.9 with it off); same Liberty, loads and arcs; 1.4 GHz layouts +159.3 flat, +208.5 with it off, +207.4 sign-off"
 051,2026-12-25,marne_lane,proof,,,,,,,"make lane-release-invariant PASS (sample lemma by k-induction, LAGS 24 and 14, about 10 s each; changed release 1.1 fails at step 3); whole-lane RTL miter with the lemma assumed (make lane-release-assumed) undecided: TIMEOUT at induction depths 3 (1,500 s), 1 and 2 (900 s) and abc pdr (840 s); PR-4 stays a listed miss"
