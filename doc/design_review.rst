@@ -623,10 +623,11 @@ layouts, synthesized at 1.4 GHz (runs 044 and 045), showed.
        window was in 1.2 GHz nanoseconds.
      - low
      - The lanes' power is given explicitly (3.70 mW, held to the lane's
-       window run within 1%). The window is a pair of constants from a probe
-       run of the 1.2 GHz workload, so only that grade was measured.
-     - run 046 (``make power-window``); the 1.4 GHz grade's window is not
-       run
+       window run within 1%). In release 1.4 the window at each grade comes
+       from the lines that the workload prints at the first trigger of the
+       bank and at the start of its readout (``make accumulation-window``),
+       and both grades are measured.
+     - run 046; run 049 (``make power-window`` at both grades)
    * - G-09
      - The abstract is the same for both grades, but the digitizer reference
        register's clock arrival is not: one re-layout moved it by 9.2 ps at

@@ -372,8 +372,9 @@ typical-only models and are estimates, as are the SRAM timing arcs in the
 Liberty views.
 
 The workload's mean is not its peak. While acquisitions are accumulated the
-1.2 GHz block draws 106.5 mW (run 046), the top's drop is then 0.96%, and
-the 1.4 GHz block is estimated at about 124 mW. All eight lanes load their
+1.2 GHz block draws 106.4 mW and the top's drop is then 0.96%, and the
+1.4 GHz block draws 123.8 mW with a drop of 1.10% (run 049, over the window
+that the workload's own lines mark at each grade). All eight lanes load their
 sample registers in the same clk_h cycle, since the trigger falls in the same
 beat on every band, so the block's supply current steps up by about 17 mA in
 that cycle and stays about 30 mA above idle for the next 63 ns (1.2 GHz

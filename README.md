@@ -90,9 +90,10 @@ SG-03 and G-01 to G-12). What stays open or was not run:
   pulse width (G-07).
 - The digitizer reference differs between the grades by about 20 ps, so the front ends' clocks
   are balanced again when a chip changes grade (G-09, `doc/integration.rst`).
-- Power and IR drop over the workload's accumulation part were measured at the 1.2 GHz grade
-  only (run 046: 106.5 mW, drop 0.96% at the top); the 1.4 GHz grade's are estimates (about
-  124 mW and 1.1%). Electromigration is not judged: the kit has no current-density rule.
+- Power and IR drop over the workload's accumulation part are measured at both grades (run 049),
+  over the window that the workload's own lines give: 106.4 mW and 0.96% at 1.2 GHz, and
+  123.8 mW and 1.10% at 1.4 GHz, under the 2% share of the top. Electromigration is not judged,
+  because the kit has no current-density rule.
 - The gated lane is not proved equal to release 1.1's lane from reset. Run 047's equivalence run
   and run 051's whole-lane miter, which assumes a separately proved lemma on the sample registers
   (`make lane-release-invariant` passes), both end undecided, so `make lane-release-proof` and
