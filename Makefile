@@ -351,7 +351,7 @@ endef
 
 .PHONY: readme-picture layout-picture
 readme-picture:
-	$(call layout_picture,$(BUILD_ROOT)/marne/final.def,doc/images/marne_layout.png,$(BUILD_ROOT)/marne_lane/marne_lane.lef)
+	$(call layout_picture,$(BUILD_ROOT)/marne_eco/final.def,doc/images/marne_layout.png,$(BUILD_ROOT)/marne_lane/marne_lane.lef)
 
 layout-picture: readme-picture
 	$(call layout_picture,$(BUILD_ROOT)/marne_lane/final.def,doc/images/marne_lane_layout.png,)

@@ -192,3 +192,15 @@ check-handoff-models-bad: $(HANDOFF_DIR)/marne_func_SS.lib $(HANDOFF_CHECK)/flat
 	tclsh $(HANDOFF_BAD_CASE) $(HANDOFF_DIR)/marne_func_SS.lib $(HANDOFF_CHECK)/bad_optimistic/marne_func_SS.lib \
 	    'pwdata[29]' -5 hold_rising
 	$(call must_fail,$(call handoff_view_ports,func,SS,$(HANDOFF_CHECK)/bad_optimistic/marne_func_SS.lib,$(HANDOFF_CHECK)/bad_optimistic),$(HANDOFF_CHECK)/bad_optimistic/check.log,pwdata\[29\] hold .* better)
+
+# Spare clusters
+# The table of the ECO top's clusters, with the cells that metal revision 1 took, goes into
+# the hand-off of its grade for later metal-only changes.
+SPARE_TABLE_DOC := $(HANDOFF_COMMITTED)/spare_clusters.rst
+SPARE_TABLE_TITLE := Spare clusters$(if $(GRADE_SUFFIX),$(comma) 1.4 GHz grade)
+SPARE_TABLE_SOURCE := the routed layout in the build folder
+
+.PHONY: spare-table-doc
+spare-table-doc:
+	$(PYTHON) flow/spare_table.py --def $(HANDOFF_TOP)/final.def --output $(SPARE_TABLE_DOC) \
+	    --title "$(SPARE_TABLE_TITLE)" --source "$(SPARE_TABLE_SOURCE)"

@@ -30,6 +30,8 @@ lefdef.produce_obstructions = False
 lefdef.produce_blockages = True
 lefdef.blockages_suffix = ".BLK"
 lefdef.produce_cell_outlines = False
+# Instance names, so that the spare clusters can be drawn apart
+lefdef.instance_property_name = 1
 
 layout = db.Layout()
 layout.read(os.path.abspath(def_file), options)
@@ -54,12 +56,14 @@ for path in cell_lef + macro_lef + block_lef:
 
 # Instance outlines by kind
 # Fillers and taps are left out, so the cells show where the logic sits.
-kinds = {"cells": db.Region(), "memories": db.Region(), "lanes": db.Region()}
+kinds = {"cells": db.Region(), "spares": db.Region(), "memories": db.Region(), "lanes": db.Region()}
 for instance in top.each_inst():
     master = instance.cell.name
     if master not in sizes or master.startswith(("FILLER", "TAPCELL", "DECAP")):
         continue
-    if classes.get(master) != "BLOCK":
+    if str(instance.property(1) or "").startswith("spare_"):
+        kind = "spares"
+    elif classes.get(master) != "BLOCK":
         kind = "cells"
     elif master in ("fakeram7_128x64", "fakeram_256x64"):
         kind = "memories"
@@ -77,12 +81,16 @@ with open(def_file) as handle:
             corners = [float(word) / def_units for word in words if word.lstrip("-").isdigit()]
             break
 die = db.DBox(corners[0], corners[1], corners[2], corners[3])
+
+# A spare cluster is one row high, so it is drawn grown by 1.5 um to show at page size.
+kinds["spares"] = kinds["spares"].sized(round(1.5 / layout.dbu))
 kinds["die"] = db.Region(die.to_itype(layout.dbu))
 
 # Styles
 # Each entry is a layer name, fill, frame and dither pattern (0 solid, 1 hollow,
 # 9 hatched). The first entry is drawn on top, so it goes in last.
 styles = [
+    ("spares", 0xe8501c, 0x000000, 0),
     ("M7.BLK", 0x7030a0, 0x7030a0, 9),
     ("M7.SPNET", 0xc0185a, 0xc0185a, 0),
     ("M6.SPNET", 0xd9a020, 0xd9a020, 0),
