@@ -158,3 +158,10 @@ set hold_margin 10
 # A margin of exactly 0 still pads the ends that meet hold narrowly (1,256 delay cells
 # in run 037, with no end failing), so it stands just under 0.
 set route_hold_margin -0.1
+# Detailed routing took up to 13 ps of hold from the digitizer ports into the lanes, and the
+# sign-off read those paths about 2 ps worse than the flow (-3.0 against -1.2 ps at FF). Global
+# routes read some long nets' slew far under the extraction, and 11 pins passed the 320 ps
+# limit by up to 37 ps. The routed and extracted top therefore gets a delay cell at each end
+# under 3 ps at FF, and a stronger driver or a buffer on each net with a pin over 300 ps at SS.
+set route_fix_hold_margin 3
+set route_fix_slew_limit 300

@@ -205,6 +205,322 @@ if {[info exists block_clock_lag_limits]} {
     }
 }
 
+# Last repairs on extracted wires
+# Detailed routing moved the hold of some digitizer port paths by about 13 ps, and global
+# routes read some long nets' slew far under their extraction, so a level may ask for an ECO
+# here. Nothing is written when nothing is found, which keeps such a layout unchanged.
+proc fix_hold_ends {margin} {
+    set ends {}
+    foreach scene $::stage_scenes {
+        if {![string match FF* $scene]} {
+            continue
+        }
+        foreach path [find_timing_paths -path_delay min -corner $scene -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+                dict set ends $pin $slack
+            }
+        }
+    }
+    return $ends
+}
+
+proc fix_slow_pins {limit} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "NULL" && $pin ne ""} {
+                set slew [get_property $pin slew_max]
+                if {$slew > $limit} {
+                    dict set pins [get_full_name $pin] [list [$net getName] $slew]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc fix_worst {delay} {
+    set worst {}
+    foreach scene $::stage_scenes {
+        set path [find_timing_paths -path_delay $delay -corner $scene -sort_by_slack -group_path_count 1 \
+            -endpoint_path_count 1]
+        lappend worst $scene [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "-"}]
+    }
+    return $worst
+}
+
+proc fix_untouchable {inst} {
+    return [expr {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]}]
+}
+
+if {[info exists route_fix_hold_margin] || [info exists route_fix_slew_limit]} {
+    set hold_ends [expr {[info exists route_fix_hold_margin] ? [fix_hold_ends $route_fix_hold_margin] : {}}]
+    set slow_pins [expr {[info exists route_fix_slew_limit] ? [fix_slow_pins $route_fix_slew_limit] : {}}]
+    set fix_lines [list "hold ends under [expr {[info exists route_fix_hold_margin] ? $route_fix_hold_margin : "-"}] ps at FF: [dict size $hold_ends]" \
+        "pins over [expr {[info exists route_fix_slew_limit] ? $route_fix_slew_limit : "-"}] ps at SS: [dict size $slow_pins]"]
+    puts "route fix: [join $fix_lines {, }]"
+}
+if {[info exists hold_ends] && ([dict size $hold_ends] || [dict size $slow_pins])} {
+    set setup_before [fix_worst max]
+    set hold_before [fix_worst min]
+    set changed {}
+    set skipped {}
+
+    # Delay cells at the hold ends
+    # The lanes' clock pins and the kept cells get none.
+    set clock_pins [expr {[info exists block_clock_pins] ? $block_clock_pins : {}}]
+    unset_dont_use $hold_buffer_cells
+    set index 0
+    dict for {name slack} $hold_ends {
+        set pin [sta::find_pin $name]
+        set iterm [$block findITerm $name]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$iterm eq "NULL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+            [fix_untouchable [$iterm getInst]] || [[$iterm getMTerm] getName] in $clock_pins} {
+            lappend skipped "hold $name [format %.1f $slack]"
+            continue
+        }
+        set cell [expr {$route_fix_hold_margin - $slack > 8 ? [lindex $hold_buffer_cells 1] : [lindex $hold_buffer_cells 0]}]
+        lassign [$iterm getAvgXY] found x y
+        set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell -location [list [microns $x] [microns $y]] \
+            -buffer_name hold -net_name hold]
+        lappend changed [$block findInst [get_full_name $buffer]]
+        lappend fix_lines "hold $name [format %.1f $slack] ps: [get_full_name $buffer] $cell"
+        incr index
+    }
+    set_dont_use $hold_buffer_cells
+
+    # Slow nets
+    # The driver is sized up in its own flavour until the net's pins meet the limit on the
+    # extracted wires; a net that the strongest driver leaves over the limit gets a buffer
+    # beside its far loads.
+    set slow_nets {}
+    dict for {name item} $slow_pins {
+        lassign $item net_name slew
+        dict lappend slow_nets $net_name $name
+    }
+    set index 0
+    dict for {net_name pins} $slow_nets {
+        set net [$block findNet $net_name]
+        set driver [[$net getFirstOutput] getInst]
+        if {[fix_untouchable $driver]} {
+            lappend skipped "slew $net_name (driver [$driver getName] kept)"
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        set sized 0
+        if {[regexp {^(.*?)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base strength flavor vt]} {
+            set candidates {}
+            foreach cell [get_lib_cells ${base}x*_ASAP7_75t_$vt] {
+                set cell_name [get_name $cell]
+                if {[regexp {^(.*?)x([0-9p]+)(f?)_ASAP7_75t_} $cell_name -> other other_strength]} {
+                    set value [string map {p .} $other_strength]
+                    if {$other eq $base && $value > [string map {p .} $strength]} {
+                        lappend candidates [list $value $cell_name]
+                    }
+                }
+            }
+            foreach candidate [lsort -real -index 0 $candidates] {
+                set cell_name [lindex $candidate 1]
+                if {![replace_cell [$driver getName] $cell_name]} {
+                    continue
+                }
+                set worst 0.0
+                foreach iterm [$net getITerms] {
+                    set load [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    if {$load eq "NULL" || $load eq ""} {
+                        continue
+                    }
+                    set slew [get_property $load slew_max]
+                    set worst [expr {max($worst, $slew)}]
+                }
+                if {$worst <= $route_fix_slew_limit} {
+                    set sized 1
+                    break
+                }
+            }
+            if {!$sized} {
+                replace_cell [$driver getName] $master
+            }
+        }
+        if {$sized} {
+            lappend changed $driver
+            lappend fix_lines "slew $net_name: [$driver getName] $master to $cell_name ([format %.0f $worst] ps)"
+            continue
+        }
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach name $pins {
+            set iterm [$block findITerm $name]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lappend loads [sta::find_pin $name]
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $loads]} {
+            lappend skipped "slew $net_name (driver [$driver getName] at its largest size)"
+            continue
+        }
+        set location [list [microns [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]] \
+            [microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]]
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $route_slew_buffer -location $location \
+            -buffer_name load_slew -net_name load_slew]
+        lappend changed [$block findInst [get_full_name $buffer]]
+        lappend fix_lines "slew $net_name: [get_full_name $buffer] $route_slew_buffer at $location for [llength $loads] pins"
+        incr index
+    }
+    puts "route fix: [llength $changed] cells added or sized"
+
+    # Legalize the changed cells alone
+    # The fillers around each changed cell make room, and every other cell is locked. A delay
+    # cell asked for at a lane's pin lies in the lane's halo, where no filler is near, so it
+    # starts on the nearest filler instead.
+    set fillers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            lappend fillers $inst
+        }
+    }
+    set fix_window [dbu 4.0]
+    set fix_rows [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set removed 0
+    set starts {}
+    foreach cell $changed {
+        lassign [$cell getLocation] x y
+        set nearest ""
+        set distance 0
+        foreach inst $fillers {
+            lassign [$inst getLocation] filler_x filler_y
+            set gap [expr {abs($filler_x - $x) + abs($filler_y - $y)}]
+            if {$nearest eq "" || $gap < $distance} {
+                set nearest $inst
+                set distance $gap
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        lassign [$nearest getLocation] filler_x filler_y
+        if {abs($filler_x - $x) > $fix_window || abs($filler_y - $y) > $fix_rows} {
+            set x $filler_x
+            set y $filler_y
+            $cell setOrient [$nearest getOrient]
+            $cell setLocation $x $y
+        }
+        dict set starts [$cell getName] [list $x $y]
+        set kept {}
+        foreach inst $fillers {
+            lassign [$inst getLocation] filler_x filler_y
+            if {abs($filler_x - $x) <= $fix_window && abs($filler_y - $y) <= $fix_rows} {
+                odb::dbInst_destroy $inst
+                incr removed
+            } else {
+                lappend kept $inst
+            }
+        }
+        set fillers $kept
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set moves {}
+    foreach cell $changed {
+        lassign [dict get $starts [$cell getName]] x y
+        lassign [$cell getLocation] placed_x placed_y
+        lappend moves [list [format %.2f [microns [expr {abs($placed_x - $x) + abs($placed_y - $y)}]]] [$cell getName]]
+    }
+    set moves [lsort -real -decreasing -index 0 $moves]
+    filler_placement -prefix FIX_FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+
+    # Route the changed nets
+    set rerouted {}
+    foreach cell $changed {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $rerouted $net] < 0} {
+                lappend rerouted $net
+            }
+        }
+    }
+    global_route -start_incremental
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/route_fix_drc.rpt -verbose 1
+    check_placement -verbose
+    set antennas [check_antennas -report_file $build/antenna.rpt]
+    if {$antennas > 0} {
+        fail "route fix: $antennas antenna violations, see antenna.rpt"
+    }
+    check_design_rules 1
+
+    # Views and extraction again
+    save_stage final
+    write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
+    file delete $build/final.spef
+    if {[catch {exec $openroad -no_splash -no_init -exit $build/final_extraction.tcl >& $build/final_extraction.log}] ||
+        ![file exists $build/final.spef]} {
+        fail "final extraction after the route fix failed, see final_extraction.log"
+    }
+    read_spef $build/final.spef
+
+    # Check again
+    set hold_after [expr {[info exists route_fix_hold_margin] ? [fix_hold_ends $route_fix_hold_margin] : {}}]
+    set slow_after [expr {[info exists route_fix_slew_limit] ? [fix_slow_pins $route_fix_slew_limit] : {}}]
+    set report [open $build/route_fix.rpt w]
+    puts $report [join $fix_lines \n]
+    foreach line $skipped {
+        puts $report "skipped: $line"
+    }
+    puts $report "\ncells added or sized: [llength $changed], fillers removed: $removed, nets rerouted: [llength $rerouted]"
+    puts $report "rerouted: [lsort [lmap net $rerouted {$net getName}]]"
+    puts $report "largest moves in legalization (um): [lrange $moves 0 4]"
+    puts $report [format "%-10s %-8s %10s %10s" check scene before_ps after_ps]
+    set setup_after [fix_worst max]
+    set hold_worst_after [fix_worst min]
+    foreach {check before after} [list setup $setup_before $setup_after hold $hold_before $hold_worst_after] {
+        foreach scene $stage_scenes {
+            puts $report [format "%-10s %-8s %10s %10s" $check $scene [dict get $before $scene] [dict get $after $scene]]
+        }
+    }
+    puts $report "\nafter: hold ends under the margin [dict size $hold_after], pins over the slew limit [dict size $slow_after]"
+    dict for {name slack} $hold_after {
+        puts $report "  hold $name [format %.1f $slack]"
+    }
+    dict for {name item} $slow_after {
+        puts $report "  slew $name [format %.1f [lindex $item 1]]"
+    }
+    close $report
+} elseif {[info exists fix_lines]} {
+    set report [open $build/route_fix.rpt w]
+    puts $report [join $fix_lines \n]
+    close $report
+}
+
 report_corner_slack route_timing.rpt
 report_clock_tree route_clocks.rpt $balanced_clocks
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/route_paths.rpt
