@@ -162,6 +162,87 @@ proc spare_free {inst tie} {
     return 1
 }
 
+# M2 wiring over the clusters
+# Spare pins were open in the base, so its router ran other nets along the M2 tracks over
+# them, and the held route can move none of those wires. Only the clusters' tie nets lose
+# their wires in every ECO, so their shapes are left out.
+set m2 [[ord::get_db_tech] findLayer M2]
+set m2_tracks [[$block findTrackGrid $m2] getGridY]
+set cluster_rows [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set box [$inst getBBox]
+        foreach y $m2_tracks {
+            if {$y > [$box yMin] && $y < [$box yMax]} {
+                dict set cluster_rows $y {}
+            }
+        }
+    }
+}
+set m2_used [dict create]
+set shape_itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[string match spare_*_tie_lo [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $shape_itr begin [$net getWire]
+    while {[$shape_itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[$via getBottomLayer] ne $m2 && [$via getTopLayer] ne $m2} {
+                continue
+            }
+        } elseif {[$shape getTechLayer] ne $m2} {
+            continue
+        }
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {[dict exists $cluster_rows $y]} {
+            dict lappend m2_used $y [list [$shape xMin] [$shape xMax]]
+        }
+    }
+}
+
+# A spare pin needs two M2 tracks over it that no held wire crosses within a track pitch, one
+# for its own access and one that a neighbouring spare pin or a passing ECO wire can take.
+# The 1.4 GHz base left one such track over three abutted gates of a cluster, and the router
+# could not close their access.
+set m2_pitch [expr {[lindex $m2_tracks 1] - [lindex $m2_tracks 0]}]
+proc free_tracks {iterm} {
+    set box [$iterm getBBox]
+    set low [expr {[$box xMin] - $::m2_pitch}]
+    set high [expr {[$box xMax] + $::m2_pitch}]
+    set free 0
+    foreach y $::m2_tracks {
+        if {$y <= [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set clear 1
+        if {[dict exists $::m2_used $y]} {
+            foreach span [dict get $::m2_used $y] {
+                if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        incr free $clear
+    }
+    return $free
+}
+
+proc spare_reachable {inst} {
+    foreach iterm [$inst getITerms] {
+        if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [free_tracks $iterm] < 2} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Each function lists the spares that can serve it, with the pins its inputs go to. An
 # OAI21 with both A inputs joined is a NAND2, an AOI21 so joined a NOR2.
 set spare_uses {
@@ -199,6 +280,10 @@ proc gate {function name args} {
         foreach {kind pins} [dict get $::spare_uses $function] {
             set inst [$::block findInst ${cluster}_$kind]
             if {$inst eq "NULL" || $tie eq "NULL" || ![spare_free $inst $tie]} {
+                continue
+            }
+            if {![spare_reachable $inst]} {
+                lappend ::spares_blocked [$inst getName]
                 continue
             }
             if {[llength $pins] != [llength $args]} {
@@ -282,3 +367,5 @@ if {!$moved} {
     fail "u_low_0 drives no load"
 }
 puts "eco: REVISION bit 0 moved to u_high_0 ($moved loads)"
+set passed_over [lsort -unique [expr {[info exists spares_blocked] ? $spares_blocked : {}}]]
+puts "eco: [llength $passed_over] free spares passed over for M2 access: $passed_over"
