@@ -128,10 +128,13 @@ keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 reason = "IRQ_SET and metal revision 1 are a metal-only ECO on the signed-off base: spare gates are connected and the revision bit is rewired, and every other net keeps its wiring"
 
 # Goals of the ECO, set before its first run
-# No cell may be added, removed, moved or resized. The script changes the pins of 52 nets:
+# No cell may be added, removed, moved or resized. The script changes the pins of 53 nets:
 # 22 nets of the base (the three flops' old data nets, the state, pready and reset nets and the
 # APB inputs), the outputs of its 22 spare gates, the two revision tie nets and the tie nets of
-# the six clusters that the gates come from. Only those may be rerouted.
+# the seven clusters that the gates come from. Only those may be rerouted. The goal was 52 with
+# six clusters; the script now passes over spare gates whose pins have fewer than two M2 tracks
+# clear of the held wiring (AOI21 and OAI21 of spare_28 to spare_30 in this base), so the gates
+# take one cluster more and its tie net is routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -150,7 +153,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 53
 
 # Hand-off views (make handoff, then make handoff-commit), the same as the layout gives
 [[rebuilt]]
