@@ -304,18 +304,19 @@ proc gate {function name args} {
 }
 
 # Decode of an access to word 0x00C in the setup phase, in IDLE
-set upper_11 [gate NOR2 upper_11 $paddr(11) $paddr(10)]
-set upper_9 [gate NOR2 upper_9 $paddr(9) $paddr(8)]
-set upper_7 [gate NOR2 upper_7 $paddr(7) $paddr(6)]
-set upper_5 [gate NOR2 upper_5 $paddr(5) $paddr(4)]
-set upper_high_n [gate NAND2 upper_high_n $upper_11 $upper_9]
-set upper_low_n [gate NAND2 upper_low_n $upper_7 $upper_5]
-set word_low_n [gate NAND2 word_low_n $paddr(3) $paddr(2)]
+# The word is paddr[11:2], so 0x00C has paddr[5:4] set and every other bit clear.
+set zero_11 [gate NOR2 zero_11 $paddr(11) $paddr(10)]
+set zero_9 [gate NOR2 zero_9 $paddr(9) $paddr(8)]
+set zero_7 [gate NOR2 zero_7 $paddr(7) $paddr(6)]
+set zero_3 [gate NOR2 zero_3 $paddr(3) $paddr(2)]
+set zero_high_n [gate NAND2 zero_high_n $zero_11 $zero_9]
+set zero_low_n [gate NAND2 zero_low_n $zero_7 $zero_3]
+set ones_n [gate NAND2 ones_n $paddr(5) $paddr(4)]
 set idle_n [gate NAND2 idle_n $state0_n $state1_n]
 set start_n [gate NAND2 start_n $input(psel) $pready_n]
-set upper_zero [gate NOR2 upper_zero $upper_high_n $upper_low_n]
-set word_idle [gate NOR2 word_idle $word_low_n $idle_n]
-set access_n [gate NAND2 access_n $upper_zero $word_idle]
+set zeros [gate NOR2 zeros $zero_high_n $zero_low_n]
+set word_idle [gate NOR2 word_idle $ones_n $idle_n]
+set access_n [gate NAND2 access_n $zeros $word_idle]
 set irq_set_access [gate NOR2 irq_set_access $access_n $start_n]
 
 # Set of the status bits on a write with pstrb[0], out of reset
