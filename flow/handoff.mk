@@ -72,9 +72,14 @@ $(eval $(call handoff_spef_rule,marne_lane,$(HANDOFF_LANE),))
 $(eval $(call handoff_spef_rule,marne,$(HANDOFF_TOP),$(HANDOFF_LANE)/marne_lane.lef))
 
 # Abstract
-# It takes the flow's lane views, with which the top was laid out.
-$(HANDOFF_DIR)/marne.lef: $(HANDOFF_LAYOUT) $(call flow_stamp,flow/handoff_abstract.tcl) $(HANDOFF_SETTINGS)
-	$(call handoff_run,LEVEL=marne BUILD=$(HANDOFF_TOP) LANE_BUILD=$(HANDOFF_LANE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+# It takes the flow's lane views, with which the top was laid out. The ECO keeps its base's pins
+# and outline, which its sign-off holds, but its database is read back from a DEF and lists the
+# supply pins first, so its abstract is written from the base to keep release 1.1's pin order.
+HANDOFF_ABSTRACT_TOP := $(BUILD_ROOT)/marne$(GRADE_SUFFIX)
+$(eval $(call content_stamp,handoff-abstract-$(notdir $(HANDOFF_DIR)),$(HANDOFF_ABSTRACT_TOP)/final.odb,))
+$(HANDOFF_DIR)/marne.lef: $(HANDOFF_LAYOUT) $(STAMPS)/handoff-abstract-$(notdir $(HANDOFF_DIR)).sha256 \
+        $(call flow_stamp,flow/handoff_abstract.tcl) $(HANDOFF_SETTINGS)
+	$(call handoff_run,LEVEL=marne BUILD=$(HANDOFF_ABSTRACT_TOP) LANE_BUILD=$(HANDOFF_LANE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	    OUTPUT=$@ $(PNR) flow/handoff_abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
 
 # Lane views for the top's hand-off views, one session for each mode and corner
