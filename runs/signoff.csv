@@ -28,19 +28,19 @@ marne_eco,synth_cells,23069
 marne_eco,timed_endpoints,36233
 marne_eco,wire_length_um,695412
 marne_g1400,bench_acq_interval_cycles,128
-marne_g1400,cell_area_um2,4720.3
+marne_g1400,cell_area_um2,4991.11
 marne_g1400,core_area_um2,79867.6
 marne_g1400,die_area_um2,79867.6
 marne_g1400,excepted_endpoints,388
 marne_g1400,exceptions,17
-marne_g1400,hold_slack_ns,0.002537
+marne_g1400,hold_slack_ns,0.004442
 marne_g1400,max_delays_ns,15
 marne_g1400,period_ns,0.714286
-marne_g1400,power_mw,103.364
-marne_g1400,setup_slack_ns,0.054688
-marne_g1400,synth_cells,23219
+marne_g1400,power_mw,103.63
+marne_g1400,setup_slack_ns,0.06955
+marne_g1400,synth_cells,23191
 marne_g1400,timed_endpoints,36281
-marne_g1400,wire_length_um,563708
+marne_g1400,wire_length_um,563496
 marne_lane,cell_area_um2,2849.84
 marne_lane,core_area_um2,4855.14
 marne_lane,die_area_um2,5163.65
