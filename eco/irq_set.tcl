@@ -31,18 +31,24 @@ proc pin_net {inst pin} {
     return $net
 }
 
-# An input reaches the logic through its port buffer where it has one.
+# An input reaches the logic through its port buffer, and hold repair may have put a delay
+# cell ahead of that buffer, so the chain of single buffers and delay cells from the port is
+# followed to its end. A gate on the port's own net would meet the port with no buffer between.
 proc input_net {port_name} {
     set port [$::block findBTerm $port_name]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         fail "no net at port $port_name"
     }
     set net [$port getNet]
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [regexp {^BUF} [$master getName]] && [llength [$net getITerms]] == 1} {
-            return [[[$iterm getInst] findITerm Y] getNet]
+    while {[llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            break
         }
+        set net [[$inst findITerm Y] getNet]
+    }
+    if {$net eq [$port getNet]} {
+        fail "port $port_name has no port buffer"
     }
     return $net
 }
