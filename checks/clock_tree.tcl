@@ -38,15 +38,24 @@ if {"clk_s" ni $present} {
 # Early and late arrival of each clock's rising edge, derates included. Macros and memories
 # are no registers here, because the memories are clocked early on purpose, and neither are
 # the divider's counter flops, which clock the divided clocks from the trunk, ahead of the
-# tree.
+# tree. Spare flops are no registers either while their clock is tied off: they sit on no
+# clock net until a metal change connects one.
 set divider_pattern {u_crg.u_divider.*}
 set arrivals {}
 set register_count 0
+set spare_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [$pin instance]
     if {[get_property $cell is_macro] || [string match fakeram* [get_property [get_lib_cells -of_objects $cell] name]]
         || [string match $divider_pattern [get_full_name $cell]]} {
         continue
+    }
+    if {[string match spare_* [get_full_name $cell]]} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] == 1 && [string match TIE* [get_property [get_lib_cells -of_objects [$drivers instance]] name]]} {
+            incr spare_flops
+            continue
+        }
     }
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     set found 0
@@ -61,6 +70,9 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 if {$register_count == 0} {
     check_fail "no register clock pins"
+}
+if {$spare_flops} {
+    puts "$spare_flops spare flops with their clock tied off left out"
 }
 
 # Insertion delay and skew per clock
