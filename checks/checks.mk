@@ -19,6 +19,10 @@ SKEW_LIMIT_PS := 100
 TOP_BUILD ?= $(BUILD_ROOT)/$(TOP_FOLDER)
 LANE_BUILD_DIR ?= $(BUILD_ROOT)/marne_lane$(GRADE_SUFFIX)
 level_build = $(if $(filter marne,$(1)),$(TOP_BUILD),$(LANE_BUILD_DIR))
+# The stages before routing belong to the base: an ECO top keeps its base's placement and scan
+# chains, so those are read from the base's folder.
+TOP_BASE_BUILD ?= $(BUILD_ROOT)/marne$(GRADE_SUFFIX)
+level_base = $(if $(filter marne,$(1)),$(TOP_BASE_BUILD),$(LANE_BUILD_DIR))
 
 # Layout stage under check
 # The placed databases until both levels are routed, then the routed ones. The clock tree
@@ -99,7 +103,7 @@ SCAN_NETLISTS_marne_lane = $(call scan_netlist,marne_lane)
 SCAN_NETLISTS_marne = $(call scan_netlist,marne_lane) $(call scan_netlist,marne) $(MEMORY_MODELS)
 SCAN_TRACE_marne_lane = --level marne_lane --netlist $(call scan_netlist,marne_lane) \
     --report $(LANE_BUILD_DIR)/scan_chains.rpt
-SCAN_TRACE_marne = --level marne --netlist $(call scan_netlist,marne) --report $(TOP_BUILD)/scan_chains.rpt \
+SCAN_TRACE_marne = --level marne --netlist $(call scan_netlist,marne) --report $(TOP_BASE_BUILD)/scan_chains.rpt \
     --lane-netlist $(call scan_netlist,marne_lane) --lane-report $(LANE_BUILD_DIR)/scan_chains.rpt
 
 # $(call scan_shift,BENCH,TRACE_OPTIONS,NETLISTS,FOLDER)
@@ -149,7 +153,7 @@ check-cell-mix: check-cell-mix-marne_lane check-cell-mix-marne
 
 check-cell-mix-%:
 	mkdir -p $(CHECKS_BUILD)/cell_mix
-	$(call run_logged,$(call cell_mix,$*,$(call level_build,$*)/$(CHECK_STAGE).def,$(CELL_MIX_STAGE),$(call level_build,$*)/placed.def),$(CHECKS_BUILD)/cell_mix/$*.log)
+	$(call run_logged,$(call cell_mix,$*,$(call level_build,$*)/$(CHECK_STAGE).def,$(CELL_MIX_STAGE),$(call level_base,$*)/placed.def),$(CHECKS_BUILD)/cell_mix/$*.log)
 	cat $(CHECKS_BUILD)/cell_mix/$*.log
 
 # The bad lane has four SLVT cells in ten
