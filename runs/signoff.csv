@@ -41,6 +41,20 @@ marne_g1400,setup_slack_ns,0.06955
 marne_g1400,synth_cells,23191
 marne_g1400,timed_endpoints,36281
 marne_g1400,wire_length_um,563496
+marne_g1400_eco,bench_acq_interval_cycles,128
+marne_g1400_eco,cell_area_um2,4991.11
+marne_g1400_eco,core_area_um2,79867.6
+marne_g1400_eco,die_area_um2,79867.6
+marne_g1400_eco,excepted_endpoints,388
+marne_g1400_eco,exceptions,17
+marne_g1400_eco,hold_slack_ns,0.004415
+marne_g1400_eco,max_delays_ns,15
+marne_g1400_eco,period_ns,0.714286
+marne_g1400_eco,power_mw,103.632
+marne_g1400_eco,setup_slack_ns,0.069533
+marne_g1400_eco,synth_cells,23237
+marne_g1400_eco,timed_endpoints,36281
+marne_g1400_eco,wire_length_um,564476
 marne_lane,cell_area_um2,2849.84
 marne_lane,core_area_um2,4855.14
 marne_lane,die_area_um2,5163.65
