@@ -14,6 +14,9 @@ before its first layout, and gave PR-1 to PR-10. The 1.4 GHz grade of release
 review, from the requirements, the plan and the grade's work order, which was
 started before the grade's first layout and reported after its baseline
 layouts (run 044).
+The spare cells and metal-only ECO of release 1.4 gave SP-01 to SP-04 in the
+review of its plan and R4-01 to R4-15 in a second review before the first
+base layout.
 Every finding below held for the plan it was found in, and *Marne-ETS design
 specification* and *Marne-ETS interface* describe the design after the fixes.
 The last column names the testbench runs (``marne_tb`` for the top,
@@ -666,3 +669,168 @@ layouts, synthesized at 1.4 GHz (runs 044 and 045), showed.
        8 ns to spare; the interface states both figures.
      - ``marne_tb +test=reset_core``, ``+test=reset_both`` at 1.4 GHz
        (sign-off ``bench`` of ``marne_g1400``)
+
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.4 gives the top spare clusters and a metal-programmable revision
+field, and then adds IRQ_SET as a metal-only ECO. The plan's own review gave
+SP-01 to SP-04. A second review, from the requirements, the plan and the
+release's work order, was made before the first base layout and gave R4-01 to
+R4-15. The runs are 052 (the bases) and 053 (the ECOs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-01
+     - The router also moves nets that the ECO does not change, and the clock
+       trunks; ``frozen`` base_layers and clock_tree compare cells, not wires.
+     - high
+     - In a scratch session from the DEF, every unchanged net is made special
+       with its shapes, only the changed nets are routed, and their wiring is
+       spliced back (``flow/eco_route_held.tcl``, ``flow/eco_wires.py``).
+       ``eco_wires.py compare`` fails on any unchanged net whose wiring
+       differs from the base's. The goals were set before the first run.
+     - ECO sign-off ``frozen`` and goals at both grades (52 and 53 nets
+       rerouted, 0 cells added, removed, moved or resized);
+       ``make eco-wires-bad``; the lane boundary and slack table on the ECO
+   * - SP-02
+     - Spare flops cannot be used as planned, and a dont_touch spare flop
+       stops the tree builder.
+     - medium
+     - Spare gates and ties are dont_touch, spare flops fixed only. The scan
+       trace names spare flops as functional flops outside the chains, and
+       the clock tree check leaves out spare flops whose clock is tied off.
+       The ECO uses no spare flop.
+     - base tree stage at both grades; ``make check-scan-spares-bad``; the
+       clock tree check on the base and the ECO
+   * - SP-03
+     - The cell-class script fails on the first ``spare_*`` cell, and the
+       data-buffer goal does not say where spare buffers count.
+     - medium
+     - Spares are a class of their own, outside the data buffers and outside
+       the clock-port rule for registers.
+     - ``make check-cell-classes`` and ``check-cell-classes-bad``
+       (``spare_good.def``, ``spare_bad.def``) at both grades
+   * - SP-04
+     - The reach rule over all cell area needs clusters in the edge strips.
+     - low
+     - The reach covers the center band, and the edge strips get none. The
+       band needs 41 (1.2 GHz) and 40 (1.4 GHz) clusters for a 25 um reach,
+       not 27, because the accumulator pin channels fall between grid
+       points, and a cluster is 1.09 um2 at x1 sizes.
+     - the spare report of the base (run 052); ``make spares-check-bad``;
+       the floorplan check's settings reach in CI
+   * - R4-01
+     - Spares fixed near the lanes' clock leaves and trims can push them in
+       legalization and use up the lag margins, and the lanes must stay
+       byte-identical.
+     - high
+     - No halo was added. The lane boundary was judged on each base and ECO:
+       at 1.2 GHz the FF lag reads -23.4 to 19.6 ps against the window's
+       20 ps, so only 0.4 ps is left at that end.
+     - ``make check-lane-boundary`` on the base and the ECO at both grades
+   * - R4-02
+     - A held tie net or old data net keeps its wire on a pin that the ECO
+       takes over, and shorts with the new net.
+     - high
+     - Every net that gains or loses a pin counts as changed and is routed
+       again, the used clusters' tie nets and both REVISION bit 0 nets among
+       them.
+     - ECO sign-off ``routing``, ``lvs`` and ``frozen``; no failing case
+       with a held tie net was made
+   * - R4-03
+     - Spare outputs have no access point in the base, and with every other
+       net held the ECO router may not reach them.
+     - high
+     - Seen at 1.4 GHz: eight violations at ``spare_28``, whose row had one
+       free M2 track. The ECO script takes a spare only where each pin has two
+       M2 tracks clear of held wiring.
+     - ECO held route and ``drt::check_drc`` with 0 violations at both grades
+   * - R4-04
+     - IRQ_SET needs 13 to 18 gates, so more than one cluster.
+     - high
+     - The change takes 22 spare gates from six (1.4 GHz) or seven (1.2 GHz)
+       clusters, in the pslverr-and-set form. The clusters were not moved
+       east of x 340 um and carry a tie-low only.
+     - the ECO script's report; ECO sign-off ``electrical``
+   * - R4-05
+     - Synthesis drops the unused tie-high cells and may fold the tie-low
+       constant into the read logic.
+     - medium
+     - dont_touch on the 16 tie cells and the 8 low nets in synthesis, and
+       the layout keeps ``u_apb.u_revision.*``. No netlist script was
+       written; equivalence and the structure check stand instead.
+     - sign-off ``structure``, ``equiv`` and ``rtl`` on the bases; the ECO's
+       equivalence with REVISION 0x01
+   * - R4-06
+     - The unloaded tie-high cells land anywhere, and bit 0's change then
+       needs a long route.
+     - medium
+     - Not done. Bit 0's new route passed every check at both grades.
+     - ECO sign-off ``routing`` and ``slack``
+   * - R4-07
+     - Tapped nets are routed again whole, and the APB capture registers on
+       them hold the pclk domain's narrowest FF hold.
+     - medium
+     - Tapped nets are routed again whole. pclk hold at FF went from 8.1 to
+       10.7 ps (1.2 GHz) and from 9.7 to 9.4 ps (1.4 GHz) in the flow's
+       extracted reading. Per-endpoint figures were not taken.
+     - ``eco_timing_change.rpt`` (run 053); ECO sign-off ``slack``
+   * - R4-08
+     - Clock nets held as special wires lose their spacing rule, and ECO
+       wires beside them move the lanes' lags.
+     - medium
+     - No blockage was added. The ECO moved no lane lag by more than 0.1 ps.
+     - ``eco_lags_change.rpt``; ``make check-lane-boundary`` on the ECO
+   * - R4-09
+     - The route stage's tail would resize cells and move fillers, and metal
+       fill in the ECO alone would change every held net's RC.
+     - medium
+     - The ECO stage does not run the route stage's tail. Its fill step keeps
+       the base's fillers and places nothing. The kit's platform has no metal
+       fill rules and the base has no metal fill, so the ECO adds none.
+     - ECO ``frozen`` (base_layers) at both grades
+   * - R4-10
+     - The placement rules stop the base flow on a spare flop's tied clock.
+     - medium
+     - The rules pass ``spare_*_flop/CLK`` only.
+     - the base flow at both grades
+   * - R4-11
+     - The class script of the ECO would name cells after the patched
+       synthesis.
+     - medium
+     - The ECO's checks take the base's synthesized netlist as reference, and
+       its cell-mix and scan checks the base's placement and chains.
+     - ``make checks TOP_LAYOUT=eco`` at both grades
+   * - R4-12
+     - CI cannot hold the clusters' count and reach, since it builds the top
+       only to synthesis.
+     - medium
+     - The floorplan check computes the grid's reach from the settings, and
+       the routed base's spare report holds the placed clusters.
+     - ``make layout-check`` and ``layout-check-bad`` in CI
+   * - R4-13
+     - At 1.2 GHz the top's data buffers leave 2% to the goal of 9,023, and
+       a new layout may pass it.
+     - medium
+     - It did: 9,402 on the 1.2 GHz base, a missed goal. The cause and a
+       first fix are in run 052.
+     - ``make check-cell-classes`` at 1.2 GHz, which fails (a listed miss)
+   * - R4-14
+     - An ECO wire on M8 or in a chip-bus band would change the abstract.
+     - low
+     - The scratch session takes the flow's routing layers and blockages.
+     - ``make check-abstract`` on the ECO; ECO ``frozen`` pins and outline
+   * - R4-15
+     - The kit has no antenna rules, so long ECO branches go unchecked.
+     - low
+     - None.
+     - sign-off ``slack`` and ``electrical`` on the ECO
