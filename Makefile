@@ -286,7 +286,8 @@ ci-checks: $(BUILD_ROOT)/marne_lane/placed.def
 
 ci-checks-bad:
 	$(MAKE) --no-print-directory check-four-state-bad check-latency-bad check-scan-shift-bad check-scan-spares-bad check-cell-mix-bad \
-	    check-cell-classes-bad check-power-groups-bad check-abstract-bad check-accumulation-window-bad
+	    check-cell-classes-bad check-power-groups-bad check-abstract-bad check-accumulation-window-bad \
+	    eco-wires-bad
 
 # Constraints and taps of each level before routing
 ci-early-marne_lane: $(BUILD_ROOT)/marne_lane/placed.def

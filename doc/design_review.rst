@@ -781,7 +781,7 @@ R4-15. The runs are 052 (the bases) and 053 (the ECOs).
        them hold the pclk domain's narrowest FF hold.
      - medium
      - Tapped nets are routed again whole. pclk hold at FF went from 8.1 to
-       10.7 ps (1.2 GHz) and from 9.7 to 9.4 ps (1.4 GHz) in the flow's
+       10.7 ps (1.2 GHz) and from 9.7 to 9.2 ps (1.4 GHz) in the flow's
        extracted reading. Per-endpoint figures were not taken.
      - ``eco_timing_change.rpt`` (run 053); ECO sign-off ``slack``
    * - R4-08

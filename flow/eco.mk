@@ -93,6 +93,7 @@ eco: eco-layout eco-layout-g1400
 
 # The wiring comparison must fail on an ECO whose unchanged net took another track
 .PHONY: eco-wires-bad
+checks-bad: eco-wires-bad
 eco-wires-bad:
 	mkdir -p $(BUILD_ROOT)/checks/eco_wires_bad
 	$(call must_fail,$(PYTHON) flow/eco_wires.py compare --base tests/cases/eco_wires_bad/base.def \
