@@ -12,6 +12,44 @@ interface*, and the floorplan and clocking in *Marne-ETS design
 specification*.
 
 
+Changes in release 1.4
+======================
+
+Release 1.4 is metal revision 1 of a new base layout of the top, at both
+grades. For the chip:
+
+- Outline, pins, supply pins, M7 bus bands and the LEF abstract are
+  unchanged, and equal release 1.1's byte for byte at both grades. No port is
+  added or removed, and no clock or crossing changes.
+- The register map gains two registers (*Marne-ETS interface*). REVISION at
+  0x02C is read-only and gives the metal revision in bits [7:0]: it reads 0x01
+  on this release, and 0x00 on the base layers without the ECO. IRQ_SET at
+  0x030 is write-only and reads 0 without an error. A write with
+  ``pstrb[0]`` at 1 sets each IRQ_STATUS bit written with 1, so software can
+  raise either interrupt to test the ``irq`` line. On the base layers 0x030
+  is unmapped and ends with ``pslverr``.
+- Each REVISION bit comes from a pair of tie cells, one high and one low,
+  and the read path is wired to one of them, so a later metal change can set
+  any bit.
+- The top holds 41 spare clusters at 1.2 GHz and 40 at 1.4 GHz, each of an
+  inverter, NAND2, NOR2, AOI21, OAI21, XOR2, buffer, delay cell, a non-scan
+  flop and a tie cell, placed so that every point of the center band's
+  standard-cell area is within 25 um of one. Metal revision 1 used 22 of the
+  gates. The free cells and the place of each cluster are in
+  ``handoff/spare_clusters.rst`` and ``handoff/g1400/spare_clusters.rst``. A later
+  change that uses a spare flop must clock it from a leaf of its domain.
+- The lanes have no spare cells. One hardened lane is placed eight times, so
+  a metal change inside it would change every instance, and the 1.2 GHz
+  lane meets its cell-area goal by 0.16 um2. The lanes' layouts and views are
+  release 1.3's at both grades.
+- The base layers of release 1.4 differ from release 1.3's, so a chip built
+  with release 1.3 takes all layers of release 1.4. Later metal revisions of
+  release 1.4 change metal and via layers only.
+- The timing views, constraints, slack tables and netlists in ``handoff/``
+  and ``handoff/g1400/`` are those of the ECO top. The ECO changed pclk
+  timing only: about 70 to 120 ps less setup at SS on its paths, which keep
+  about 4 ns, and at most 0.5 ps of hold.
+
 Changes in release 1.3
 ======================
 
