@@ -57,3 +57,5 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 049,2026-12-25,marne,sign-off (power and ir only),,,,,,4758.9,"power and ir over the printed window of bank 0 (8062.61 to 11526.64 ns) on release 1.3's layouts: top 106.36 mW (run 046 106.50), drop 0.956%; lane 3.695 mW, 0.184%"
 050,2026-12-25,marne,timing (SS setup only),,,,,,4758.9,"G-03 on release 1.2's top: clk_h to clk_q +197.3 ps at sign-off, +103.3 flat; the flat timer's term for inputs that switch together adds 94.8 ps on six full adders (+198.9 with it off); same Liberty, loads and arcs; 1.4 GHz layouts +159.3 flat, +208.5 with it off, +207.4 sign-off"
 051,2026-12-25,marne_lane,proof,,,,,,,"make lane-release-invariant PASS (sample lemma by k-induction, LAGS 24 and 14, about 10 s each; changed release 1.1 fails at step 3); whole-lane RTL miter with the lemma assumed (make lane-release-assumed) undecided: TIMEOUT at induction depths 3 (1,500 s), 1 and 2 (900 s) and abc pdr (840 s); PR-4 stays a listed miss"
+052,2026-12-25,marne_g1400,sign-off,69.6,0.0,4.4,0,0,4991.1,"release 1.4 bases (build of 51f9488): 41 / 40 spare clusters, reach 24.73 um; 1.2 GHz route-stage ECO added 36 delay cells and sized 5 drivers (FF hold -1.2 to +3.0 ps flow); 1.4 GHz base SIGNOFF PASS (30); 1.2 GHz data buffers 9,402 over the goal of 9,023 (missed); read-net probe 6,215 at the tree stage, not adopted"
+053,2026-12-25,marne_g1400_eco,sign-off,69.5,0.0,4.4,0,0,4991.1,"metal-only ECO (build of 12c6714): 22 spare gates, REVISION 0x01; 0 cells added/removed/moved/resized; 53 / 52 nets rerouted, 0 unchanged nets rerouted; held-route and rule-check violations 0; 1.4 GHz ECO SIGNOFF PASS (31); ECO bench 13 runs pass, 16 of 16 mutants caught at seeds 1, 11, 22"

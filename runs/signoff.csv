@@ -1,18 +1,18 @@
 name,figure,value
 marne,bench_acq_interval_cycles,128
-marne,cell_area_um2,4758.94
+marne,cell_area_um2,4909.06
 marne,core_area_um2,79867.6
 marne,die_area_um2,79867.6
 marne,excepted_endpoints,388
 marne,exceptions,17
-marne,hold_slack_ns,0.004122
+marne,hold_slack_ns,0.001285
 marne,max_delays_ns,15.8333
 marne,period_ns,0.833333
-marne,power_mw,88.7369
-marne,setup_slack_ns,0.197323
-marne,synth_cells,23155
+marne,power_mw,88.6705
+marne,setup_slack_ns,0.217513
+marne,synth_cells,23102
 marne,timed_endpoints,36281
-marne,wire_length_um,606067
+marne,wire_length_um,618398
 marne_eco,bench_acq_interval_cycles,128
 marne_eco,cell_area_um2,5845.73
 marne_eco,core_area_um2,79867.6
