@@ -134,7 +134,19 @@ scene, every cell classified (9,058 data buffers, 400 spare cells in their
 own class), every hand-off view against flat timing, and the abstract equal
 to release 1.1's.
 
-The 1.2 GHz base's sign-off and own checks are in the README's table.
+::
+
+    SIGNOFF PASS marne: 30 passed; not applicable: frozen, antenna, faults, record
+
+The 1.2 GHz base (``signoff run signoff/marne.toml --record``, 37 min): power
+88.67 mW, cell area 4,909.1 um2, setup +217.5 ps, hold +1.3 ps (the digitizer
+ports into the lanes, after the last-violation ECO), static drop 1.11%. Its
+own checks pass with their failing cases but one: flat timing +33.4 ps at SS
+and +3.4 ps at FF, scan shift on all 36 chains, latency 69 clk_h, SLVT 4.03%,
+insertion 520.6 ps, skew 60.1 and 36.3 ps, the lane boundary at every scene
+(FF lag -23.4 to 19.6 ps against -33 to 20 ps), every hand-off view against
+flat timing and the abstract. The cell-class check fails on the data buffers
+(below), a listed miss.
 
 Data buffers at 1.2 GHz
 -----------------------

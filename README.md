@@ -11,12 +11,80 @@ in two grades from one RTL: clk_s at 1.2 GHz (a 4.8 GS/s digitizer) and at 1.4 G
 
 ![Routed top level](doc/images/marne_layout.png)
 
-The routed release 1.2 top, 359.4 x 222.2 um (a generated file, drawn from `build/marne/final.def` by
-`flow/picture_routed.py` through `make readme-picture`). Light blue: lanes. Green: SRAMs. Gray:
-standard cells (fillers and taps left out). Amber: M5 and M6 supply straps. Crimson: M7 supply
-straps. Purple hatching: the M7 chip-bus bands kept free. The routed lane is pictured in
-`doc/plan.rst`.
+The routed release 1.4 top of the 1.2 GHz grade, 359.4 x 222.2 um (a generated file, drawn from
+`build/marne_eco/final.def` by `flow/picture_routed.py` through `make readme-picture`). Light blue:
+lanes. Green: SRAMs. Gray: standard cells (fillers and taps left out). Orange-red: spare clusters,
+drawn grown by 1.5 um. Amber: M5 and M6 supply straps. Crimson: M7 supply straps. Purple
+hatching: the M7 chip-bus bands kept free. The routed lane is pictured in `doc/plan.rst`.
 
+## Release 1.4: spare cells and metal revision 1
+
+Release 1.4 gives the top a way to take late logic changes in its metal layers alone, and uses
+it once. At each grade the top is built twice. The base is laid out from the RTL with spare
+clusters and a metal-programmable revision field, and signed off. The metal-only ECO then
+changes only metal and via layers of the routed base, and is the release.
+
+- REVISION (0x02C, read-only, pclk) gives the metal revision in bits [7:0]. Each bit comes from
+  a pair of tie cells in `marne_revision`, one high and one low, and the read path is wired to
+  one of them. The base reads 0x00.
+- Spare clusters (`spare_*`) are placed after global placement by `flow/spares.tcl`, inputs
+  tied, outputs open and placement fixed: a grid over the center band, one cluster beside each
+  of the APB block, register file, sequencer, combiner and readout, and more until every band
+  point lies within 25 um of a cluster. Each holds an inverter, NAND2, NOR2, AOI21, OAI21, XOR2,
+  buffer, delay cell, a non-scan flop and a tie cell.
+- Metal revision 1 adds IRQ_SET (0x030, write-only, reads 0 without an error): a write with
+  `pstrb[0]` at 1 sets each IRQ_STATUS bit written with 1, so software can test the `irq` line.
+  REVISION reads 0x01. The change is `eco/rtl.patch` and `eco/tb.patch`, which make applies to
+  copies in `build/eco`, and `eco/irq_set.tcl`, which takes 22 spare gates from the nearest
+  clusters, rewires REVISION bit 0 and adds, removes, moves or resizes no cell. Every unchanged
+  net is held as special wiring while the changed nets are routed, and their wiring is spliced
+  back (`flow/eco_connect.tcl`, `flow/eco_route_held.tcl`, `flow/eco_wires.py`,
+  `flow/eco_finish.tcl`).
+- The lanes are release 1.3's, and their layouts and views are byte-identical at both grades.
+  They have no spare cells: one hardened lane is placed eight times, and the 1.2 GHz lane meets
+  its cell-area goal by 0.16 um2.
+- The pins, the outline and the LEF abstract are release 1.1's at both grades.
+
+The base is `runs/052_spare_base.rst`, the ECO `runs/053_metal_eco.rst`. Figures of the build
+of commit `12c6714` (bases from `51f9488`, whose scripts gave the same layouts):
+
+| Figure | Limit or goal | 1.2 GHz base | 1.2 GHz ECO | 1.4 GHz base | 1.4 GHz ECO |
+|---|---|---|---|---|---|
+| Top setup / hold (sign-off) | met | +217.5 / +1.3 ps | P12E_SETUP / P12E_HOLD ps | +69.6 / +4.4 ps | +69.5 / +4.4 ps |
+| Flat setup at SS / hold at FF (slack table) | no negative slack | +33.4 / +3.4 ps | +33.4 / +3.4 ps | +30.2 / +6.6 ps | +30.2 / +6.6 ps |
+| Top `power_mw` (sign-off workload) | 110.0 | 88.7 | P12E_POWER | 103.6 | 103.6 |
+| Top `cell_area_um2` | 5,260 | 4,909.1 | P12E_AREA | 4,991.1 | 4,991.1 |
+| Static IR drop, top (sign-off) | 2.0% | 1.11% | P12E_IR | 0.65% | 0.65% |
+| Top data buffers (class script) | 9,023 at 1.2 GHz | **9,402 (missed)** | **9,402 (missed)** | 9,058 | 9,058 |
+| Spare clusters / cells / area | reach 25 um | 41 / 410 / 44.8 um2 | 22 gates in use | 40 / 400 / 43.7 um2 | 22 gates in use |
+| Worst reach over the band | 25 um | 24.73 um | | 24.73 um | |
+| Cells added / removed / moved / resized | 0 | | 0 / 0 / 0 / 0 | | 0 / 0 / 0 / 0 |
+| Nets rerouted (goal: the changed nets) | 53 and 52 | | 53 | | 52 |
+| SLVT share, top (own check) | 35% | 4.03% | 4.03% | 3.05% | 3.05% |
+| Insertion from the clk_s pin at SS (own check) | 700 ps | 520.6 ps | 520.6 ps | 502.5 ps | 502.7 ps |
+| Skew in a domain / between domains (own check) | 100 ps | 60.1 / 36.3 ps | 60.1 / 36.3 ps | 48.2 / 36.2 ps | 48.2 / 37.1 ps |
+| Trigger to offset at the sequencer (own check) | 100 clk_h | 69 | 69 | 69 | 69 |
+| Lane boundary (own check, every scene) | in the windows | pass | pass | pass | pass |
+
+SIGNOFF_STATUS_PARAGRAPH
+
+What stays open or was not run in release 1.4:
+
+- **The 1.2 GHz top's data buffers miss release 1.2's goal**: 9,402 against 9,023 (release 1.2:
+  8,845), so `make check-cell-classes` fails at the 1.2 GHz grade on the base and the ECO, a
+  listed miss, and `make signoff` ends with that failure. The growth is in placement's design
+  repair on the new netlist. A probe found the cause (run 052): chains of long-wire buffers on
+  the memories' read-data nets, which neither slew nor timing needs. Holding those nets out of
+  design repair cut the count to 6,215 at the tree stage with every scene met, but that layout
+  stopped in the route stage's legalization, and it was not taken into this release.
+- The 1.2 GHz grade's FF lag reaches 19.6 ps against the lanes' window end of 20 ps, and its
+  flat FF hold is +3.4 ps; the route stage's last-violation ECO gave the digitizer ports their
+  margin (run 052).
+- Review rows R4-06 (tie-high cells beside their tie-low), R4-07 (FF hold per endpoint of the
+  tapped nets) and the R4-08 blockages around held clock wires were not done; the ECO moved no
+  lane lag by more than 0.1 ps and pclk hold at FF by at most 0.5 ps. The kit has no metal fill
+  rules and the base has no metal fill, so the ECO adds none.
+- RELEASE_RUN_SENTENCE
 
 ## Release 1.3: a 1.4 GHz grade
 
@@ -167,28 +235,32 @@ accumulation part, leakage at SS and IR drop at that power (PR-6, PR-7) are in r
 
 ## Earlier releases
 
-Release 1.2 is commit `c7763c5` (its figures come from the build of commit `e2427fc`, runs 039
-to 043), release 1.1 is commit `20459b7` (build of `a7c49c8`, runs 031 to 033) and release 1.0
-is commit `1fbaad3` (runs 026 to 028). A checkout may lack the tags, so check out the commit
-itself: `git checkout c7763c5 && make signoff` builds release 1.2, `git checkout 20459b7 && make
-signoff` builds release 1.1 (the 1.0 levels, then the ECO on the 1.0 top), and `git checkout
-1fbaad3 && make signoff` builds release 1.0. Their records are `runs/039_release_1_2.rst`,
+Release 1.3 is commit `a546bb6` (its figures come from the builds of `091aa33` and `e2427fc`,
+runs 044 to 048), release 1.2 is commit `c7763c5` (build of `e2427fc`, runs 039 to 043),
+release 1.1 is commit `20459b7` (build of `a7c49c8`, runs 031 to 033) and release 1.0 is commit
+`1fbaad3` (runs 026 to 028). A checkout may lack the tags, so check out the commit itself:
+`git checkout a546bb6 && make signoff` builds release 1.3 (both grades), `git checkout c7763c5
+&& make signoff` release 1.2, `git checkout 20459b7 && make signoff` release 1.1 (the 1.0
+levels, then the ECO on the 1.0 top), and `git checkout 1fbaad3 && make signoff` release 1.0.
+Their records are `runs/048_release_1_3.rst`, `runs/039_release_1_2.rst`,
 `runs/031_release_1_1.rst` and `runs/028_release.rst`. The 1.2 GHz grade of release 1.3 is
-release 1.2's layout, byte for byte.
+release 1.2's layout, byte for byte, and the lanes of release 1.4 are release 1.3's.
 
 ## Hand-off
 
 `make handoff` (`make handoff GRADE=1400` for the 1.4 GHz grade; `make signoff` runs both)
-builds the views that chip integration receives into `build/handoff/` (`build/handoff_g1400/`):
-the merged GDS, the Verilog netlists of both levels, SPEF of both levels at SS, TT and FF, the
-top's LEF abstract (M7 open in the chip-bus bands), a Liberty view of the top for each mode
-(func, shift) at SS, TT and FF, and a self-contained SDC for each mode. The abstract, the
-Liberty views, the constraints and the slack table are committed in `handoff/` for the 1.2 GHz
-grade and in `handoff/g1400/` for the 1.4 GHz grade, and each top's sign-off checks that they
-equal the built ones. `make check-abstract` holds the built LEF of each grade to release 1.1's,
-byte for byte. `make check-handoff-models` compares each Liberty view's port slacks with flat
-timing and fails when a port reads more than 8 ps worse or 2 ps better than flat timing.
-`doc/integration.rst` is written for chip integration and says what differs between the grades.
+builds the views that chip integration receives from the ECO top into `build/handoff/`
+(`build/handoff_g1400/`): the merged GDS, the Verilog netlists of both levels, SPEF of both
+levels at SS, TT and FF, the top's LEF abstract (M7 open in the chip-bus bands), a Liberty view
+of the top for each mode (func, shift) at SS, TT and FF, and a self-contained SDC for each mode.
+`TOP_LAYOUT=base` builds the base's into `build/handoff_base/` (`build/handoff_g1400_base/`).
+The abstract, the Liberty views, the constraints, the slack table and the table of spare
+clusters (`make spare-table-doc`) are committed in `handoff/` for the 1.2 GHz grade and in
+`handoff/g1400/` for the 1.4 GHz grade, and each ECO's sign-off checks that they equal the
+built ones. `make check-abstract` holds the built LEF of each grade to release 1.1's, byte for
+byte. `make check-handoff-models` compares each Liberty view's port slacks with flat timing and
+fails when a port reads more than 8 ps worse or 2 ps better than flat timing.
+`doc/integration.rst` is written for chip integration and says what changed for the chip.
 
 ## Documents
 
@@ -197,6 +269,8 @@ timing and fails when a port reads more than 8 ps worse or 2 ps better than flat
   ports, the digitizer reference among them.
 - `doc/design_review.rst`: the review table of the plan.
 - `doc/integration.rst`: notes for chip integration.
+- `handoff/spare_clusters.rst` and `handoff/g1400/spare_clusters.rst`: each spare cluster's
+  place, free cells and cells in use, from the routed ECO top.
 - `handoff/slack_table.rst` and `handoff/g1400/slack_table.rst`: worst slack for each pair of clk_s,
   clk_h and clk_q at SS and FF, from flat timing of each grade's routed top and lane (`make
   slack-table-doc`, with `GRADE=1400` for the 1.4 GHz grade), with the reason why no timed path
@@ -207,9 +281,10 @@ timing and fails when a port reads more than 8 ps worse or 2 ps better than flat
 
 The project needs these installed tools:
 
-- `signoff`, the project's sign-off command, configured in `signoff/` for each level and grade
-  (`signoff/marne_lane.toml`, `signoff/marne.toml`, `signoff/marne_lane_g1400.toml`,
-  `signoff/marne_g1400.toml`), with the open items in `signoff/pending`.
+- `signoff`, the project's sign-off command, configured in `signoff/` for each level, grade and
+  metal revision (`signoff/marne_lane.toml`, `signoff/marne.toml`, `signoff/marne_eco.toml`,
+  `signoff/marne_lane_g1400.toml`, `signoff/marne_g1400.toml`, `signoff/marne_g1400_eco.toml`),
+  with the open items in `signoff/pending`.
 - The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`,
   which also says which tool runs each step.
 - OpenROAD (SPEF of the hand-off), KLayout (GDS merge, pictures), SymbiYosys (mutant proofs),
@@ -221,18 +296,19 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the lock; bench, coverage and mutants of the lane and of the top, each on its own RTL; the discard runs on the RTL at three seeds; the lane through placement with its equivalence proof, the floorplan check and that check's failing case; the own checks that need no routed layout, with their failing cases; and the early sign-off of both levels at both grades, each lane on its placement and each top on its synthesized netlist. The steps run in three groups side by side. Ends with `N passed, N failed`. |
+| `make ci` | The test command: the lock; bench, coverage and mutants of the lane and of the top, each on its own RTL; the discard runs on the RTL at three seeds; the lane through placement with its equivalence proof, the floorplan check (spare grid count and reach among it) and that check's failing case; the own checks that need no routed layout, with their failing cases; the early sign-off of both levels at both grades, each lane on its placement and each top on its synthesized netlist; and the ECO's bench on the patched copies with the design check and bench of its sign-off configuration. The steps run in three groups side by side. Ends with `N passed, N failed`. |
 | `make synth` | Synthesis of both levels at both grades |
-| `make layout` | Both levels of both grades to GDS, with each lane's abstract and timing views for its top (`make layout-lane`, `layout-top`, `layout-lane-g1400`, `layout-top-g1400` for one) |
+| `make layout` | Both levels of both grades to GDS, with each lane's abstract and timing views for its top (`make layout-lane`, `layout-top`, `layout-lane-g1400`, `layout-top-g1400` for one); the tops are the bases |
 | `make sim` | Every bench run of both levels in the simulator |
-| `make signoff` | Both levels of both grades from a clean checkout to GDS and the hand-off views, the sign-off command on all four configurations, the project's own checks of each grade with their failing cases (classes and power groups, abstract, flat timing, clocks, scan, lane boundary, hand-off views), the discard runs and their mutants (`SIGNOFF_FLAGS=--record` or `--release` is passed on, `SIGNOFF_FLAGS_NAME` to one configuration) |
-| `make checks GRADE=1400` | Any own check or measure below at the 1.4 GHz grade; without `GRADE` the 1.2 GHz grade |
+| `make signoff` | Both levels of both grades from a clean checkout to GDS and the hand-off views, with the bases and the ECOs; the sign-off command on all six configurations (lanes, bases, ECOs); the project's own checks of each grade on the base and the ECO with their failing cases (classes and power groups, abstract, flat timing, clocks, scan, lane boundary, hand-off views, spares); the discard runs and their mutants; the ECO's bench and mutants (`SIGNOFF_FLAGS=--record` or `--release` is passed on, `SIGNOFF_FLAGS_NAME` to one configuration) |
+| `make checks GRADE=1400 TOP_LAYOUT=base` | Any own check or measure below at the 1.4 GHz grade; without `GRADE` the 1.2 GHz grade, without `TOP_LAYOUT` the ECO |
 | `make discard-tests`, `make discard-mutants` | The discard interrupt's runs on the RTL and the routed netlist, and the mutants of its logic |
 | `make fold-proof`, `make top-equivalence` | The fold commit's RTL and synthesized top against release 1.1's patched RTL, both from their commits; the top's netlist against its own RTL |
 | `make measure-power-LEVEL`, `make check-cell-classes`, `make extraction-compare-LEVEL` | Power by group, cells by class with the buffer bounds, and the flow's parasitics against the sign-off's |
 | `make handoff` | The hand-off views from the built layouts; `make handoff-commit` refreshes `handoff/` (`handoff/g1400/` with `GRADE=1400`) |
-| `make power-window` | Power and IR drop of both levels over the workload's first accumulation, at TT and SS (1.2 GHz grade) |
-| `make lane-release-proof`, `make lane-release-correlator`, `make sample-counter-proofs` | The lane against release 1.1's lane RTL from reset (ends undecided, a listed miss), the correlators of both releases by model checking, and the sample counter's mutants |
+| `make eco`, `make eco-bench`, `make eco-bench-mutants`, `make spare-table-doc` | The metal-only ECO of both grades on the routed bases; the ECO's bench on the patched copies at three seeds and the mutants of its logic; the table of spare clusters in the hand-off |
+| `make power-window [GRADE=1400]`, `make accumulation-window GRADE=1200` (or `1400`) | Power and IR drop of both levels over the workload's first accumulation, at TT and SS; the window comes from the lines the workload prints at its first trigger and at the start of its readout |
+| `make lane-release-proof`, `make lane-release-assumed`, `make lane-release-invariant`, `make lane-release-correlator`, `make sample-counter-proofs` | The lane against release 1.1's lane RTL from reset, by equivalence and by a whole-lane miter that assumes a sample lemma (both end undecided, listed misses), the lemma itself by induction, the correlators of both releases by model checking, and the sample counter's mutants |
 | `make mutant-proofs` | Proofs that the surviving mutants change no output (about 9 minutes) |
 | `make readme-picture`, `make layout-picture` | The pictures of the routed layouts in `doc/images/` |
 
