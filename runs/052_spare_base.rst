@@ -80,7 +80,7 @@ At 1.4 GHz nothing was under either bound, so the stage wrote nothing and the
 layout is byte-identical to the first one, whose sign-off stands.
 
 Timing of the routed bases against release 1.3 (the flow's extracted
-reading, SS setup and FF hold, ps):
+reading, SS setup and FF hold, ps; TNS is 0 in every group):
 
 .. list-table::
    :header-rows: 1

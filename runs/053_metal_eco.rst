@@ -72,7 +72,8 @@ Results
      -
 
 Timing before and after the ECO by clock group (the flow's extracted reading,
-ps, ``eco_timing_change.rpt``). Every clock not listed moved by 0.4 ps or less.
+ps, ``eco_timing_change.rpt``). Every clock not listed moved by 0.4 ps or less, and TNS
+is 0 in every group and scene before and after.
 
 .. list-table::
    :header-rows: 1
