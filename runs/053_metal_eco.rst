@@ -140,7 +140,16 @@ scene, scan shift on 36 chains, insertion 502.7 ps and skew 48.2 and 37.1 ps,
 every hand-off view against flat timing, and the abstract equal to release
 1.1's.
 
-The 1.2 GHz ECO's figures are in the README's table.
+::
+
+    SIGNOFF PASS marne_eco: 31 passed; not applicable: antenna, faults, record
+
+The 1.2 GHz ECO (``signoff run signoff/marne_eco.toml --record``, 33 min):
+``frozen`` and the nine goals pass (53 nets rerouted, no cell changed), power
+88.67 mW, cell area 4,909.1 um2, setup +217.5 ps, hold +1.3 ps, drop 1.11%.
+Its own checks pass as the 1.4 GHz ECO's do (flat timing +33.4 ps at SS and
++3.4 ps at FF), but for the 1.2 GHz data-buffer goal, which the base misses
+too (run 052).
 
 Not run
 -------

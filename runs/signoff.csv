@@ -14,19 +14,19 @@ marne,synth_cells,23102
 marne,timed_endpoints,36281
 marne,wire_length_um,618398
 marne_eco,bench_acq_interval_cycles,128
-marne_eco,cell_area_um2,5845.73
+marne_eco,cell_area_um2,4909.06
 marne_eco,core_area_um2,79867.6
 marne_eco,die_area_um2,79867.6
 marne_eco,excepted_endpoints,388
 marne_eco,exceptions,17
-marne_eco,hold_slack_ns,0.005581
+marne_eco,hold_slack_ns,0.001287
 marne_eco,max_delays_ns,15.8333
 marne_eco,period_ns,0.833333
-marne_eco,power_mw,116.038
-marne_eco,setup_slack_ns,0.223329
-marne_eco,synth_cells,23069
-marne_eco,timed_endpoints,36233
-marne_eco,wire_length_um,695412
+marne_eco,power_mw,88.671
+marne_eco,setup_slack_ns,0.217511
+marne_eco,synth_cells,23105
+marne_eco,timed_endpoints,36281
+marne_eco,wire_length_um,619188
 marne_g1400,bench_acq_interval_cycles,128
 marne_g1400,cell_area_um2,4991.11
 marne_g1400,core_area_um2,79867.6

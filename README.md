@@ -50,11 +50,11 @@ of commit `12c6714` (bases from `51f9488`, whose scripts gave the same layouts):
 
 | Figure | Limit or goal | 1.2 GHz base | 1.2 GHz ECO | 1.4 GHz base | 1.4 GHz ECO |
 |---|---|---|---|---|---|
-| Top setup / hold (sign-off) | met | +217.5 / +1.3 ps | P12E_SETUP / P12E_HOLD ps | +69.6 / +4.4 ps | +69.5 / +4.4 ps |
+| Top setup / hold (sign-off) | met | +217.5 / +1.3 ps | +217.5 / +1.3 ps | +69.6 / +4.4 ps | +69.5 / +4.4 ps |
 | Flat setup at SS / hold at FF (slack table) | no negative slack | +33.4 / +3.4 ps | +33.4 / +3.4 ps | +30.2 / +6.6 ps | +30.2 / +6.6 ps |
-| Top `power_mw` (sign-off workload) | 110.0 | 88.7 | P12E_POWER | 103.6 | 103.6 |
-| Top `cell_area_um2` | 5,260 | 4,909.1 | P12E_AREA | 4,991.1 | 4,991.1 |
-| Static IR drop, top (sign-off) | 2.0% | 1.11% | P12E_IR | 0.65% | 0.65% |
+| Top `power_mw` (sign-off workload) | 110.0 | 88.7 | 88.7 | 103.6 | 103.6 |
+| Top `cell_area_um2` | 5,260 | 4,909.1 | 4,909.1 | 4,991.1 | 4,991.1 |
+| Static IR drop, top (sign-off) | 2.0% | 1.11% | 1.11% | 0.65% | 0.65% |
 | Top data buffers (class script) | 9,023 at 1.2 GHz | **9,402 (missed)** | **9,402 (missed)** | 9,058 | 9,058 |
 | Spare clusters / cells / area | reach 25 um | 41 / 410 / 44.8 um2 | 22 gates in use | 40 / 400 / 43.7 um2 | 22 gates in use |
 | Worst reach over the band | 25 um | 24.73 um | | 24.73 um | |
@@ -66,7 +66,16 @@ of commit `12c6714` (bases from `51f9488`, whose scripts gave the same layouts):
 | Trigger to offset at the sequencer (own check) | 100 clk_h | 69 | 69 | 69 | 69 |
 | Lane boundary (own check, every scene) | in the windows | pass | pass | pass | pass |
 
-SIGNOFF_STATUS_PARAGRAPH
+**Release 1.4 is signed off at both grades, for the bases and the ECOs.** Each configuration was
+run once with `--record` on the build of the table: `signoff/marne.toml` and
+`signoff/marne_g1400.toml` give SIGNOFF PASS with 30 checks passed, `signoff/marne_eco.toml`
+SIGNOFF PASS with 31 and `signoff/marne_g1400_eco.toml` SIGNOFF PASS with 31, `frozen` (base layers,
+pins, pin order, outline and clock tree against the routed base), `equiv` against the patched
+RTL's synthesis and `goals` among them. The lanes' sign-off is release 1.3's, whose layouts they
+are. The own checks (`make checks checks-bad check-abstract check-abstract-bad` for each
+`GRADE` and `TOP_LAYOUT`) pass with their failing cases, but for the 1.2 GHz data buffers below.
+The ECO's bench runs on the patched copies at three seeds and its 16 mutants are caught at every
+seed (`make eco-bench`, `make eco-bench-mutants`). `signoff/pending` is empty.
 
 What stays open or was not run in release 1.4:
 
@@ -84,7 +93,10 @@ What stays open or was not run in release 1.4:
   tapped nets) and the R4-08 blockages around held clock wires were not done; the ECO moved no
   lane lag by more than 0.1 ps and pclk hold at FF by at most 0.5 ps. The kit has no metal fill
   rules and the base has no metal fill, so the ECO adds none.
-- RELEASE_RUN_SENTENCE
+- `make signoff` was not run from a clean checkout for release 1.4, and no `--release` run was
+  made: the six configurations take about four hours in a row. Each was signed off alone, as
+  above, on a build that make brought up to date from the committed files, and CI passed on a
+  clean clone of `7884bea` (13 passed, 0 failed, 957 s), whose code is the release's.
 
 ## Release 1.3: a 1.4 GHz grade
 
