@@ -865,6 +865,24 @@ lanes' buses run about 130 um along the band on M6. The clock unit sits at
 the die center. The sequencer, combiner, APB and readout are at the east end
 of the band, beside their pins.
 
+Spare cells
+-----------
+
+Late logic changes go into the metal layers alone, through spare clusters
+placed after global placement. Each cluster is one run of ten RVT cells on a
+row: an inverter, NAND2, NOR2, AOI21, OAI21, XOR2, BUFx2, a HB1 delay cell, a
+non-scan flop and a tie-low cell whose net holds every input, the flop's clock
+and data included. A 9 by 3 grid over the band reaches 30 um at worst,
+because the accumulator pin channels and the band's ends fall between grid
+points, so we add one cluster beside each of the APB block, the register file,
+the sequencer, the combiner and the readout, and then one at the worst band
+point until every point lies within 25 um of a cluster. That takes 41
+clusters at 1.2 GHz and 40 at 1.4 GHz, about 45 um2. The edge strips get
+none. A metal change takes its gates from the nearest clusters with two free
+M2 tracks at each pin, and routes only its own nets while every other net
+keeps its wiring. REVISION's tie pairs, one high and one low cell for each
+bit in ``marne_revision``, give the metal revision that the change sets.
+
 Pins
 ----
 

@@ -77,6 +77,10 @@ are. The own checks (`make checks checks-bad check-abstract check-abstract-bad` 
 The ECO's bench runs on the patched copies at three seeds and its 16 mutants are caught at every
 seed (`make eco-bench`, `make eco-bench-mutants`). `signoff/pending` is empty.
 
+Release 1.4 is the commit tagged `v1.4`; its figures come from the build of `12c6714` (bases
+from `51f9488`). The commits after `12c6714` change own checks, sign-off records, hand-off
+tables and documents, and no layout.
+
 What stays open or was not run in release 1.4:
 
 - **The 1.2 GHz top's data buffers miss release 1.2's goal**: 9,402 against 9,023 (release 1.2:
@@ -86,9 +90,9 @@ What stays open or was not run in release 1.4:
   the memories' read-data nets, which neither slew nor timing needs. Holding those nets out of
   design repair cut the count to 6,215 at the tree stage with every scene met, but that layout
   stopped in the route stage's legalization, and it was not taken into this release.
-- The 1.2 GHz grade's FF lag reaches 19.6 ps against the lanes' window end of 20 ps, and its
-  flat FF hold is +3.4 ps; the route stage's last-violation ECO gave the digitizer ports their
-  margin (run 052).
+- The 1.2 GHz grade's margins are thin: hold +1.3 ps at the sign-off and +3.4 ps flat at FF,
+  where the route stage's last-violation ECO gave the digitizer ports their margin (run 052),
+  and the FF lane lag reaches 19.6 ps against the lanes' window end of 20 ps.
 - Review rows R4-06 (tie-high cells beside their tie-low), R4-07 (FF hold per endpoint of the
   tapped nets) and the R4-08 blockages around held clock wires were not done; the ECO moved no
   lane lag by more than 0.1 ps and pclk hold at FF by at most 0.5 ps. The kit has no metal fill
