@@ -677,7 +677,7 @@ Spare cells and the metal-only ECO
 Release 1.4 gives the top spare clusters and a metal-programmable revision
 field, and then adds IRQ_SET as a metal-only ECO. The plan's own review gave
 SP-01 to SP-04. A second review, from the requirements, the plan and the
-release's work order, was made before the first base layout and gave R4-01 to
+release's scope, was made before the first base layout and gave R4-01 to
 R4-15. The runs are 052 (the bases) and 053 (the ECOs).
 
 .. list-table::
