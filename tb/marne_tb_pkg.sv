@@ -14,6 +14,7 @@ package marne_tb_pkg;
     localparam bit [11:0] REG_IRQ_ENABLE = 12'h024;
     localparam bit [11:0] REG_ID         = 12'h028;
     localparam bit [11:0] REG_REVISION   = 12'h02C;
+    localparam bit [11:0] REG_IRQ_SET    = 12'h030;
     localparam bit [11:0] REG_TEMPLATE   = 12'h400;
     localparam bit [31:0] ID_VALUE       = 32'h4D52_4E45;
 

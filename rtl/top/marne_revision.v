@@ -89,7 +89,7 @@ module marne_revision (
     );
 
     // Read path
-    assign revision[0] = low_0;
+    assign revision[0] = high_0;
     assign revision[1] = low_1;
     assign revision[2] = low_2;
     assign revision[3] = low_3;

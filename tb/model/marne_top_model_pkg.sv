@@ -6,7 +6,7 @@ package marne_top_model_pkg;
     localparam int ACCUMULATOR_BEATS = 4096;
 
     // metal revision read from REVISION[7:0]
-    localparam bit [7:0] METAL_REVISION = 8'h00;
+    localparam bit [7:0] METAL_REVISION = 8'h01;
 
     class marne_acquisition;
         longint     trigger_beat;
@@ -120,7 +120,7 @@ package marne_top_model_pkg;
 
         function bit mapped(bit [11:0] address);
             case (address[11:2])
-                10'h008, 10'h009, 10'h00A, 10'h00B: return 1'b1;
+                10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C: return 1'b1;
                 default: return 1'b0;
             endcase
         endfunction
@@ -135,14 +135,18 @@ package marne_top_model_pkg;
             endcase
         endfunction
 
-        // a hardware set wins over a clear in the same edge
+        // a hardware set wins over a clear in the same edge, and IRQ_SET adds to both
         function void edge_update(bit [1:0] events, bit write, bit [11:0] address, bit [31:0] data,
                                   bit [3:0] strobe);
             bit [1:0] cleared;
+            bit [1:0] raised;
             cleared = 2'b00;
+            raised = 2'b00;
             if (write && strobe[0] && address[11:2] == 10'h008)
                 cleared = data[1:0];
-            status = (status & ~cleared) | events;
+            if (write && strobe[0] && address[11:2] == 10'h00C)
+                raised = data[1:0];
+            status = (status & ~cleared) | events | raised;
             if (write && strobe[0] && address[11:2] == 10'h009)
                 enable = data[1:0];
         endfunction
