@@ -156,7 +156,7 @@ TESTS_marne_lane := basic sweep ties extremes invalid spacing arm reset reset_s 
 BENCH_marne := marne_tb
 BENCH_FILES_marne := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)) \
     $(MEMORY_MODELS) $(MODEL_PACKAGES) tb/marne_tb_pkg.sv tb/marne_tb.sv
-TESTS_marne := workload gearbox discard count spacing backpressure apb reset_core reset_apb reset_both
+TESTS_marne := workload gearbox discard count spacing backpressure apb reset_core reset_apb reset_both irq_set irq_set_done irq_set_reset
 SEED := 1
 
 sim-%:

@@ -2665,7 +2665,7 @@ module marne_tb;
         discard_watch = 1'b0;
 
         // REVISION, and IRQ_SET reads 0
-        apb_expect(REG_REVISION, 32'h0000_0001);
+        apb_expect(REG_REVISION, {24'd0, METAL_REVISION});
         model_check("power-up");
         apb_read(REG_IRQ_SET | 12'h002, data);
         check(data == 32'd0, $sformatf("apb: IRQ_SET reads %h", data));
@@ -2914,7 +2914,7 @@ module marne_tb;
             end
         join
         wait_clear_done();
-        apb_expect(REG_REVISION, 32'h0000_0001);
+        apb_expect(REG_REVISION, {24'd0, METAL_REVISION});
         model_check("the core reset");
     endtask
 

@@ -1,7 +1,7 @@
 // Metal revision: a tie-high and a tie-low cell for every bit, the read path wired to one
 //
 // Both cells of every pair are kept through synthesis and layout, so a metal-only change can
-// move a bit's wire from its low cell to its high cell. The base reads 0x00.
+// move a bit's wire from its low cell to its high cell. These layers read 0x02.
 module marne_revision (
     output wire [7:0] revision
 );
@@ -89,8 +89,8 @@ module marne_revision (
     );
 
     // Read path
-    assign revision[0] = high_0;
-    assign revision[1] = low_1;
+    assign revision[0] = low_0;
+    assign revision[1] = high_1;
     assign revision[2] = low_2;
     assign revision[3] = low_3;
     assign revision[4] = low_4;

@@ -6,7 +6,7 @@ package marne_top_model_pkg;
     localparam int ACCUMULATOR_BEATS = 4096;
 
     // metal revision read from REVISION[7:0]
-    localparam bit [7:0] METAL_REVISION = 8'h01;
+    localparam bit [7:0] METAL_REVISION = 8'h02;
 
     class marne_acquisition;
         longint     trigger_beat;
