@@ -128,8 +128,7 @@ module marne_apb (
             case (state)
                 STATE_IDLE: begin
                     // IRQ_SET stays outside the local decode, so a read returns 0 and a write
-                    // acts only through its own strobe. Masking its error alone keeps the metal
-                    // change to a few gates.
+                    // acts only through its own strobe
                     if (start && (refused || local_register)) begin
                         pready  <= 1'b1;
                         pslverr <= refused && !set_register;
@@ -176,8 +175,13 @@ module marne_apb (
     end
 
     // Interrupt registers
+    // The acknowledge is high in reset, so the core drops a request left from power-up
     always @(posedge pclk) begin
-        bank_done_ack <= bank_done_sync;
+        if (!preset_n) begin
+            bank_done_ack <= 1'b1;
+        end else begin
+            bank_done_ack <= bank_done_sync;
+        end
     end
 
     assign bank_done_rise = bank_done_sync && !bank_done_ack;

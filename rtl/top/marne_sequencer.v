@@ -4,7 +4,8 @@
 // macros. An acquisition is booked when its write starts and counted when its accumulation ends,
 // and a discard returns its booking. The lanes may be armed while the booked acquisitions are
 // fewer than the programmed count. Readout starts once the controller is quiet and every booked
-// acquisition is counted, with the bank full or a flush requested.
+// acquisition is counted, with the bank full or a flush requested, and once no arm raised from
+// an earlier permit can still reach the lanes.
 module marne_sequencer (
     input  wire        clk_q,
     input  wire        rst_q_n,
@@ -39,6 +40,7 @@ module marne_sequencer (
     reg         start_seen;
     reg         done_seen;
     reg         flush_pending;
+    reg         permit_last;
     reg  [15:0] booked;
     reg  [8:0]  acc_mean;
     wire [15:0] count_target;
@@ -46,6 +48,7 @@ module marne_sequencer (
     wire        start_event;
     wire        done_event;
     wire        discard_event;
+    wire        disarmed;
     wire        readout_go;
     wire        ack_sync;
 
@@ -112,7 +115,19 @@ module marne_sequencer (
     end
 
     // Readout start
-    assign readout_go = !clearing && !readout_active && quiet_q && (booked == counted)
+    // The hold controller can raise arm from permit until the clk_q edge after permit falls,
+    // and quiet_q shows that arm one edge later. A readout therefore waits until permit has
+    // been low at two edges, so that quiet_q and booked include any trigger taken under it.
+    always @(posedge clk_q) begin
+        if (!rst_q_n) begin
+            permit_last <= 1'b0;
+        end else begin
+            permit_last <= permit;
+        end
+    end
+
+    assign disarmed   = !permit && !permit_last;
+    assign readout_go = !clearing && !readout_active && disarmed && quiet_q && (booked == counted)
                      && (flush_pending || (counted >= count_target));
 
     always @(posedge clk_q) begin
@@ -153,10 +168,11 @@ module marne_sequencer (
         .q   (ack_sync)
     );
 
+    // The core reset leaves a raised request up until its acknowledge comes, so that a readout
+    // that ended just before the reset still sets BANK_DONE. The APB side holds the
+    // acknowledge high in its own reset, which clears the request after power-up.
     always @(posedge clk_q) begin
-        if (!rst_q_n) begin
-            bank_done_req <= 1'b0;
-        end else if (readout_done) begin
+        if (readout_done && rst_q_n) begin
             bank_done_req <= 1'b1;
         end else if (ack_sync) begin
             bank_done_req <= 1'b0;
