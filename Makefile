@@ -25,20 +25,9 @@ GRADE := 1200
 GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
 export MARNE_GRADE := $(GRADE)
 GRADES := 1200 1400
-# Metal revisions of the top
-# Each grade's top is built twice: the base (build/marne, build/marne_g1400), laid out from
-# the RTL with spare cells, and the metal-only ECO on its routed database (build/marne_eco,
-# build/marne_g1400_eco), which is the release. TOP_LAYOUT=base points the hand-off views and
-# the own checks at the base (make checks TOP_LAYOUT=base GRADE=1400); their folders then end
-# in _base.
-TOP_LAYOUTS := base eco
-TOP_LAYOUT := eco
-LAYOUT_SUFFIX := $(if $(filter eco,$(TOP_LAYOUT)),_eco)
-BASE_SUFFIX := $(if $(filter base,$(TOP_LAYOUT)),_base)
-ECO_BUILDS := marne_eco marne_g1400_eco
-# The top's folder of the grade and metal revision under check, and any level's
-TOP_FOLDER := marne$(GRADE_SUFFIX)$(LAYOUT_SUFFIX)
-level_folder = $(1)$(GRADE_SUFFIX)$(if $(filter marne,$(1)),$(LAYOUT_SUFFIX))
+# The top's folder of the grade under check, and any level's
+TOP_FOLDER := marne$(GRADE_SUFFIX)
+level_folder = $(1)$(GRADE_SUFFIX)
 # The lane's timing view, for the top's synthesis once the lane is laid out
 LANE_LIBERTY :=
 
@@ -145,8 +134,6 @@ $(BUILD_ROOT)/lags/%/synth.done: $(STAMPS)/lags-%.sha256
 
 # Layout
 include flow/layout.mk
-# Metal-only ECO of each grade's routed base
-include flow/eco.mk
 
 # Simulation
 # make sim-marne_lane TEST=sweep SEED=3 runs one test; make sim runs every test of both benches.
@@ -237,7 +224,7 @@ $(BUILD_ROOT)/%/placed.v: $(BUILD_ROOT)/%/placed.def
 CI_GROUP_1 := ci-lock ci-function-marne_lane
 CI_GROUP_2 := ci-function-marne ci-discard-tests
 CI_GROUP_3 := ci-layout ci-layout-check-bad ci-early-marne_lane ci-early-marne ci-checks ci-checks-bad \
-    ci-early-marne_lane_g1400 ci-early-marne_g1400 ci-eco-bench
+    ci-early-marne_lane_g1400 ci-early-marne_g1400
 CI_STEPS := $(CI_GROUP_1) $(CI_GROUP_2) $(CI_GROUP_3)
 CI_LOG := $(BUILD_ROOT)/ci
 
@@ -271,11 +258,6 @@ ci-function-%:
 # The discard runs at every seed
 ci-discard-tests: discard-tests-rtl
 
-# The ECO's bench on the patched copies: its runs at every seed, and the design check and the
-# bench of its sign-off configuration
-ci-eco-bench: eco-bench
-	signoff run signoff/marne_eco.toml --only design,bench -j $(THREADS) --out $(BUILD_ROOT)/signoff/ci-marne_eco
-
 ci-layout: $(BUILD_ROOT)/marne_lane/placed.def equivalence layout-check
 
 ci-layout-check-bad: layout-check-bad
@@ -286,8 +268,7 @@ ci-checks: $(BUILD_ROOT)/marne_lane/placed.def
 
 ci-checks-bad:
 	$(MAKE) --no-print-directory check-four-state-bad check-latency-bad check-scan-shift-bad check-scan-spares-bad check-cell-mix-bad \
-	    check-cell-classes-bad check-power-groups-bad check-abstract-bad check-accumulation-window-bad \
-	    eco-wires-bad
+	    check-cell-classes-bad check-power-groups-bad check-abstract-bad check-accumulation-window-bad
 
 # Constraints and taps of each level before routing
 ci-early-marne_lane: $(BUILD_ROOT)/marne_lane/placed.def
@@ -313,20 +294,20 @@ ci-early-marne_g1400: $(BUILD_ROOT)/marne_g1400/synth.v
 SIGNOFF_FLAGS :=
 SIGNOFF_JOBS = $(THREADS)
 CHECK_JOBS := 3
-# The lanes, the bases and the ECOs, in that order, since each level's sign-off reads the one
-# below it, and every own check on the base and the ECO of each grade.
-SIGNOFF_CONFIGS := $(BUILDS) $(ECO_BUILDS)
-signoff: synth layout eco
-	$(foreach grade,$(GRADES),$(foreach top,$(TOP_LAYOUTS),$(MAKE) --no-print-directory handoff GRADE=$(grade) TOP_LAYOUT=$(top);))
+# The lanes before the tops, since each top's sign-off reads its lane's, and every own check
+# of each grade.
+SIGNOFF_CONFIGS := $(BUILDS)
+signoff: synth layout
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff GRADE=$(grade);)
 	status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),signoff run signoff/$(config).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(config)) || status=1;) \
-	$(foreach grade,$(GRADES),$(foreach top,$(TOP_LAYOUTS),$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) GRADE=$(grade) \
-	    TOP_LAYOUT=$(top) checks checks-bad check-abstract check-abstract-bad || status=1;)) \
-	$(MAKE) --no-print-directory -k discard-tests discard-mutants eco-bench eco-bench-mutants || status=1; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) GRADE=$(grade) \
+	    checks checks-bad check-abstract check-abstract-bad || status=1;) \
+	$(MAKE) --no-print-directory -k discard-tests discard-mutants irq-set-mutants sequencer-mutants || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,$(BUILDS) $(ECO_BUILDS) eco lags sim stamps)
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(BUILDS) lags sim stamps)
 
 # Proofs that the mutants which survive the benches change no output (about 9 minutes)
 mutant-proofs:
@@ -352,7 +333,7 @@ endef
 
 .PHONY: readme-picture layout-picture
 readme-picture:
-	$(call layout_picture,$(BUILD_ROOT)/marne_eco/final.def,doc/images/marne_layout.png,$(BUILD_ROOT)/marne_lane/marne_lane.lef)
+	$(call layout_picture,$(BUILD_ROOT)/marne/final.def,doc/images/marne_layout.png,$(BUILD_ROOT)/marne_lane/marne_lane.lef)
 
 layout-picture: readme-picture
 	$(call layout_picture,$(BUILD_ROOT)/marne_lane/final.def,doc/images/marne_lane_layout.png,)
@@ -374,5 +355,6 @@ include checks/abstract.mk
 
 # Discard interrupt runs and mutants
 include tests/discard/discard.mk
-# Bench and mutants of the metal-only ECO on the patched copies
-include tests/eco/eco_bench.mk
+# Mutants of IRQ_SET and the revision field, and of the sequencer's readout start and BANK_DONE
+include tests/irq_set/irq_set.mk
+include tests/sequencer/sequencer.mk

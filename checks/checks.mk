@@ -1,6 +1,6 @@
 # Project checks beside sign-off, each with a failing case from tests/cases
 
-CHECKS_BUILD := $(BUILD_ROOT)/checks$(GRADE_SUFFIX)$(BASE_SUFFIX)
+CHECKS_BUILD := $(BUILD_ROOT)/checks$(GRADE_SUFFIX)
 CHECK_TIMEOUT_S := 3600
 PYTHON ?= python3
 CHECK_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)) $(MEMORY_MODELS)
@@ -19,10 +19,6 @@ SKEW_LIMIT_PS := 100
 TOP_BUILD ?= $(BUILD_ROOT)/$(TOP_FOLDER)
 LANE_BUILD_DIR ?= $(BUILD_ROOT)/marne_lane$(GRADE_SUFFIX)
 level_build = $(if $(filter marne,$(1)),$(TOP_BUILD),$(LANE_BUILD_DIR))
-# The stages before routing belong to the base: an ECO top keeps its base's placement and scan
-# chains, so those are read from the base's folder.
-TOP_BASE_BUILD ?= $(BUILD_ROOT)/marne$(GRADE_SUFFIX)
-level_base = $(if $(filter marne,$(1)),$(TOP_BASE_BUILD),$(LANE_BUILD_DIR))
 
 # Layout stage under check
 # The placed databases until both levels are routed, then the routed ones. The clock tree
@@ -153,7 +149,7 @@ check-cell-mix: check-cell-mix-marne_lane check-cell-mix-marne
 
 check-cell-mix-%:
 	mkdir -p $(CHECKS_BUILD)/cell_mix
-	$(call run_logged,$(call cell_mix,$*,$(call level_build,$*)/$(CHECK_STAGE).def,$(CELL_MIX_STAGE),$(call level_base,$*)/placed.def),$(CHECKS_BUILD)/cell_mix/$*.log)
+	$(call run_logged,$(call cell_mix,$*,$(call level_build,$*)/$(CHECK_STAGE).def,$(CELL_MIX_STAGE),$(call level_build,$*)/placed.def),$(CHECKS_BUILD)/cell_mix/$*.log)
 	cat $(CHECKS_BUILD)/cell_mix/$*.log
 
 # The bad lane has four SLVT cells in ten

@@ -1,6 +1,6 @@
 # The flow's parasitics against the sign-off's extraction, and the fit of the flow's layer values
 
-EXTRACTION_BUILD := $(BUILD_ROOT)/extraction$(GRADE_SUFFIX)$(BASE_SUFFIX)
+EXTRACTION_BUILD := $(BUILD_ROOT)/extraction$(GRADE_SUFFIX)
 PYTHON ?= python3
 OPENROAD ?= openroad
 EXTRACTION_SCRIPT := checks/extraction_compare.tcl

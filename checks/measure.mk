@@ -1,6 +1,6 @@
 # Cell classes, power groups and hold buffers of the routed levels
 
-MEASURE_BUILD := $(BUILD_ROOT)/measure$(GRADE_SUFFIX)$(BASE_SUFFIX)
+MEASURE_BUILD := $(BUILD_ROOT)/measure$(GRADE_SUFFIX)
 PYTHON ?= python3
 OPENROAD ?= openroad
 MEASURE_POWER_CORNER := TT
@@ -13,7 +13,6 @@ MEASURE_POWER_CORNER := TT
 # Without them a level's folders are those of the grade that GRADE names.
 level_layout = $(or $(LEVEL_BUILD_$(1)),$(BUILD_ROOT)/$(call level_folder,$(1)))
 level_signoff = $(or $(LEVEL_SIGNOFF_$(1)),$(BUILD_ROOT)/signoff/$(call level_folder,$(1)))
-# The ECO top's cells keep the names of its base's netlist.
 level_netlists = $(or $(LEVEL_NETLISTS_$(1)),$(BUILD_ROOT)/$(1)$(GRADE_SUFFIX)/synth.v)
 level_design = $(or $(LEVEL_DESIGN_$(1)),$(1))
 

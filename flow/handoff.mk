@@ -2,9 +2,8 @@
 # make signoff, then make handoff; make handoff-commit copies the abstract, the
 # timing views and the constraints into handoff/, and the pin tables into doc/.
 
-# Each grade has its own views (make handoff GRADE=1400), with the same abstract. They are
-# written from the ECO top, the release; TOP_LAYOUT=base writes the base's into handoff_base.
-HANDOFF_DIR ?= $(BUILD_ROOT)/handoff$(GRADE_SUFFIX)$(BASE_SUFFIX)
+# Each grade has its own views (make handoff GRADE=1400), with the same abstract.
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff$(GRADE_SUFFIX)
 HANDOFF_TOP ?= $(BUILD_ROOT)/$(TOP_FOLDER)
 HANDOFF_LANE ?= $(BUILD_ROOT)/marne_lane$(GRADE_SUFFIX)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -72,10 +71,8 @@ $(eval $(call handoff_spef_rule,marne_lane,$(HANDOFF_LANE),))
 $(eval $(call handoff_spef_rule,marne,$(HANDOFF_TOP),$(HANDOFF_LANE)/marne_lane.lef))
 
 # Abstract
-# It takes the flow's lane views, with which the top was laid out. The ECO keeps its base's pins
-# and outline, which its sign-off holds, but its database is read back from a DEF and lists the
-# supply pins first, so its abstract is written from the base to keep release 1.1's pin order.
-HANDOFF_ABSTRACT_TOP := $(BUILD_ROOT)/marne$(GRADE_SUFFIX)
+# It takes the flow's lane views, with which the top was laid out.
+HANDOFF_ABSTRACT_TOP := $(HANDOFF_TOP)
 $(eval $(call content_stamp,handoff-abstract-$(notdir $(HANDOFF_DIR)),$(HANDOFF_ABSTRACT_TOP)/final.odb,))
 $(HANDOFF_DIR)/marne.lef: $(HANDOFF_LAYOUT) $(STAMPS)/handoff-abstract-$(notdir $(HANDOFF_DIR)).sha256 \
         $(call flow_stamp,flow/handoff_abstract.tcl) $(HANDOFF_SETTINGS)
@@ -199,8 +196,8 @@ check-handoff-models-bad: $(HANDOFF_DIR)/marne_func_SS.lib $(HANDOFF_CHECK)/flat
 	$(call must_fail,$(call handoff_view_ports,func,SS,$(HANDOFF_CHECK)/bad_optimistic/marne_func_SS.lib,$(HANDOFF_CHECK)/bad_optimistic),$(HANDOFF_CHECK)/bad_optimistic/check.log,pwdata\[29\] hold .* better)
 
 # Spare clusters
-# The table of the ECO top's clusters, with the cells that metal revision 1 took, goes into
-# the hand-off of its grade for later metal-only changes.
+# The table of the top's clusters goes into the hand-off of its grade for later metal-only
+# changes.
 SPARE_TABLE_DOC := $(HANDOFF_COMMITTED)/spare_clusters.rst
 SPARE_TABLE_TITLE := Spare clusters$(if $(GRADE_SUFFIX),$(comma) 1.4 GHz grade)
 SPARE_TABLE_SOURCE := the routed layout in the build folder

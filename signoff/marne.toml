@@ -110,21 +110,28 @@ scheme = "qualified"
 from = ["u_regfile.response_rdata", "u_regfile.response_error"]
 reason = "the answer is held in core registers from the acknowledge toggle until the next request; the APB side reads it only on the synchronized acknowledge"
 
-# Directed runs of the discard interrupt
-# The bench's own list holds twelve runs, as many as a bench may hold, so these five run here.
+# Directed runs of the discard interrupt, IRQ_SET, the readout start and the BANK_DONE crossing
+# The bench's own list holds twelve runs, as many as a bench may hold, so these ten run here.
 [[extra_bench]]
 top = "marne_tb"
 files = ["tb/model/marne_model_pkg.sv", "tb/model/marne_top_model_pkg.sv", "tb/marne_tb_pkg.sv", "tb/marne_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=discard_irq", "+test=discard_clear", "+test=discard_rate", "+test=discard_reset", "+test=discard_scan"]
+plusargs = ["+test=discard_irq", "+test=discard_clear", "+test=discard_rate", "+test=discard_reset", "+test=discard_scan",
+    "+test=irq_set", "+test=irq_set_done", "+test=irq_set_reset", "+test=flush_rearm", "+test=reset_bank_done"]
 
-# Hand-off abstract (make handoff TOP_LAYOUT=base)
-# The ECO changes no pin or outline, so the base's abstract is the one handed off. The timing
-# views and constraints are the ECO's and are compared in its own configuration.
+# Hand-off views (make handoff, then make handoff-commit), the same as the layout gives
 [[rebuilt]]
 committed = "handoff/marne.lef"
-built = "build/handoff_base/marne.lef"
+built = "build/handoff/marne.lef"
+
+[[rebuilt]]
+committed = "handoff/marne_*.lib"
+built = "build/handoff/marne_*.lib"
+
+[[rebuilt]]
+committed = "handoff/marne_*.sdc"
+built = "build/handoff/marne_*.sdc"
 
 # Release 1.2 recovery goals
 # Release 1.1 drew 116.0 mW and took 5,845.7 um2 of cells (run 031). The memories'

@@ -115,21 +115,28 @@ scheme = "qualified"
 from = ["u_regfile.response_rdata", "u_regfile.response_error"]
 reason = "the answer is held in core registers from the acknowledge toggle until the next request; the APB side reads it only on the synchronized acknowledge"
 
-# Directed runs of the discard interrupt
-# The bench's own list holds twelve runs, as many as a bench may hold, so these five run here.
+# Directed runs of the discard interrupt, IRQ_SET, the readout start and the BANK_DONE crossing
+# The bench's own list holds twelve runs, as many as a bench may hold, so these ten run here.
 [[extra_bench]]
 top = "marne_tb"
 files = ["tb/model/marne_model_pkg.sv", "tb/model/marne_top_model_pkg.sv", "tb/marne_tb_pkg.sv", "tb/marne_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=discard_irq", "+test=discard_clear", "+test=discard_rate", "+test=discard_reset", "+test=discard_scan"]
+plusargs = ["+test=discard_irq", "+test=discard_clear", "+test=discard_rate", "+test=discard_reset", "+test=discard_scan",
+    "+test=irq_set", "+test=irq_set_done", "+test=irq_set_reset", "+test=flush_rearm", "+test=reset_bank_done"]
 
-# Hand-off abstract of the grade (make handoff GRADE=1400 TOP_LAYOUT=base)
-# The ECO changes no pin or outline, so the base's abstract is the one handed off. The timing
-# views and constraints are the ECO's and are compared in its own configuration.
+# Hand-off views (make handoff GRADE=1400, then make handoff-commit), the same as the layout gives
 [[rebuilt]]
 committed = "handoff/g1400/marne.lef"
-built = "build/handoff_g1400_base/marne.lef"
+built = "build/handoff_g1400/marne.lef"
+
+[[rebuilt]]
+committed = "handoff/g1400/marne_*.lib"
+built = "build/handoff_g1400/marne_*.lib"
+
+[[rebuilt]]
+committed = "handoff/g1400/marne_*.sdc"
+built = "build/handoff_g1400/marne_*.sdc"
 
 # Goals of the 1.4 GHz grade
 # Release 1.2's top drew 88.7 mW at 1.2 GHz, about 104 mW scaled with the clocks, and took
