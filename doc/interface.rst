@@ -14,9 +14,9 @@ and sets CTRL.RUN. The block then accepts triggers, accumulates ACQ_COUNT
 acquisitions into the bank, streams the bank out, sets IRQ_STATUS.BANK_DONE
 and starts the next bank for as long as RUN stays 1. From release 1.1 the
 block also sets IRQ_STATUS.DISCARD whenever it discards an acquisition, so
-software can take an interrupt instead of polling DISCARDS. Release 1.4 adds
-REVISION, which reads the metal revision of the die, and its metal revision 1
-adds IRQ_SET, with which software can raise either interrupt to test ``irq``.
+software can take an interrupt instead of polling DISCARDS. REVISION tells
+the dies of each release and metal revision apart, and IRQ_SET lets software
+raise either interrupt to test ``irq``.
 
 
 Ports of marne
@@ -559,12 +559,12 @@ registers are 32 bits wide, and bits not listed read as 0 and ignore writes.
      - REVISION
      - RO
      -
-     - [7:0] metal revision (from release 1.4)
+     - [7:0] revision of the die, 0x02
    * - 0x030
      - IRQ_SET
      - WO, reads 0
      -
-     - [0] sets BANK_DONE, [1] sets DISCARD (from metal revision 1)
+     - [0] sets BANK_DONE, [1] sets DISCARD
    * - 0x400 to 0x5FC
      - TEMPLATE
      - WO, reads 0
@@ -576,8 +576,7 @@ Registers 0x000 to 0x010 and TEMPLATE are core registers. They live at clk_h,
 are reset by rst_n and are reached over a request and acknowledge handshake.
 IRQ_STATUS, IRQ_ENABLE, ID, REVISION and IRQ_SET live at pclk, and
 IRQ_STATUS and IRQ_ENABLE are reset by presetn. ID and REVISION are wired
-constants with no reset. Before metal revision 1, while REVISION reads 0x00,
-0x030 is unmapped. All other addresses are unmapped.
+constants with no reset. All other addresses are unmapped.
 
 Fields
 ------
@@ -627,13 +626,11 @@ Fields
        ``irq`` follows a change of IRQ_STATUS or IRQ_ENABLE one pclk cycle
        later.
    * - REVISION
-     - the metal revision of the die, as in Metal revision. It reads 0x00 on
-       the base layers of release 1.4 and 0x01 from metal revision 1. Writes
-       are ignored without error, as for ID, and neither reset changes it.
+     - the revision of the die, as in Revision field. Writes are ignored
+       without error, as for ID, and neither reset changes it.
    * - IRQ_SET
-     - from metal revision 1. A write sets each IRQ_STATUS bit written with 1
-       and leaves the others, without a readout or a discard. A read returns
-       0.
+     - a write sets each IRQ_STATUS bit written with 1 and leaves the others,
+       without a readout or a discard. A read returns 0.
    * - TEMPLATE
      - word w of lane n holds T[4w] to T[4w+3], T[4w] in bits 7:0. The
        template is not reset and is undefined after power-up until written.
@@ -658,11 +655,10 @@ writes nothing.
    * - Access
      - Completion
      - ``pslverr``
-   * - IRQ_STATUS, IRQ_ENABLE, ID, REVISION, and IRQ_SET from metal
-       revision 1
+   * - IRQ_STATUS, IRQ_ENABLE, ID, REVISION and IRQ_SET
      - first access cycle
      - 0
-   * - Unmapped address, and 0x030 before metal revision 1
+   * - Unmapped address
      - first access cycle
      - 1
    * - Core register, core running
@@ -684,18 +680,17 @@ writes nothing.
 ``pready`` is low while presetn is asserted, and a master must accept wait
 states on every access.
 
-Metal revision
+Revision field
 --------------
 
 Each bit N of REVISION comes from a pair of tie cells in ``marne_revision``,
 one tie-high cell (``u_apb.u_revision.u_high_N``) and one tie-low cell
 (``u_apb.u_revision.u_low_N``). The read path of each bit is wired to one of
-them, and both cells of every pair are kept through synthesis and layout.
-The base layers of release 1.4 wire every bit to its low cell, so REVISION
-reads 0x00. A change made in the metal layers alone sets bit N by moving the
-bit's wire from the output of its low cell to that of its high cell, which
-needs no cell added or moved. Each metal revision wires the bits to its own
-number, so software can tell the dies apart.
+them, and both cells of every pair are kept through synthesis and layout. A
+change made in the metal layers alone sets or clears bit N by moving the bit's
+wire to the other cell of its pair, which needs no cell added or moved. Every
+release and metal revision reads its own number, so software can tell the dies
+apart.
 
 .. list-table::
    :header-rows: 1
@@ -708,8 +703,13 @@ number, so software can tell the dies apart.
      - base layers of release 1.4
      - REVISION added, 0x030 unmapped
    * - 0x01
-     - metal revision 1
-     - IRQ_SET at 0x030, bit 0 wired to ``u_high_0``
+     - release 1.4, metal revision 1
+     - IRQ_SET at 0x030
+   * - 0x02
+     - all layers of release 1.5
+     - IRQ_SET in the base layers. A readout no longer starts while a trigger
+       taken under the last arm can still be on its way, and a core reset
+       just after a readout's last beat no longer loses BANK_DONE.
 
 Discard interrupt
 -----------------
@@ -1107,7 +1107,7 @@ listed.
      - each bit follows its own set and clear, so only the bit written with
        1 is cleared
    * - IRQ_SET write of 1 and BANK_DONE or DISCARD set in the same cycle
-     - the bit is set (metal revision 1)
+     - the bit is set
    * - IRQ_SET write and an IRQ_STATUS W1C write
      - cannot meet in one cycle, because each is an access of its own. The
        later one decides the bits that both write.
