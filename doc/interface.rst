@@ -681,8 +681,7 @@ writes nothing.
      - when the core answers
      - 0, data 0
 
-``pready`` is low while presetn is asserted, and a master must accept wait
-states on every access.
+A master must accept wait states on every access.
 
 Metal revision
 --------------
@@ -879,21 +878,26 @@ k holds samples 8k to 8k+7, so the first word carries the trigger beat in bits
 ``est_flags`` as defined in Lane estimate. It comes at most 59 clk_h cycles
 after the record's first ``rec_valid`` word, so always before ``rec_last``.
 
-A template write takes one clk_h cycle and is used from the next window load.
-The top writes the template only while no bank is active.
+A template write takes one clk_h cycle. The correlator reads the template in
+the 32 clk_h cycles from the window load, so a write after the load can change
+that record's estimate. The top writes the template only while no bank is
+active.
 
-The top asserts ``rst_s_n`` and ``rst_h_n`` together and releases them in the
-same clk_s cycle. While either is asserted the lane starts no record, gives no
-estimate and is not armed. Template writes are ignored while ``rst_h_n`` is
-asserted, and ``rst_s_n`` alone does not block them. Either one alone returns
-its own domain's control to reset at its next clock edge, and a record or
-estimate in progress may then end early or be marked bad. After either reset
-alone, every ``est_valid`` pulse still belongs to a record sent on
-``rec_valid`` and comes within 59 clk_h cycles of its first word, and a trigger
-that arrives while a record is still being sent is ignored as during any
-record. After both are released the lane is idle and not armed, and a trigger
-in the first clk_s beat after ``rst_h_n`` is released is ignored, because the
-arm register is then still clear.
+The top asserts ``rst_h_n`` one or two clk_s cycles after ``rst_s_n`` and
+releases it one clk_s cycle after ``rst_s_n``. While either is asserted the
+lane starts no record, gives no estimate and is not armed. Template writes are
+ignored while ``rst_h_n`` is asserted, and ``rst_s_n`` alone does not block
+them. Either one alone returns its own domain's control to reset at its next
+clock edge, and a record or estimate in progress may then end early or be
+marked bad. After both are released the lane is idle and not armed, and a
+trigger in the first clk_s beat after ``rst_h_n`` is released is ignored,
+because the arm register is then still clear.
+
+After either reset alone, every ``est_valid`` pulse still belongs to a record
+sent on ``rec_valid`` and comes within 59 clk_h cycles of its first word. After
+``rst_s_n`` alone, an armed lane drops a trigger that comes up to 126 beats
+after the interrupted record's trigger beat, and then ignores triggers for the
+127 beats after it. At 127 beats the outcome is free.
 
 
 Resets
@@ -947,8 +951,9 @@ What each reset does alone
    * - presetn alone
      - Effect
    * - APB side
-     - ``pready`` low, IRQ_STATUS and IRQ_ENABLE return to 0 and ``irq`` is
-       low
+     - presetn acts at the third or fourth pclk rising edge after it falls,
+       and from then until the APB side leaves reset ``pready`` and ``irq``
+       are low. IRQ_STATUS and IRQ_ENABLE return to 0.
    * - Access in flight
      - abandoned. A write that had reached the core may or may not take
        effect, and the core completes its half of the handshake.
@@ -970,12 +975,11 @@ What each reset does alone
 Minimum lengths
 ---------------
 
-rst_n must be held low for at least 16 clk_s cycles (13.3 ns, or 11.4 ns at 1.4 GHz) with clk_s
-running. The reset pipeline delays the assertion and the release of the
-synchronized reset alike, so its length is kept down the pipeline, less one
-cycle that the synchronizer can lose on the asynchronous edges. The domain
-resets are asserted 11 cycles after the park stage. They must be asserted
-before the park stage releases, and one clk_q period before it, so that every
+rst_n must be held low for at least 16 clk_s cycles (13.3 ns, or 11.4 ns at
+1.4 GHz) with clk_s running. The synchronized reset clears the pipeline at
+once, so every domain reset is asserted at the second edge of its own clock
+after that, and only the release travels down the pipeline. The domain resets
+must be asserted one clk_q period before the park stage releases, so that every
 domain, clk_q the slowest, sees an edge of its own clock in reset before the
 divider is parked.
 
@@ -987,22 +991,23 @@ divider is parked.
      - clk_s cycles
    * - Synchronizer, one cycle lost on the asynchronous edges
      - 1
-   * - Park stage to counter restart
-     - 3
-   * - Counter restart to domain release, two clk_q edges in reset
+   * - Pipeline cleared to clk_q reset asserted, at most two clk_q edges
      - 8
    * - One clk_q period in reset before the park
      - 4
+   * - Margin
+     - 3
    * - **Minimum rst_n low time**
      - **16**
 
-The core is then in reset for at least 26 clk_s cycles from the synchronizer
-to the domain release: 21.7 ns at 1.2 GHz, more than two pclk periods, and
-18.6 ns at 1.4 GHz, more than one. Either way at least one pclk edge falls well
-inside the core's reset, so the APB side always sees a core reset through its
-own two-stage synchronizer and ends a
-pending core access with ``pslverr``. The core side of the handshake is reset
-by the same pulse.
+The pipeline is then cleared for at least 15 cycles. The core's clk_h reset
+is asserted at most 4 clk_s cycles after the clear and released 15 cycles
+after the park stage releases, so it lasts at least 26 clk_s cycles: 21.7 ns at
+1.2 GHz, more than two pclk periods, and 18.6 ns at 1.4 GHz, more than one.
+Either way at least one pclk edge falls well inside the core's reset, so the
+APB side always sees a core reset through its own two-stage synchronizer and
+ends a pending core access with ``pslverr``. The core side of the handshake is
+reset by the same pulse.
 
 presetn must be held low for at least 4 pclk cycles (40 ns) with pclk running.
 
