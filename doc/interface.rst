@@ -387,7 +387,8 @@ An accepted acquisition is discarded when any of the following holds. It is
 then neither accumulated nor counted, and DISCARDS is incremented once.
 
 * The lanes' records did not all start in the same clk_h cycle, or a lane did
-  not start one.
+  not start one. Records whose trigger beats are one beat apart may start in
+  the same clk_h cycle, so such an acquisition may or may not be discarded.
 * Some ``est_flags`` is not 0, so a peak lay on an end lag or a window beat
   was invalid.
 * Some lane marked its record with ``rec_bad``, so a record beat was invalid.
@@ -595,21 +596,26 @@ Fields
    * - CTRL.FLUSH
      - a write of 1 requests a readout of the current bank, served once none
        is in flight. A request while a readout is pending or running is
-       ignored.
+       ignored. The core takes a write at some time between the end of its
+       setup phase and its completion, so a FLUSH whose access spans a
+       readout's last beat may be ignored or start the next readout.
    * - ACQ_COUNT
      - takes effect at once. A bank is read out when COUNTED has reached it,
        also after a write that lowered it below COUNTED.
    * - STATUS.BANK_ACTIVE
      - 1 while the lanes are armed or may still accept a trigger, while an
        acquisition is in flight, while COUNTED is not 0, and while a readout is
-       pending or running
+       pending or running. Otherwise it reads 0, also with RUN at 1 while the
+       lanes wait to be armed: after RUN is set, after a discard and after a
+       readout.
    * - STATUS.READOUT
      - 1 from the moment a readout is due until its last beat is taken
    * - STATUS.CLEARING
      - 1 during the clear pass after each core reset
    * - STATUS.COUNTED
      - acquisitions counted in the current bank, equal to the sum of the 16
-       hit counts
+       hit counts outside a readout. It keeps the bank's count during a
+       readout and reads 0 after the last beat.
    * - DISCARDS
      - incremented once per discarded acquisition, holding at 0xFFFF. A write
        of any data with any ``pstrb`` clears it.
@@ -885,19 +891,25 @@ active.
 
 The top asserts ``rst_h_n`` one or two clk_s cycles after ``rst_s_n`` and
 releases it one clk_s cycle after ``rst_s_n``. While either is asserted the
-lane starts no record, gives no estimate and is not armed. Template writes are
-ignored while ``rst_h_n`` is asserted, and ``rst_s_n`` alone does not block
-them. Either one alone returns its own domain's control to reset at its next
-clock edge, and a record or estimate in progress may then end early or be
-marked bad. After both are released the lane is idle and not armed, and a
-trigger in the first clk_s beat after ``rst_h_n`` is released is ignored,
-because the arm register is then still clear.
+lane starts no record and is not armed, and while ``rst_h_n`` is asserted it
+gives no estimate. Template writes are ignored while ``rst_h_n`` is asserted,
+and ``rst_s_n`` alone does not block them. Either one alone returns its own
+domain's control to reset at its next clock edge, and a record or estimate in
+progress may then end early or be marked bad. After both are released the lane
+is idle and not armed, and a trigger on a beat taken at or before the first
+clk_h edge that samples ``rst_h_n`` high is ignored, because the arm register
+is then still clear.
 
 After either reset alone, every ``est_valid`` pulse still belongs to a record
 sent on ``rec_valid`` and comes within 59 clk_h cycles of its first word. After
 ``rst_s_n`` alone, an armed lane drops a trigger that comes up to 126 beats
 after the interrupted record's trigger beat, and then ignores triggers for the
-127 beats after it. At 127 beats the outcome is free.
+127 beats after it. At 127 beats the outcome is free. After ``rst_h_n`` alone
+the record output stops at once, and triggers are ignored until the
+interrupted record's 128 beats have passed. A record whose trigger beat is
+taken in the five beats before the first clk_h edge that samples ``rst_h_n``
+low, or at that edge, counts as interrupted although none of its words is
+sent.
 
 
 Resets
