@@ -146,12 +146,10 @@ module marne_readout (
         end
     end
 
+    // Not reset: the stream register keeps its last beat up to the edge at which the core reset
+    // arrives, and a last beat taken at that edge still ends the readout for BANK_DONE.
     always @(posedge clk_q) begin
-        if (!rst_q_n) begin
-            readout_done <= 1'b0;
-        end else begin
-            readout_done <= stream_end;
-        end
+        readout_done <= stream_end;
     end
 
 endmodule

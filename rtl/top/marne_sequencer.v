@@ -168,11 +168,11 @@ module marne_sequencer (
         .q   (ack_sync)
     );
 
-    // The core reset leaves a raised request up until its acknowledge comes, so that a readout
-    // that ended just before the reset still sets BANK_DONE. The APB side holds the
+    // The core reset neither withdraws a raised request nor stops a last beat's request, so a
+    // readout that ended just before the reset still sets BANK_DONE. The APB side holds the
     // acknowledge high in its own reset, which clears the request after power-up.
     always @(posedge clk_q) begin
-        if (readout_done && rst_q_n) begin
+        if (readout_done) begin
             bank_done_req <= 1'b1;
         end else if (ack_sync) begin
             bank_done_req <= 1'b0;
