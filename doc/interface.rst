@@ -918,6 +918,10 @@ Resets
 The block has two resets, rst_n for the core and presetn for the APB side.
 Both are asynchronous and active low, synchronized inside the block, and
 applied synchronously, so their clocks must run while they are asserted.
+At power-up both must be asserted, and presetn must be released only after
+rst_n has been held low for its minimum length with clk_s and pclk running.
+The APB side then leaves reset after the core's request to set BANK_DONE has
+been cleared, whatever state the core powered up in.
 
 What each reset does alone
 --------------------------
