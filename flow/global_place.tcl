@@ -16,7 +16,27 @@ estimate_parasitics -placement
 if {[info exists max_fanout]} {
     set_max_fanout $max_fanout [current_design]
 }
+set held_nets {}
+if {[info exists repair_holds_memory_outputs] && $repair_holds_memory_outputs} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq $block_master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend held_nets $net
+            }
+        }
+    }
+    puts "memory output nets held out of repair: [llength $held_nets]"
+}
 repair_design
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 check_design_rules 0
 save_stage global_place

@@ -60,6 +60,10 @@ set strap_pitch 5.4
 
 # Placement
 set place_density 0.62
+# The memories' read data stay out of the repair after placement. Its wire-length rule
+# put chains of BUFx3 every 20 um on the 1,536 read nets (3,014 buffers), whose worst
+# slew before repair was 35 ps, with over 200 ps of setup slack on the read paths.
+set repair_holds_memory_outputs 1
 # No fanout limit: slew and load repair alone give scan_en a tree of 360 buffers,
 # where a limit of 24 added 470 buffers after placement, on scan_en and the wide
 # mux selects of the accumulator and stitch units.
