@@ -834,3 +834,70 @@ R4-15. The runs are 052 (the bases) and 053 (the ECOs).
      - low
      - None.
      - sign-off ``slack`` and ``electrical`` on the ECO
+
+Release 1.5: the sequencer's readout start and BANK_DONE
+--------------------------------------------------------
+
+Simulation of release 1.4 showed two faults of the sequencer (S5-01, S5-02).
+Their mends were reviewed from the requirements, the interface and the RTL
+before the new layout, which gave S5-03 and S5-04. S5-05 is the data-buffer
+goal that release 1.4 missed, taken up in the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S5-01
+     - A discarded acquisition, then a trigger 254 to 261 beats after it,
+       while a FLUSH (or an ACQ_COUNT write at or below COUNTED) reaches the
+       core as the lanes are armed again. The readout starts 14 ns after the
+       trigger, and the acquisition is split between the flushed bank and the
+       next. ``readout_go`` took ``quiet_q``, which shows an arm one clk_q
+       edge after the hold controller raised it from the previous permit.
+     - high
+     - A readout also needs permit low at two clk_q edges, for every cause
+       that makes it due.
+     - runs ``flush_rearm``; mutants ``start_armed`` and ``start_one_edge``
+   * - S5-02
+     - rst_n falls up to 2.5 ns after the clk_q edge that takes a readout's
+       last beat. The core reset clears ``bank_done_req`` 0 to 10 ns after it
+       rose, and the APB side's synchronizer misses it: BANK_DONE reads 0.
+     - medium
+     - The core reset no longer clears a raised request, only its
+       acknowledge does. The APB side holds the acknowledge high in its own
+       reset, so a request left from power-up is cleared.
+     - runs ``reset_bank_done``; mutants ``done_reset_clears`` and
+       ``done_ack_free``
+   * - S5-03
+     - rst_n falls 6 to 8 ns before the last beat. The stream register still
+       presents the last beat at the edge where ``rst_q_n`` arrives, the
+       receiver takes it, and ``readout_done``, reset with the domain, drops
+       the request: BANK_DONE reads 0 after a whole bank with ``axis_tlast``.
+     - medium
+     - ``readout_done`` has no reset, and the request is raised from it
+       alone.
+     - mutant ``done_last_beat_in_reset``
+   * - S5-04
+     - At power-up presetn is released while clk_s does not yet run. A core
+       that powered up with ``readout_done`` at 1 raises the request once
+       clk_q starts, and the APB side, already out of reset, sets BANK_DONE
+       without a readout. Release 1.4 had the same fault.
+     - low
+     - *Marne-ETS interface* now requires presetn to be released only after
+       rst_n has been held for its minimum length with clk_s running. No RTL
+       gate can tell a powered-up request from a real one.
+     - none in the bench (the review's own bench showed it)
+   * - S5-05
+     - At 1.2 GHz the top's data buffers were 9,402 in release 1.4 against
+       the goal of 9,023. Placement's design repair put chains of BUFx3
+       every 20 um on the memories' 1,536 read-data nets, whose worst slew
+       was 35 ps before repair.
+     - medium
+     - The memories' output nets are held out of design repair after
+       placement, at both grades.
+     - ``make check-cell-classes`` at 1.2 GHz

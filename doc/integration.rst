@@ -12,6 +12,36 @@ interface*, and the floorplan and clocking in *Marne-ETS design
 specification*.
 
 
+Changes in release 1.5
+======================
+
+Release 1.5 is a new layout of the top at both grades, from RTL that mends two
+faults of the sequencer and holds IRQ_SET in its base layers. For the chip:
+
+- Outline, pins, supply pins, M7 bus bands and the LEF abstract are
+  unchanged, and equal release 1.1's byte for byte at both grades. No port is
+  added or removed, and no clock or crossing changes. The lanes' layouts and
+  views are release 1.3's.
+- All layers of the top are new, so a chip built with release 1.4 takes all
+  layers of release 1.5. REVISION reads 0x02, IRQ_SET is present as in
+  metal revision 1, and the register map is otherwise unchanged.
+- A readout no longer starts while a trigger taken under the last arm can
+  still be on its way. In release 1.4 a FLUSH, or an ACQ_COUNT write at or
+  below COUNTED, that reached the core as the lanes were armed again after a
+  discarded acquisition could split the next acquisition between two banks.
+  Software written for release 1.4 needs no change.
+- A core reset no longer loses BANK_DONE for a readout whose last beat was
+  taken just before it.
+- At power-up presetn must be released only after rst_n has been held for its
+  minimum length with clk_s and pclk running (*Marne-ETS interface*, Resets).
+  A chip that releases the APB side earlier, with clk_s not yet running, can
+  find BANK_DONE set after power-up.
+- The top keeps its spare clusters, now placed for the new layout. Their
+  places and free cells are in ``handoff/spare_clusters.rst`` and
+  ``handoff/g1400/spare_clusters.rst``, and none is in use.
+- The GDS, netlists, SPEF, Liberty views, constraints and slack tables in
+  ``handoff/`` and ``handoff/g1400/`` are new.
+
 Changes in release 1.4
 ======================
 
