@@ -150,6 +150,9 @@ include flow/eco.mk
 
 # Simulation
 # make sim-marne_lane TEST=sweep SEED=3 runs one test; make sim runs every test of both benches.
+# GRADE=1400 runs them at that grade's clk_s period, with their logs in sim/NAME_g1400.
+SIM_PERIOD_NS_1200 := 0.833333
+SIM_PERIOD_NS_1400 := 0.714286
 BENCH_marne_lane := marne_lane_tb
 BENCH_FILES_marne_lane := $(LANE_RTL) $(MODEL_PACKAGES) tb/marne_lane_bench.sv tb/marne_lane_tb.sv
 TESTS_marne_lane := basic sweep ties extremes invalid spacing arm reset reset_s reset_h template mixed
@@ -160,12 +163,13 @@ TESTS_marne := workload gearbox discard count spacing backpressure apb reset_cor
 SEED := 1
 
 sim-%:
-	mkdir -p $(BUILD_ROOT)/sim/$*
+	@test -n "$(SIM_PERIOD_NS_$(GRADE))" || { echo "no clk_s period for GRADE $(GRADE)"; exit 1; }
+	mkdir -p $(BUILD_ROOT)/sim/$*$(GRADE_SUFFIX)
 	@for test in $(or $(TEST),$(TESTS_$*)); do \
-	    log=$(BUILD_ROOT)/sim/$*/$$test.log; \
-	    $(call simulate,$(BENCH_$*),$(BENCH_FILES_$*),+test=$$test +seed=$(SEED) +period_ns=0.833333) > $$log 2>&1 || true; \
-	    if [ "$$(grep -v '^ *Time:' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "$* $$test: pass"; \
-	    else echo "$* $$test: FAIL ($$log)"; failed=1; fi; \
+	    log=$(BUILD_ROOT)/sim/$*$(GRADE_SUFFIX)/$$test.log; \
+	    $(call simulate,$(BENCH_$*),$(BENCH_FILES_$*),+test=$$test +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS_$(GRADE))) > $$log 2>&1 || true; \
+	    if [ "$$(grep -v '^ *Time:' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "$*$(GRADE_SUFFIX) $$test: pass"; \
+	    else echo "$*$(GRADE_SUFFIX) $$test: FAIL ($$log)"; failed=1; fi; \
 	done; exit $${failed:-0}
 
 sim: sim-marne_lane sim-marne
