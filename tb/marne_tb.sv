@@ -123,9 +123,11 @@ module marne_tb;
         int     start_delay [0:7];
         int     max_delay;
         int     discard_expect;
+        bit     optional;
     } pending_t;
 
     longint       drive_beat = 0;
+    realtime      drive_ns = 0.0;
     int           clock_phase = 0;
     int           aclk_count = 0;
     bit           aclk_last = 1'b0;
@@ -168,6 +170,10 @@ module marne_tb;
     int           phase_count [0:3] = '{0, 0, 0, 0};
     int           release_phases [0:3] = '{0, 0, 0, 0};
 
+    // Triggers whose acceptance the rules leave free are driven all the same, and their
+    // acquisitions are kept aside for the test to judge.
+    marne_acquisition optional_acquisitions [$];
+
     int triggers_accepted = 0;
     int triggers_ignored = 0;
     int triggers_skipped = 0;
@@ -191,6 +197,8 @@ module marne_tb;
     int          beats_checked = 0;
     bit [31:0]   port_hits [0:15];
     realtime     readout_end_ns = 0.0;
+    realtime     readout_first_ns = 0.0;
+    bit [63:0]   readout_words [0:READOUT_BEATS-1];
     int          ready_mode = READY_ALWAYS;
     int          ready_percent = 100;
     int          ready_counter = 0;
@@ -460,7 +468,7 @@ module marne_tb;
         pending_t entry;
         invalid_t invalid;
 
-        outcome = classify(beat);
+        outcome = cfg.optional ? OUTCOME_ACCEPT : classify(beat);
         if (cfg.wanted == OUTCOME_ACCEPT || cfg.wanted == OUTCOME_IGNORE)
             check(outcome == cfg.wanted,
                   $sformatf("stimulus: trigger at beat %0d classified %s, test wanted %s",
@@ -494,11 +502,14 @@ module marne_tb;
             entry.start_delay = cfg.start_delay;
             entry.max_delay = max_delay;
             entry.discard_expect = cfg.discard_expect;
+            entry.optional = cfg.optional;
             pending.push_back(entry);
             in_flight++;
-            last_accepted_beat = beat + max_delay;
-            triggers_accepted++;
-            phase_count[clock_phase]++;
+            if (!cfg.optional) begin
+                last_accepted_beat = beat + max_delay;
+                triggers_accepted++;
+                phase_count[clock_phase]++;
+            end
         end else begin
             triggers_ignored++;
         end
@@ -563,6 +574,10 @@ module marne_tb;
                 check(acquisition.discard == entry.discard_expect[0],
                       $sformatf("stimulus: acquisition at beat %0d discard %0d (%s), test wanted %0d",
                                 entry.beat, acquisition.discard, acquisition.reason, entry.discard_expect));
+            if (entry.optional) begin
+                optional_acquisitions.push_back(acquisition);
+                continue;
+            end
             if (acquisition.discard) begin
                 note_discard(entry, acquisition, beat);
                 acquisitions_discarded++;
@@ -584,6 +599,7 @@ module marne_tb;
         forever begin
             @(negedge clk_s);
             drive_beat++;
+            drive_ns = $realtime;
             if (axis_aclk === 1'b1 && !aclk_last)
                 aclk_count = 0;
             else
@@ -737,6 +753,7 @@ module marne_tb;
         end
         if (last !== expected_last)
             fail($sformatf("readout beat %0d: tlast %b, expected %b", readout_beat, last, expected_last));
+        readout_words[readout_beat] = data;
         if (readout_beat >= ACCUMULATOR_BEATS) begin
             port_hits[2 * (readout_beat - ACCUMULATOR_BEATS)] = data[31:0];
             port_hits[2 * (readout_beat - ACCUMULATOR_BEATS) + 1] = data[63:32];
@@ -770,6 +787,7 @@ module marne_tb;
                 if (axis_tvalid === 1'b1 && !readout_active && !readout_aborted) begin
                     $display("ACCUMULATION END %0.3f ns: readout of the bank starts", $realtime);
                     readout_active = 1'b1;
+                    readout_first_ns = $realtime;
                     readout_beat = 0;
                     readout_mismatches = 0;
                     for (int p = 0; p < 17; p++)
@@ -2918,6 +2936,220 @@ module marne_tb;
         model_check("the core reset");
     endtask
 
+    // Readout start against a trigger taken as the lanes re-arm
+    function automatic realtime beat_drive_ns(longint beat);
+        return drive_ns + real'(beat - drive_beat) * (clk_s_low_ns + clk_s_high_ns);
+    endfunction
+
+    function automatic realtime pclk_edge_time(int edge_number);
+        return pclk_offset_ns + pclk_half_ns * real'(2 * edge_number - 1);
+    endfunction
+
+    // first beat from earliest that is driven offset_ns ahead of a pclk rising edge, to within
+    // one clk_s period, and the number of that edge
+    function automatic longint beat_before_edge(longint earliest, real offset_ns, output int edge_number);
+        realtime target;
+        for (longint beat = earliest; beat < earliest + 64; beat++) begin
+            target = beat_drive_ns(beat) + offset_ns;
+            edge_number = $rtoi($ceil((target - pclk_offset_ns + pclk_half_ns) / (2.0 * pclk_half_ns) - 1.0e-6));
+            if (pclk_edge_time(edge_number) - target < clk_s_low_ns + clk_s_high_ns)
+                return beat;
+        end
+        fail($sformatf("stimulus: no beat from %0d lies %0.3f ns ahead of a pclk edge", earliest, offset_ns));
+        return earliest;
+    endfunction
+
+    typedef struct {
+        realtime   setup_ns;
+        realtime   done_ns;
+        bit [31:0] status;
+        bit [31:0] last;
+    } status_poll_t;
+
+    int rearm_cases = 0;
+    int rearm_taken = 0;
+
+    // A discarded acquisition after good_before good ones, a second trigger spacing beats after
+    // it, and a write whose setup phase is sampled write_ns after the discarded trigger's beat.
+    // The second trigger may be taken or not, but the bank read out must then hold all of its
+    // acquisition or none of it, and the readout must not start while it is in flight.
+    task automatic rearm_case(string what, int good_before, int spacing, real write_ns,
+                              bit [11:0] address, bit [31:0] data);
+        longint beat;
+        longint first;
+        longint second;
+        int edge_number;
+        int done;
+        int hit_total;
+        int differ_with;
+        int differ_without;
+        int polls_judged;
+        int status_wrong;
+        int last_wrong;
+        bit taken;
+        realtime completion_ns;
+        bit [31:0] expected_last;
+        bit [31:0] status;
+        trigger_cfg_t cfg;
+        marne_acquisition acquisition;
+        marne_bank without_bank;
+        marne_bank with_bank;
+        status_poll_t polls [$];
+        status_poll_t poll;
+        status_poll_t first_status;
+        status_poll_t first_last;
+
+        rearm_cases++;
+        wait_armed();
+        beat = next_trigger_beat(0);
+        for (int i = 0; i < good_before; i++) begin
+            trigger_at(beat, good_trigger());
+            beat = next_trigger_beat(beat + 256);
+        end
+        first = beat_before_edge(next_trigger_beat(beat + 8), write_ns, edge_number);
+        second = first + spacing;
+        done = readouts_done;
+
+        // The bench cannot tell which outcome comes, so the readout is captured unjudged.
+        fork
+            begin
+                trigger_at(first, discard_trigger(rearm_cases % 2 == 0 ? 0 : 2));
+                expected_banks.push_back(null);
+                bank_closed = 1'b1;
+                cfg = good_trigger();
+                cfg.wanted = OUTCOME_AUTO;
+                cfg.optional = 1'b1;
+                trigger_at(second, cfg);
+            end
+            begin
+                write_at_edge(edge_number, address, data);
+                completion_ns = $realtime;
+            end
+        join
+
+        // STATUS and LAST_ACQ through the readout
+        fork
+            wait_readout_done(READOUT_BEATS * 5 + 2000);
+            while (readouts_done == done && drive_beat < second + READOUT_BEATS * 5 + 2000) begin
+                apb_read(REG_STATUS, poll.status);
+                poll.setup_ns = apb_setup_edge_ns;
+                apb_read(REG_LAST_ACQ, poll.last);
+                poll.done_ns = $realtime;
+                polls.push_back(poll);
+                repeat (10) @(negedge pclk);
+            end
+        join
+        wait_beats(400);
+        if (optional_acquisitions.size() == 0 || readouts_done == done) begin
+            fail($sformatf("%s: no readout, or the acquisition at beat %0d was not predicted", what, second));
+            return;
+        end
+
+        // the bank without the second acquisition and with it
+        acquisition = optional_acquisitions.pop_front();
+        without_bank = new current_bank;
+        with_bank = new current_bank;
+        with_bank.add(acquisition);
+        hit_total = 0;
+        for (int p = 0; p < 16; p++)
+            hit_total += int'(port_hits[p]);
+        differ_with = 0;
+        differ_without = 0;
+        for (int n = 0; n < READOUT_BEATS; n++) begin
+            if (readout_words[n] != with_bank.beat(n))
+                differ_with++;
+            if (readout_words[n] != without_bank.beat(n))
+                differ_without++;
+        end
+        taken = hit_total == with_bank.acquisitions;
+        check(differ_with == 0 || differ_without == 0,
+              $sformatf("%s: the bank read out holds part of the acquisition at beat %0d: %0d of %0d beats differ from the bank with it and %0d from the bank without it, and its hit counts add up to %0d (%0d without it, %0d with it)",
+                        what, second, differ_with, READOUT_BEATS, differ_without, hit_total,
+                        without_bank.acquisitions, with_bank.acquisitions));
+        if (taken)
+            check(readout_first_ns - beat_drive_ns(second) > 128.0 * period_ns,
+                  $sformatf("%s: the readout started %0.1f ns after the trigger at beat %0d, whose acquisition its hit counts hold, so that acquisition was still in flight",
+                            what, readout_first_ns - beat_drive_ns(second), second));
+        if (taken) begin
+            rearm_taken++;
+            expected_last_phase = acquisition.phase;
+            expected_last_mean = acquisition.mean;
+            last_accepted_beat = second;
+        end
+        expected_last = {7'd0, 9'(expected_last_mean), 12'd0, 4'(expected_last_phase)};
+
+        // COUNTED and LAST_ACQ hold still while the bank is read
+        polls_judged = 0;
+        status_wrong = 0;
+        last_wrong = 0;
+        foreach (polls[n]) begin
+            if (polls[n].setup_ns < readout_first_ns || polls[n].done_ns > readout_end_ns)
+                continue;
+            polls_judged++;
+            if (polls[n].status[31:16] != 16'(hit_total) || !polls[n].status[1]) begin
+                if (status_wrong == 0)
+                    first_status = polls[n];
+                status_wrong++;
+            end
+            if (polls[n].last != expected_last) begin
+                if (last_wrong == 0)
+                    first_last = polls[n];
+                last_wrong++;
+            end
+        end
+        check(polls_judged > 0, $sformatf("stimulus: %s: no STATUS read fell inside the readout", what));
+        check(status_wrong == 0,
+              $sformatf("%s: %0d of %0d STATUS reads during the readout of a bank of %0d acquisitions differ, the first %h at %0.1f ns into it",
+                        what, status_wrong, polls_judged, hit_total, first_status.status,
+                        first_status.setup_ns - readout_first_ns));
+        check(last_wrong == 0,
+              $sformatf("%s: %0d of %0d LAST_ACQ reads during the readout differ from %h, the first %h at %0.1f ns into it",
+                        what, last_wrong, polls_judged, expected_last, first_last.last,
+                        first_last.setup_ns - readout_first_ns));
+
+        // nothing of it left for the next bank
+        apb_read(REG_STATUS, status);
+        check(status[31:16] == 16'd0 && !status[1],
+              $sformatf("%s: STATUS reads %h after the readout, so the acquisition at beat %0d was counted in the next bank",
+                        what, status, second));
+        apb_expect(REG_LAST_ACQ, expected_last);
+        apb_expect(REG_DISCARDS, 32'(expected_discards));
+        $display("%s: trigger %0d beats after the discarded one, write sampled %0.1f ns after it and completed %0.1f ns after the trigger, which was %s, readout %0.1f ns after the trigger",
+                 what, spacing, pclk_edge_time(edge_number) - beat_drive_ns(first), completion_ns - beat_drive_ns(second),
+                 differ_with == 0 ? "read out" : (differ_without == 0 ? "not taken" : "split"),
+                 readout_first_ns - beat_drive_ns(second));
+        if (address == REG_ACQ_COUNT)
+            apb_write(REG_ACQ_COUNT, 32'(count_setting));
+        bank_counter++;
+        current_bank = new(bank_counter);
+        bank_good = 0;
+    endtask
+
+    // The lanes re-arm about 250 beats after the discarded trigger, and a write reaches the core
+    // about 20 ns after its setup phase is sampled. The setup phase is therefore swept one clk_s
+    // period at a time from 214 beats after the trigger, with the spacing of the second trigger
+    // stepped through its range at the same time. The window of the ACQ_COUNT write lies a few
+    // periods later, so its sweep starts at 218.
+    task automatic test_flush_rearm();
+        localparam int STEPS = 24;
+        real period;
+        power_up(1'b0);
+        write_templates();
+        start_bank(65535);
+        period = clk_s_low_ns + clk_s_high_ns;
+
+        // FLUSH with RUN, the bank empty
+        for (int k = 0; k < STEPS; k++)
+            rearm_case($sformatf("flush case %0d", k), 0, 254 + (3 * k) % 8, real'(214 + k) * period,
+                       REG_CTRL, 32'd3);
+
+        // ACQ_COUNT lowered to the two acquisitions counted
+        for (int k = 0; k < STEPS; k++)
+            rearm_case($sformatf("count case %0d", k), 2, 256 + (3 * k) % 4, real'(218 + k) * period,
+                       REG_ACQ_COUNT, 32'd2);
+        $display("flush_rearm: %0d cases, second acquisition read out in %0d", rearm_cases, rearm_taken);
+    endtask
+
     task automatic print_summary();
         $display("axis_aclk: %0d phases judged, shortest %0.3f ns, rst_n released at clk_q phases %0d/%0d/%0d/%0d",
                  aclk_phases, aclk_shortest_ns, release_phases[0], release_phases[1], release_phases[2],
@@ -2992,6 +3224,7 @@ module marne_tb;
             "irq_set":       begin watchdog_ns = 60000.0; test_irq_set(); end
             "irq_set_reset": begin watchdog_ns = 30000.0; test_irq_set_reset(); end
             "irq_set_done":  begin watchdog_ns = 150000.0; test_irq_set_done(); end
+            "flush_rearm":   begin watchdog_ns = 1000000.0; test_flush_rearm(); end
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 

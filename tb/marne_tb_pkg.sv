@@ -41,6 +41,7 @@ package marne_tb_pkg;
         int  skew [0:7];
         bit  mark_only;
         int  discard_expect;
+        bit  optional;
     } trigger_cfg_t;
 
     // xorshift generator, so that every simulator sees the same sequence
@@ -237,6 +238,7 @@ package marne_tb_pkg;
         end
         cfg.mark_only = 1'b0;
         cfg.discard_expect = -1;
+        cfg.optional = 1'b0;
         return cfg;
     endfunction
 endpackage
