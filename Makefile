@@ -160,7 +160,7 @@ BENCH_marne := marne_tb
 BENCH_FILES_marne := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.v rtl/mem/*.v rtl/top/*.v)) \
     $(MEMORY_MODELS) $(MODEL_PACKAGES) tb/marne_tb_pkg.sv tb/marne_tb.sv
 TESTS_marne := workload gearbox discard count spacing backpressure apb reset_core reset_apb reset_both \
-    flush_rearm
+    flush_rearm reset_bank_done
 SEED := 1
 
 sim-%:

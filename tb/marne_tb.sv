@@ -3150,6 +3150,131 @@ module marne_tb;
         $display("flush_rearm: %0d cases, second acquisition read out in %0d", rearm_cases, rearm_taken);
     endtask
 
+    // BANK_DONE across a core reset just after the last beat
+    function automatic real pclk_phase(realtime time_ns);
+        return time_ns - pclk_edge_time($rtoi($floor((time_ns - pclk_offset_ns + pclk_half_ns) / (2.0 * pclk_half_ns))));
+    endfunction
+
+    // rst_n falls up to 2.5 ns after the axis_aclk edge that takes the last beat, so the
+    // readout has ended and BANK_DONE must be set. In some readouts the last beat is held back
+    // with axis_tready low and never taken, and the same reset must then leave BANK_DONE clear.
+    task automatic test_reset_bank_done();
+        localparam int READOUTS = 36;
+        bit stalled;
+        bit [31:0] data;
+        int done;
+        int rises;
+        int cycles;
+        int best_cycle;
+        int ended;
+        int held;
+        real delay_ns;
+        real target_ns;
+        real gap;
+        real best_gap;
+        realtime edge_ns;
+        realtime take_ns;
+
+        power_up(1'b0);
+        discard_watch = 1'b0;
+        apb_write(REG_IRQ_ENABLE, IRQ_BANK_DONE);
+        ended = 0;
+        held = 0;
+        for (int n = 0; n < READOUTS; n++) begin
+            stalled = n % 9 == 4;
+            wait_clear_done();
+            apb_write(REG_IRQ_STATUS, 32'd3);
+            ready_mode = READY_RANDOM;
+            ready_percent = 95;
+            flush_bank();
+            wait_readout_start(4000);
+            check(readout_active, $sformatf("readout %0d did not start after the flush", n));
+            wait (readout_beat >= READOUT_BEATS - 1 || !readout_active);
+
+            // Whether a lost BANK_DONE shows depends on where the last beat and the reset fall
+            // against pclk, so the last beat is held back and taken at the edge nearest a phase
+            // swept over the pclk period, and the reset follows it at a swept delay.
+            ready_mode = READY_NEVER;
+            if (stalled) begin
+                repeat (rng_test.range(2, 8)) @(posedge axis_aclk);
+                delay_ns = real'(rng_test.range(0, 2500)) / 1000.0;
+            end else begin
+                target_ns = real'(ended % 8) * 2.0 * pclk_half_ns / 8.0;
+                delay_ns = real'(ended / 8) * 0.8;
+                @(negedge axis_aclk);
+                best_gap = 1.0e9;
+                best_cycle = 0;
+                for (int cycle = 0; cycle < 8; cycle++) begin
+                    edge_ns = $realtime + real'(4 * cycle + 2) * (clk_s_low_ns + clk_s_high_ns);
+                    gap = pclk_phase(edge_ns) - target_ns;
+                    gap -= 2.0 * pclk_half_ns * $floor(gap / (2.0 * pclk_half_ns) + 0.5);
+                    if (gap < 0.0)
+                        gap = -gap;
+                    if (gap < best_gap) begin
+                        best_gap = gap;
+                        best_cycle = cycle;
+                    end
+                end
+                repeat (best_cycle) @(negedge axis_aclk);
+                ready_mode = READY_ALWAYS;
+                @(posedge axis_aclk);
+                check(axis_tvalid === 1'b1 && axis_tlast === 1'b1 && axis_tready === 1'b1,
+                      $sformatf("stimulus: readout %0d did not offer its last beat", n));
+            end
+            take_ns = $realtime;
+            rises = irq_rises;
+            done = readouts_done;
+            cycles = rng_test.range(16, 30);
+            #(delay_ns);
+            rst_n = 1'b0;
+
+            // the monitor takes the last beat at the falling edge before the bench resets
+            for (int step = 0; step < 40 && !stalled && readouts_done == done; step++)
+                #0.1;
+            check(stalled || readouts_done == done + 1,
+                  $sformatf("stimulus: the last beat of readout %0d was not taken", n));
+            on_core_reset();
+            repeat (cycles) @(negedge clk_s);
+            rst_n = 1'b1;
+            on_core_release();
+            ready_mode = READY_ALWAYS;
+
+            repeat (8) @(posedge pclk);
+            apb_read(REG_IRQ_STATUS, data);
+            if (stalled) begin
+                held++;
+                check(data == 32'd0 && irq_rises == rises,
+                      $sformatf("readout %0d: IRQ_STATUS reads %h after a core reset %0.3f ns after an edge at which the last beat was not taken",
+                                n, data, delay_ns));
+            end else begin
+                ended++;
+                check(data == IRQ_BANK_DONE,
+                      $sformatf("readout %0d: IRQ_STATUS reads %h 8 pclk cycles after rst_n rose; rst_n fell %0.3f ns after the edge that took the last beat and was held %0d clk_s cycles, so BANK_DONE must be set",
+                                n, data, delay_ns, cycles));
+                if (data[0])
+                    check(irq_rises == rises + 1 && irq_rise_ns - take_ns < 10.0 * pclk_half_ns + 0.01,
+                          $sformatf("irq: readout %0d: irq rose %0.3f ns after the last beat, BANK_DONE is set within 4 pclk cycles of it",
+                                    n, irq_rise_ns - take_ns));
+            end
+            apb_expect(REG_IRQ_ENABLE, IRQ_BANK_DONE);
+            $display("readout %0d: %s %0.3f ns after a pclk edge, rst_n %0.3f ns after it, held %0d clk_s cycles, IRQ_STATUS %h",
+                     n, stalled ? "last beat held back at an edge" : "last beat taken",
+                     pclk_phase(take_ns), delay_ns, cycles, data);
+        end
+
+        // a core reset with no readout sets nothing
+        wait_clear_done();
+        apb_write(REG_IRQ_STATUS, 32'd3);
+        rises = irq_rises;
+        core_reset_pulse(16);
+        repeat (8) @(posedge pclk);
+        apb_read(REG_IRQ_STATUS, data);
+        check(data == 32'd0 && irq_rises == rises, $sformatf("IRQ_STATUS reads %h after a core reset with no readout", data));
+        wait_clear_done();
+        apb_write(REG_IRQ_ENABLE, 32'd0);
+        $display("reset_bank_done: %0d readouts ended before the core reset, %0d held back at the last beat", ended, held);
+    endtask
+
     task automatic print_summary();
         $display("axis_aclk: %0d phases judged, shortest %0.3f ns, rst_n released at clk_q phases %0d/%0d/%0d/%0d",
                  aclk_phases, aclk_shortest_ns, release_phases[0], release_phases[1], release_phases[2],
@@ -3225,6 +3350,7 @@ module marne_tb;
             "irq_set_reset": begin watchdog_ns = 30000.0; test_irq_set_reset(); end
             "irq_set_done":  begin watchdog_ns = 150000.0; test_irq_set_done(); end
             "flush_rearm":   begin watchdog_ns = 1000000.0; test_flush_rearm(); end
+            "reset_bank_done": begin watchdog_ns = 800000.0; test_reset_bank_done(); end
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
