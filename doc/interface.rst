@@ -14,9 +14,9 @@ and sets CTRL.RUN. The block then accepts triggers, accumulates ACQ_COUNT
 acquisitions into the bank, streams the bank out, sets IRQ_STATUS.BANK_DONE
 and starts the next bank for as long as RUN stays 1. From release 1.1 the
 block also sets IRQ_STATUS.DISCARD whenever it discards an acquisition, so
-software can take an interrupt instead of polling DISCARDS. Release 1.4 adds
-REVISION, which reads the metal revision of the die, and its metal revision 1
-adds IRQ_SET, with which software can raise either interrupt to test ``irq``.
+software can take an interrupt instead of polling DISCARDS. REVISION tells
+the dies of each release and metal revision apart, and IRQ_SET lets software
+raise either interrupt to test ``irq``.
 
 
 Ports of marne
@@ -387,7 +387,8 @@ An accepted acquisition is discarded when any of the following holds. It is
 then neither accumulated nor counted, and DISCARDS is incremented once.
 
 * The lanes' records did not all start in the same clk_h cycle, or a lane did
-  not start one.
+  not start one. Records whose trigger beats are one beat apart may start in
+  the same clk_h cycle, so such an acquisition may or may not be discarded.
 * Some ``est_flags`` is not 0, so a peak lay on an end lag or a window beat
   was invalid.
 * Some lane marked its record with ``rec_bad``, so a record beat was invalid.
@@ -559,12 +560,12 @@ registers are 32 bits wide, and bits not listed read as 0 and ignore writes.
      - REVISION
      - RO
      -
-     - [7:0] metal revision (from release 1.4)
+     - [7:0] revision of the die, 0x02
    * - 0x030
      - IRQ_SET
      - WO, reads 0
      -
-     - [0] sets BANK_DONE, [1] sets DISCARD (from metal revision 1)
+     - [0] sets BANK_DONE, [1] sets DISCARD
    * - 0x400 to 0x5FC
      - TEMPLATE
      - WO, reads 0
@@ -576,8 +577,7 @@ Registers 0x000 to 0x010 and TEMPLATE are core registers. They live at clk_h,
 are reset by rst_n and are reached over a request and acknowledge handshake.
 IRQ_STATUS, IRQ_ENABLE, ID, REVISION and IRQ_SET live at pclk, and
 IRQ_STATUS and IRQ_ENABLE are reset by presetn. ID and REVISION are wired
-constants with no reset. Before metal revision 1, while REVISION reads 0x00,
-0x030 is unmapped. All other addresses are unmapped.
+constants with no reset. All other addresses are unmapped.
 
 Fields
 ------
@@ -595,21 +595,26 @@ Fields
    * - CTRL.FLUSH
      - a write of 1 requests a readout of the current bank, served once none
        is in flight. A request while a readout is pending or running is
-       ignored.
+       ignored. The core takes a write at some time between the end of its
+       setup phase and its completion, so a FLUSH whose access spans a
+       readout's last beat may be ignored or start the next readout.
    * - ACQ_COUNT
      - takes effect at once. A bank is read out when COUNTED has reached it,
        also after a write that lowered it below COUNTED.
    * - STATUS.BANK_ACTIVE
      - 1 while the lanes are armed or may still accept a trigger, while an
        acquisition is in flight, while COUNTED is not 0, and while a readout is
-       pending or running
+       pending or running. Otherwise it reads 0, also with RUN at 1 while the
+       lanes wait to be armed: after RUN is set, after a discard and after a
+       readout.
    * - STATUS.READOUT
      - 1 from the moment a readout is due until its last beat is taken
    * - STATUS.CLEARING
      - 1 during the clear pass after each core reset
    * - STATUS.COUNTED
      - acquisitions counted in the current bank, equal to the sum of the 16
-       hit counts
+       hit counts outside a readout. It keeps the bank's count during a
+       readout and reads 0 after the last beat.
    * - DISCARDS
      - incremented once per discarded acquisition, holding at 0xFFFF. A write
        of any data with any ``pstrb`` clears it.
@@ -627,13 +632,11 @@ Fields
        ``irq`` follows a change of IRQ_STATUS or IRQ_ENABLE one pclk cycle
        later.
    * - REVISION
-     - the metal revision of the die, as in Metal revision. It reads 0x00 on
-       the base layers of release 1.4 and 0x01 from metal revision 1. Writes
-       are ignored without error, as for ID, and neither reset changes it.
+     - the revision of the die, as in Revision field. Writes are ignored
+       without error, as for ID, and neither reset changes it.
    * - IRQ_SET
-     - from metal revision 1. A write sets each IRQ_STATUS bit written with 1
-       and leaves the others, without a readout or a discard. A read returns
-       0.
+     - a write sets each IRQ_STATUS bit written with 1 and leaves the others,
+       without a readout or a discard. A read returns 0.
    * - TEMPLATE
      - word w of lane n holds T[4w] to T[4w+3], T[4w] in bits 7:0. The
        template is not reset and is undefined after power-up until written.
@@ -658,11 +661,10 @@ writes nothing.
    * - Access
      - Completion
      - ``pslverr``
-   * - IRQ_STATUS, IRQ_ENABLE, ID, REVISION, and IRQ_SET from metal
-       revision 1
+   * - IRQ_STATUS, IRQ_ENABLE, ID, REVISION and IRQ_SET
      - first access cycle
      - 0
-   * - Unmapped address, and 0x030 before metal revision 1
+   * - Unmapped address
      - first access cycle
      - 1
    * - Core register, core running
@@ -681,21 +683,19 @@ writes nothing.
      - when the core answers
      - 0, data 0
 
-``pready`` is low while presetn is asserted, and a master must accept wait
-states on every access.
+A master must accept wait states on every access.
 
-Metal revision
+Revision field
 --------------
 
 Each bit N of REVISION comes from a pair of tie cells in ``marne_revision``,
 one tie-high cell (``u_apb.u_revision.u_high_N``) and one tie-low cell
 (``u_apb.u_revision.u_low_N``). The read path of each bit is wired to one of
-them, and both cells of every pair are kept through synthesis and layout.
-The base layers of release 1.4 wire every bit to its low cell, so REVISION
-reads 0x00. A change made in the metal layers alone sets bit N by moving the
-bit's wire from the output of its low cell to that of its high cell, which
-needs no cell added or moved. Each metal revision wires the bits to its own
-number, so software can tell the dies apart.
+them, and both cells of every pair are kept through synthesis and layout. A
+change made in the metal layers alone sets or clears bit N by moving the bit's
+wire to the other cell of its pair, which needs no cell added or moved. Every
+release and metal revision reads its own number, so software can tell the dies
+apart.
 
 .. list-table::
    :header-rows: 1
@@ -708,8 +708,13 @@ number, so software can tell the dies apart.
      - base layers of release 1.4
      - REVISION added, 0x030 unmapped
    * - 0x01
-     - metal revision 1
-     - IRQ_SET at 0x030, bit 0 wired to ``u_high_0``
+     - release 1.4, metal revision 1
+     - IRQ_SET at 0x030
+   * - 0x02
+     - all layers of release 1.5
+     - IRQ_SET in the base layers. A readout no longer starts while a trigger
+       taken under the last arm can still be on its way, and a core reset
+       just after a readout's last beat no longer loses BANK_DONE.
 
 Discard interrupt
 -----------------
@@ -879,21 +884,32 @@ k holds samples 8k to 8k+7, so the first word carries the trigger beat in bits
 ``est_flags`` as defined in Lane estimate. It comes at most 59 clk_h cycles
 after the record's first ``rec_valid`` word, so always before ``rec_last``.
 
-A template write takes one clk_h cycle and is used from the next window load.
-The top writes the template only while no bank is active.
+A template write takes one clk_h cycle. The correlator reads the template in
+the 32 clk_h cycles from the window load, so a write after the load can change
+that record's estimate. The top writes the template only while no bank is
+active.
 
-The top asserts ``rst_s_n`` and ``rst_h_n`` together and releases them in the
-same clk_s cycle. While either is asserted the lane starts no record, gives no
-estimate and is not armed. Template writes are ignored while ``rst_h_n`` is
-asserted, and ``rst_s_n`` alone does not block them. Either one alone returns
-its own domain's control to reset at its next clock edge, and a record or
-estimate in progress may then end early or be marked bad. After either reset
-alone, every ``est_valid`` pulse still belongs to a record sent on
-``rec_valid`` and comes within 59 clk_h cycles of its first word, and a trigger
-that arrives while a record is still being sent is ignored as during any
-record. After both are released the lane is idle and not armed, and a trigger
-in the first clk_s beat after ``rst_h_n`` is released is ignored, because the
-arm register is then still clear.
+The top asserts ``rst_h_n`` one or two clk_s cycles after ``rst_s_n`` and
+releases it one clk_s cycle after ``rst_s_n``. While either is asserted the
+lane starts no record and is not armed, and while ``rst_h_n`` is asserted it
+gives no estimate. Template writes are ignored while ``rst_h_n`` is asserted,
+and ``rst_s_n`` alone does not block them. Either one alone returns its own
+domain's control to reset at its next clock edge, and a record or estimate in
+progress may then end early or be marked bad. After both are released the lane
+is idle and not armed, and a trigger on a beat taken at or before the first
+clk_h edge that samples ``rst_h_n`` high is ignored, because the arm register
+is then still clear.
+
+After either reset alone, every ``est_valid`` pulse still belongs to a record
+sent on ``rec_valid`` and comes within 59 clk_h cycles of its first word. After
+``rst_s_n`` alone, an armed lane drops a trigger that comes up to 126 beats
+after the interrupted record's trigger beat, and then ignores triggers for the
+127 beats after it. At 127 beats the outcome is free. After ``rst_h_n`` alone
+the record output stops at once, and triggers are ignored until the
+interrupted record's 128 beats have passed. A record whose trigger beat is
+taken in the five beats before the first clk_h edge that samples ``rst_h_n``
+low, or at that edge, counts as interrupted although none of its words is
+sent.
 
 
 Resets
@@ -902,6 +918,10 @@ Resets
 The block has two resets, rst_n for the core and presetn for the APB side.
 Both are asynchronous and active low, synchronized inside the block, and
 applied synchronously, so their clocks must run while they are asserted.
+At power-up both must be asserted, and presetn must be released only after
+rst_n has been held low for its minimum length with clk_s and pclk running.
+The APB side then leaves reset after the core's request to set BANK_DONE has
+been cleared, whatever state the core powered up in.
 
 What each reset does alone
 --------------------------
@@ -947,8 +967,9 @@ What each reset does alone
    * - presetn alone
      - Effect
    * - APB side
-     - ``pready`` low, IRQ_STATUS and IRQ_ENABLE return to 0 and ``irq`` is
-       low
+     - presetn acts at the third or fourth pclk rising edge after it falls,
+       and from then until the APB side leaves reset ``pready`` and ``irq``
+       are low. IRQ_STATUS and IRQ_ENABLE return to 0.
    * - Access in flight
      - abandoned. A write that had reached the core may or may not take
        effect, and the core completes its half of the handshake.
@@ -970,12 +991,11 @@ What each reset does alone
 Minimum lengths
 ---------------
 
-rst_n must be held low for at least 16 clk_s cycles (13.3 ns, or 11.4 ns at 1.4 GHz) with clk_s
-running. The reset pipeline delays the assertion and the release of the
-synchronized reset alike, so its length is kept down the pipeline, less one
-cycle that the synchronizer can lose on the asynchronous edges. The domain
-resets are asserted 11 cycles after the park stage. They must be asserted
-before the park stage releases, and one clk_q period before it, so that every
+rst_n must be held low for at least 16 clk_s cycles (13.3 ns, or 11.4 ns at
+1.4 GHz) with clk_s running. The synchronized reset clears the pipeline at
+once, so every domain reset is asserted at the second edge of its own clock
+after that, and only the release travels down the pipeline. The domain resets
+must be asserted one clk_q period before the park stage releases, so that every
 domain, clk_q the slowest, sees an edge of its own clock in reset before the
 divider is parked.
 
@@ -987,22 +1007,23 @@ divider is parked.
      - clk_s cycles
    * - Synchronizer, one cycle lost on the asynchronous edges
      - 1
-   * - Park stage to counter restart
-     - 3
-   * - Counter restart to domain release, two clk_q edges in reset
+   * - Pipeline cleared to clk_q reset asserted, at most two clk_q edges
      - 8
    * - One clk_q period in reset before the park
      - 4
+   * - Margin
+     - 3
    * - **Minimum rst_n low time**
      - **16**
 
-The core is then in reset for at least 26 clk_s cycles from the synchronizer
-to the domain release: 21.7 ns at 1.2 GHz, more than two pclk periods, and
-18.6 ns at 1.4 GHz, more than one. Either way at least one pclk edge falls well
-inside the core's reset, so the APB side always sees a core reset through its
-own two-stage synchronizer and ends a
-pending core access with ``pslverr``. The core side of the handshake is reset
-by the same pulse.
+The pipeline is then cleared for at least 15 cycles. The core's clk_h reset
+is asserted at most 4 clk_s cycles after the clear and released 15 cycles
+after the park stage releases, so it lasts at least 26 clk_s cycles: 21.7 ns at
+1.2 GHz, more than two pclk periods, and 18.6 ns at 1.4 GHz, more than one.
+Either way at least one pclk edge falls well inside the core's reset, so the
+APB side always sees a core reset through its own two-stage synchronizer and
+ends a pending core access with ``pslverr``. The core side of the handshake is
+reset by the same pulse.
 
 presetn must be held low for at least 4 pclk cycles (40 ns) with pclk running.
 
@@ -1107,7 +1128,7 @@ listed.
      - each bit follows its own set and clear, so only the bit written with
        1 is cleared
    * - IRQ_SET write of 1 and BANK_DONE or DISCARD set in the same cycle
-     - the bit is set (metal revision 1)
+     - the bit is set
    * - IRQ_SET write and an IRQ_STATUS W1C write
      - cannot meet in one cycle, because each is an access of its own. The
        later one decides the bits that both write.
