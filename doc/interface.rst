@@ -490,9 +490,10 @@ with ``axis_tready`` high. ``axis_tdata`` and ``axis_tlast`` are 0 while
 and the readout waits. ``axis_tvalid`` may be low between beats, and a bank
 takes at least 4,104 axis_aclk cycles.
 
-Each accumulator and hit count is cleared as it is read, so after the readout
-the bank and the hit counts are zero, STATUS.COUNTED returns to 0 and
-IRQ_STATUS.BANK_DONE is set within 4 pclk cycles of the last beat. If RUN is
+A readout ends when its last beat is taken. Each accumulator and hit count is
+cleared as it is read, so after the readout the bank and the hit counts are
+zero, STATUS.COUNTED returns to 0 and IRQ_STATUS.BANK_DONE is set within 4 pclk
+cycles of the last beat, also when a core reset follows it. If RUN is
 still 1, the next bank starts. A FLUSH of an empty bank streams a bank of
 zeros.
 
@@ -937,8 +938,10 @@ What each reset does alone
    * - Acquisitions in flight
      - lost, neither counted nor discarded
    * - Readout
-     - stops at once, with ``axis_tvalid`` low and without ``axis_tlast``. The
-       partial bank is lost.
+     - stops within 16 clk_s cycles after rst_n falls. Until then beats can
+       still be taken, and from then ``axis_tvalid`` is low. A bank whose last
+       beat was taken has ended and sets BANK_DONE. Otherwise the partial bank
+       is lost and BANK_DONE is not set.
    * - Accumulators and hit counts
      - written to zero by the clear pass after the release, 256 clk_q cycles
        with STATUS.CLEARING at 1 and ``axis_tvalid`` low
