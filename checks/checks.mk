@@ -99,7 +99,7 @@ SCAN_NETLISTS_marne_lane = $(call scan_netlist,marne_lane)
 SCAN_NETLISTS_marne = $(call scan_netlist,marne_lane) $(call scan_netlist,marne) $(MEMORY_MODELS)
 SCAN_TRACE_marne_lane = --level marne_lane --netlist $(call scan_netlist,marne_lane) \
     --report $(LANE_BUILD_DIR)/scan_chains.rpt
-SCAN_TRACE_marne = --level marne --netlist $(call scan_netlist,marne) --report $(TOP_BASE_BUILD)/scan_chains.rpt \
+SCAN_TRACE_marne = --level marne --netlist $(call scan_netlist,marne) --report $(TOP_BUILD)/scan_chains.rpt \
     --lane-netlist $(call scan_netlist,marne_lane) --lane-report $(LANE_BUILD_DIR)/scan_chains.rpt
 
 # $(call scan_shift,BENCH,TRACE_OPTIONS,NETLISTS,FOLDER)
