@@ -109,6 +109,7 @@ module marne_tb;
     int checks = 0;
     bit monitor_on = 1'b0;
     bit axi_judge = 1'b0;
+    bit axi_withdraw_ok = 1'b0;
     bit apb_judge = 1'b0;
     longint axi_settle_beat = 0;
 
@@ -770,7 +771,8 @@ module marne_tb;
             transfer = prev_valid && (axis_tready === 1'b1);
             if (axi_judge) begin
                 if (prev_valid && axis_tready !== 1'b1)
-                    check(axis_tvalid === 1'b1 && axis_tdata === prev_data && axis_tlast === prev_last,
+                    check((axis_tvalid === 1'b1 && axis_tdata === prev_data && axis_tlast === prev_last)
+                          || (axi_withdraw_ok && axis_tvalid === 1'b0),
                           "axis: beat changed or withdrawn under backpressure");
                 if (transfer && readout_active)
                     take_beat(prev_data, prev_last);
@@ -983,7 +985,9 @@ module marne_tb;
     endtask
 
     // resets
-    function automatic void on_core_reset();
+    // With port_judged the readout stays open and the port is judged on, since beats can still
+    // be taken until the core reset reaches the stream register. Only a withdrawal is allowed.
+    function automatic void on_core_reset(bit port_judged = 1'b0);
         note_core_reset();
         core_reset_on = 1'b1;
         run_on = 1'b0;
@@ -1000,9 +1004,14 @@ module marne_tb;
         expected_discards = 0;
         expected_last_phase = 0;
         expected_last_mean = 0;
-        readout_active = 1'b0;
-        readout_aborted = 1'b1;
-        axi_judge = 1'b0;
+        if (port_judged) begin
+            axi_withdraw_ok = 1'b1;
+        end else begin
+            readout_active = 1'b0;
+            readout_aborted = 1'b1;
+            axi_judge = 1'b0;
+            axi_withdraw_ok = 1'b0;
+        end
     endfunction
 
     function automatic void on_core_release();
@@ -3150,28 +3159,123 @@ module marne_tb;
         $display("flush_rearm: %0d cases, second acquisition read out in %0d", rearm_cases, rearm_taken);
     endtask
 
-    // BANK_DONE across a core reset just after the last beat
+    // BANK_DONE across a core reset near the last beat
     function automatic real pclk_phase(realtime time_ns);
         return time_ns - pclk_edge_time($rtoi($floor((time_ns - pclk_offset_ns + pclk_half_ns) / (2.0 * pclk_half_ns))));
     endfunction
 
+    // of count axis_aclk rising edges from the first-th after this falling edge, the one that
+    // comes nearest target_ns after a pclk edge
+    function automatic int edge_near_pclk_phase(real target_ns, int first, int count);
+        realtime edge_ns;
+        real gap;
+        real best_gap;
+        int best_cycle;
+        best_gap = 1.0e9;
+        best_cycle = first;
+        for (int cycle = first; cycle < first + count; cycle++) begin
+            edge_ns = $realtime + real'(4 * cycle + 2) * (clk_s_low_ns + clk_s_high_ns);
+            gap = pclk_phase(edge_ns) - target_ns;
+            gap -= 2.0 * pclk_half_ns * $floor(gap / (2.0 * pclk_half_ns) + 0.5);
+            if (gap < 0.0)
+                gap = -gap;
+            if (gap < best_gap) begin
+                best_gap = gap;
+                best_cycle = cycle;
+            end
+        end
+        return best_cycle;
+    endfunction
+
+    // a flushed bank read out with axis_tready high 95% of the time, then held at one beat
+    task automatic hold_readout_at(int n, int beat);
+        wait_clear_done();
+        apb_write(REG_IRQ_STATUS, 32'd3);
+        ready_mode = READY_RANDOM;
+        ready_percent = 95;
+        flush_bank();
+        wait_readout_start(4000);
+        check(readout_active, $sformatf("readout %0d did not start after the flush", n));
+        wait (readout_beat >= beat || !readout_active);
+        ready_mode = READY_NEVER;
+    endtask
+
+    // The port as the controller sees it around a core reset. A beat is taken at a rising edge
+    // when it is offered at the falling edge before and axis_tready is high at the one after,
+    // and a beat seen at a falling edge stands until the next rising edge. Once the last beat is
+    // taken, or 16 clk_s cycles after rst_n falls, no beat may stand until the watch ends, which
+    // is after the clear pass.
+    bit      tail_watch = 1'b0;
+    bit      tail_taken = 1'b0;
+    bit      tail_late = 1'b0;
+    realtime tail_fall_ns = 0.0;
+    realtime tail_taken_ns = 0.0;
+    realtime tail_offered_ns = 0.0;
+    int      tail_beats = 0;
+
+    task automatic tail_monitor();
+        bit offered;
+        bit offered_last;
+        real half_ns;
+        realtime edge_ns;
+        realtime stop_ns;
+        forever begin
+            @(negedge axis_aclk);
+            half_ns = 2.0 * (clk_s_low_ns + clk_s_high_ns);
+            if (tail_watch) begin
+                edge_ns = $realtime - half_ns;
+                if (offered && axis_tready === 1'b1) begin
+                    if (edge_ns > tail_fall_ns)
+                        tail_beats++;
+                    if (offered_last && !tail_taken) begin
+                        tail_taken = 1'b1;
+                        tail_taken_ns = edge_ns;
+                    end
+                end
+                stop_ns = tail_taken ? tail_taken_ns : tail_fall_ns + 16.0 * (clk_s_low_ns + clk_s_high_ns);
+                if (axis_tvalid !== 1'b0) begin
+                    tail_offered_ns = $realtime + half_ns;
+                    if (tail_offered_ns > stop_ns + 0.001 && !tail_late) begin
+                        tail_late = 1'b1;
+                        fail($sformatf("axis: beat offered until %0.3f ns after rst_n fell, after the readout %s",
+                                       tail_offered_ns - tail_fall_ns,
+                                       tail_taken ? "ended with its last beat" : "had to stop"));
+                    end
+                end
+            end
+            offered = tail_watch && axis_tvalid !== 1'b0;
+            offered_last = offered && axis_tlast === 1'b1;
+        end
+    endtask
+
     // rst_n falls up to 2.5 ns after the axis_aclk edge that takes the last beat, so the
     // readout has ended and BANK_DONE must be set. In some readouts the last beat is held back
     // with axis_tready low and never taken, and the same reset must then leave BANK_DONE clear.
+    // Then rst_n falls ahead of the edge that would take the last beat, and what the port shows
+    // of that beat decides whether BANK_DONE must be set.
     task automatic test_reset_bank_done();
         localparam int READOUTS = 36;
+        localparam int LEAD_STEPS = 49;
         bit stalled;
         bit [31:0] data;
+        bit [31:0] expected;
         int done;
         int rises;
         int cycles;
         int best_cycle;
         int ended;
         int held;
+        int beats_after;
+        int taken;
+        int missed;
+        int off_edge;
         real delay_ns;
         real target_ns;
-        real gap;
-        real best_gap;
+        real clk_s_ns;
+        real lead_ns;
+        real taken_lead_high;
+        real missed_lead_low;
+        real offered_high;
         realtime edge_ns;
         realtime take_ns;
 
@@ -3182,19 +3286,11 @@ module marne_tb;
         held = 0;
         for (int n = 0; n < READOUTS; n++) begin
             stalled = n % 9 == 4;
-            wait_clear_done();
-            apb_write(REG_IRQ_STATUS, 32'd3);
-            ready_mode = READY_RANDOM;
-            ready_percent = 95;
-            flush_bank();
-            wait_readout_start(4000);
-            check(readout_active, $sformatf("readout %0d did not start after the flush", n));
-            wait (readout_beat >= READOUT_BEATS - 1 || !readout_active);
+            hold_readout_at(n, READOUT_BEATS - 1);
 
             // Whether a lost BANK_DONE shows depends on where the last beat and the reset fall
             // against pclk, so the last beat is held back and taken at the edge nearest a phase
             // swept over the pclk period, and the reset follows it at a swept delay.
-            ready_mode = READY_NEVER;
             if (stalled) begin
                 repeat (rng_test.range(2, 8)) @(posedge axis_aclk);
                 delay_ns = real'(rng_test.range(0, 2500)) / 1000.0;
@@ -3202,19 +3298,7 @@ module marne_tb;
                 target_ns = real'(ended % 8) * 2.0 * pclk_half_ns / 8.0;
                 delay_ns = real'(ended / 8) * 0.8;
                 @(negedge axis_aclk);
-                best_gap = 1.0e9;
-                best_cycle = 0;
-                for (int cycle = 0; cycle < 8; cycle++) begin
-                    edge_ns = $realtime + real'(4 * cycle + 2) * (clk_s_low_ns + clk_s_high_ns);
-                    gap = pclk_phase(edge_ns) - target_ns;
-                    gap -= 2.0 * pclk_half_ns * $floor(gap / (2.0 * pclk_half_ns) + 0.5);
-                    if (gap < 0.0)
-                        gap = -gap;
-                    if (gap < best_gap) begin
-                        best_gap = gap;
-                        best_cycle = cycle;
-                    end
-                end
+                best_cycle = edge_near_pclk_phase(target_ns, 0, 8);
                 repeat (best_cycle) @(negedge axis_aclk);
                 ready_mode = READY_ALWAYS;
                 @(posedge axis_aclk);
@@ -3262,6 +3346,104 @@ module marne_tb;
                      pclk_phase(take_ns), delay_ns, cycles, data);
         end
 
+        // The core reset reaches the stream register some clk_s cycles after rst_n falls, so a
+        // reset that falls ahead of the edge E that would take the last beat may still let it be
+        // taken. rst_n falls from 16.2 clk_s cycles ahead of E to 0.2 ahead, in steps of a third
+        // of a period, and axis_tready is high from 0 to 3 beats ahead of E on. E is swept over
+        // the pclk period. BANK_DONE must be set exactly when the port took the last beat. A
+        // beat withdrawn under backpressure is allowed from the fall until the case ends.
+        clk_s_ns = clk_s_low_ns + clk_s_high_ns;
+        taken = 0;
+        missed = 0;
+        off_edge = 0;
+        taken_lead_high = -1.0;
+        missed_lead_low = 1.0e9;
+        offered_high = 0.0;
+        fork
+            tail_monitor();
+        join_none
+        for (int step = 0; step < LEAD_STEPS; step++) begin
+            lead_ns = (real'(LEAD_STEPS - step) - 0.5) * clk_s_ns / 3.0;
+            beats_after = rng_test.range(0, 3);
+            hold_readout_at(READOUTS + step, READOUT_BEATS - 1 - beats_after);
+            @(negedge axis_aclk);
+            best_cycle = edge_near_pclk_phase(real'((3 * step) % 8) * 2.0 * pclk_half_ns / 8.0, 5, 8);
+            edge_ns = $realtime + real'(4 * best_cycle + 2) * clk_s_ns;
+            tail_fall_ns = edge_ns - lead_ns;
+            tail_taken = 1'b0;
+            tail_late = 1'b0;
+            tail_beats = 0;
+            tail_offered_ns = tail_fall_ns;
+            tail_watch = 1'b1;
+            rises = irq_rises;
+            done = readouts_done;
+            fork
+                begin
+                    #(tail_fall_ns - $realtime);
+                    rst_n = 1'b0;
+                    on_core_reset(1'b1);
+                end
+                begin
+                    repeat (best_cycle - beats_after) @(negedge axis_aclk);
+                    ready_mode = READY_ALWAYS;
+                end
+            join
+
+            // the readout must have stopped 16 clk_s cycles after rst_n fell
+            #(tail_fall_ns + 16.0 * clk_s_ns - $realtime);
+            if (readout_active) begin
+                readout_active = 1'b0;
+                readout_aborted = 1'b1;
+            end
+            repeat (rng_test.range(1, 14)) @(negedge clk_s);
+            rst_n = 1'b1;
+            on_core_release();
+            wait_clear_done();
+            apb_read(REG_IRQ_STATUS, data);
+            tail_watch = 1'b0;
+            axi_withdraw_ok = 1'b0;
+
+            check(tail_taken == (readouts_done == done + 1),
+                  $sformatf("readout %0d: the port %s the last beat, the readout monitor %s",
+                            READOUTS + step, tail_taken ? "took" : "did not take",
+                            readouts_done == done + 1 ? "ended the readout" : "did not"));
+            expected = tail_taken ? IRQ_BANK_DONE : 32'd0;
+            check(data == expected,
+                  $sformatf("readout %0d: IRQ_STATUS reads %h after the clear pass, expected %h; rst_n fell %0.3f ns (%0.3f clk_s cycles) ahead of the edge that would take the last beat, which was %s",
+                            READOUTS + step, data, expected, lead_ns, lead_ns / clk_s_ns,
+                            tail_taken ? "taken" : "not taken"));
+            if (tail_taken) begin
+                check(irq_rises == rises + 1,
+                      $sformatf("irq: readout %0d: irq rose %0d times after the last beat was taken in reset, once expected",
+                                READOUTS + step, irq_rises - rises));
+                if (irq_rises == rises + 1)
+                    check(irq_rise_ns - tail_taken_ns < 10.0 * pclk_half_ns + 0.01,
+                          $sformatf("irq: readout %0d: irq rose %0.3f ns after the last beat taken in reset, BANK_DONE is set within 4 pclk cycles of it",
+                                    READOUTS + step, irq_rise_ns - tail_taken_ns));
+            end else begin
+                check(irq_rises == rises,
+                      $sformatf("irq: readout %0d: irq rose with the last beat not taken", READOUTS + step));
+            end
+
+            if (tail_taken) begin
+                taken++;
+                if (lead_ns > taken_lead_high)
+                    taken_lead_high = lead_ns;
+                if (tail_taken_ns > edge_ns + 0.01)
+                    off_edge++;
+            end else begin
+                missed++;
+                if (lead_ns < missed_lead_low)
+                    missed_lead_low = lead_ns;
+            end
+            if (tail_offered_ns - tail_fall_ns > offered_high)
+                offered_high = tail_offered_ns - tail_fall_ns;
+            $display("readout %0d: rst_n fell %0.3f clk_s cycles ahead of the edge at %0.3f ns after a pclk edge, tready from %0d beats ahead, %0d beats taken after it, last beat %s, IRQ_STATUS %h",
+                     READOUTS + step, lead_ns / clk_s_ns, pclk_phase(edge_ns), beats_after, tail_beats,
+                     tail_taken ? $sformatf("taken %0.3f ns after rst_n fell", tail_taken_ns - tail_fall_ns) : "not taken",
+                     data);
+        end
+
         // a core reset with no readout sets nothing
         wait_clear_done();
         apb_write(REG_IRQ_STATUS, 32'd3);
@@ -3273,6 +3455,10 @@ module marne_tb;
         wait_clear_done();
         apb_write(REG_IRQ_ENABLE, 32'd0);
         $display("reset_bank_done: %0d readouts ended before the core reset, %0d held back at the last beat", ended, held);
+        $display("reset_bank_done: rst_n ahead of the last beat in %0d cases, taken in %0d (up to %0.2f clk_s cycles ahead, %0d after the edge planned), not taken in %0d (from %0.2f ahead), beats offered up to %0.2f clk_s cycles after rst_n fell",
+                 LEAD_STEPS, taken, taken_lead_high / clk_s_ns, off_edge, missed, missed_lead_low / clk_s_ns,
+                 offered_high / clk_s_ns);
+        check(taken > 0 && missed > 0, "stimulus: the sweep of rst_n ahead of the last beat did not meet both outcomes");
     endtask
 
     task automatic print_summary();
@@ -3350,7 +3536,7 @@ module marne_tb;
             "irq_set_reset": begin watchdog_ns = 30000.0; test_irq_set_reset(); end
             "irq_set_done":  begin watchdog_ns = 150000.0; test_irq_set_done(); end
             "flush_rearm":   begin watchdog_ns = 1000000.0; test_flush_rearm(); end
-            "reset_bank_done": begin watchdog_ns = 800000.0; test_reset_bank_done(); end
+            "reset_bank_done": begin watchdog_ns = 2000000.0; test_reset_bank_done(); end
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
@@ -3377,7 +3563,8 @@ module marne_tb;
     // AXI4-Stream
     property axis_beat_held;
         @(posedge axis_aclk) disable iff (!axi_judge)
-            axis_tvalid && !axis_tready |=> axis_tvalid && $stable(axis_tdata) && $stable(axis_tlast);
+            axis_tvalid && !axis_tready
+            |=> (axis_tvalid && $stable(axis_tdata) && $stable(axis_tlast)) || (axi_withdraw_ok && !axis_tvalid);
     endproperty
     assert property (axis_beat_held)
         else fail("axis: beat changed or withdrawn under backpressure");
