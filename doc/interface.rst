@@ -485,7 +485,8 @@ then 8 beats of hit counts, with ``axis_tlast`` on the last beat.
 
 The interface follows the usual valid and ready rules. Once ``axis_tvalid``
 is high, ``axis_tdata`` and ``axis_tlast`` are held until the beat is taken
-with ``axis_tready`` high. ``axis_tdata`` and ``axis_tlast`` are 0 while
+with ``axis_tready`` high, unless a core reset withdraws it (see Resets).
+``axis_tdata`` and ``axis_tlast`` are 0 while
 ``axis_tvalid`` is 0. The controller may hold ``axis_tready`` low for any time
 and the readout waits. ``axis_tvalid`` may be low between beats, and a bank
 takes at least 4,104 axis_aclk cycles.
@@ -938,8 +939,9 @@ What each reset does alone
    * - Acquisitions in flight
      - lost, neither counted nor discarded
    * - Readout
-     - stops within 16 clk_s cycles after rst_n falls. Until then beats can
-       still be taken, and from then ``axis_tvalid`` is low. A bank whose last
+     - stops within 16 clk_s cycles after rst_n falls. Until then beats, the
+       last one among them, can still be offered and taken, and from then
+       ``axis_tvalid`` is low. A bank whose last
        beat was taken has ended and sets BANK_DONE. Otherwise the partial bank
        is lost and BANK_DONE is not set.
    * - Accumulators and hit counts
@@ -1061,7 +1063,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Digitizer
      - the lanes are not armed, so no trigger is accepted
    * - AXI4-Stream
-     - ``axis_tvalid`` is low, and stays low through the clear pass
+     - ``axis_tvalid`` is low from 16 clk_s cycles after rst_n falls, and
+       stays low through the clear pass
    * - APB, presetn
      - ``pready`` is low
    * - APB, rst_n
