@@ -1,18 +1,18 @@
 name,figure,value
 marne,bench_acq_interval_cycles,128
-marne,cell_area_um2,4909.06
+marne,cell_area_um2,4555.35
 marne,core_area_um2,79867.6
 marne,die_area_um2,79867.6
 marne,excepted_endpoints,388
 marne,exceptions,17
-marne,hold_slack_ns,0.001285
+marne,hold_slack_ns,0.004996
 marne,max_delays_ns,15.8333
 marne,period_ns,0.833333
-marne,power_mw,88.6705
-marne,setup_slack_ns,0.217513
-marne,synth_cells,23102
-marne,timed_endpoints,36281
-marne,wire_length_um,618398
+marne,power_mw,88.5606
+marne,setup_slack_ns,0.220706
+marne,synth_cells,23100
+marne,timed_endpoints,36286
+marne,wire_length_um,565493
 marne_eco,bench_acq_interval_cycles,128
 marne_eco,cell_area_um2,4909.06
 marne_eco,core_area_um2,79867.6
@@ -28,19 +28,19 @@ marne_eco,synth_cells,23105
 marne_eco,timed_endpoints,36281
 marne_eco,wire_length_um,619188
 marne_g1400,bench_acq_interval_cycles,128
-marne_g1400,cell_area_um2,4991.11
+marne_g1400,cell_area_um2,4723
 marne_g1400,core_area_um2,79867.6
 marne_g1400,die_area_um2,79867.6
 marne_g1400,excepted_endpoints,388
 marne_g1400,exceptions,17
-marne_g1400,hold_slack_ns,0.004442
+marne_g1400,hold_slack_ns,0.005323
 marne_g1400,max_delays_ns,15
 marne_g1400,period_ns,0.714286
-marne_g1400,power_mw,103.63
-marne_g1400,setup_slack_ns,0.06955
-marne_g1400,synth_cells,23191
-marne_g1400,timed_endpoints,36281
-marne_g1400,wire_length_um,563496
+marne_g1400,power_mw,103.555
+marne_g1400,setup_slack_ns,0.06401
+marne_g1400,synth_cells,23214
+marne_g1400,timed_endpoints,36286
+marne_g1400,wire_length_um,543068
 marne_g1400_eco,bench_acq_interval_cycles,128
 marne_g1400_eco,cell_area_um2,4991.11
 marne_g1400_eco,core_area_um2,79867.6
