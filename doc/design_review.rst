@@ -841,7 +841,8 @@ Release 1.5: the sequencer's readout start and BANK_DONE
 Simulation of release 1.4 showed two faults of the sequencer (S5-01, S5-02).
 Their mends were reviewed from the requirements, the interface and the RTL
 before the new layout, which gave S5-03 and S5-04. S5-05 is the data-buffer
-goal that release 1.4 missed, taken up in the same layout.
+goal that release 1.4 missed, taken up in the same layout, and S5-06 a miss
+of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -899,5 +900,15 @@ goal that release 1.4 missed, taken up in the same layout.
        was 35 ps before repair.
      - medium
      - The memories' output nets are held out of design repair after
-       placement, at both grades.
+       placement, at both grades: 6,645 data buffers at 1.2 GHz and 6,509
+       at 1.4 GHz (run 054).
      - ``make check-cell-classes`` at 1.2 GHz
+   * - S5-06
+     - On the new 1.2 GHz layout routing moves the FF lags of lanes 2, 3, 6
+       and 7 up by 3.5 to 4.4 ps from the trims' aim, to 20.8 to 23.0 ps
+       against the lane's window end of 20 ps.
+     - medium
+     - None adopted. Three repairs were tried (run 054); the route stage's
+       cells move the lag in steps too coarse for lanes 6 and 7.
+     - ``make check-lane-boundary`` at 1.2 GHz, which fails (listed in
+       ``signoff/pending``)

@@ -876,12 +876,12 @@ and data included. A 9 by 3 grid over the band reaches 30 um at worst,
 because the accumulator pin channels and the band's ends fall between grid
 points, so we add one cluster beside each of the APB block, the register file,
 the sequencer, the combiner and the readout, and then one at the worst band
-point until every point lies within 25 um of a cluster. That takes 41
-clusters at 1.2 GHz and 40 at 1.4 GHz, about 45 um2. The edge strips get
+point until every point lies within 25 um of a cluster. That takes 42
+clusters at 1.2 GHz and 41 at 1.4 GHz in release 1.5's layouts, about 45 um2. The edge strips get
 none. A metal change takes its gates from the nearest clusters with two free
 M2 tracks at each pin, and routes only its own nets while every other net
 keeps its wiring. REVISION's tie pairs, one high and one low cell for each
-bit in ``marne_revision``, give the metal revision that the change sets.
+bit in ``marne_revision``, give the revision number that the change sets.
 
 Pins
 ----

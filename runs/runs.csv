@@ -59,3 +59,5 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 051,2026-12-25,marne_lane,proof,,,,,,,"make lane-release-invariant PASS (sample lemma by k-induction, LAGS 24 and 14, about 10 s each; changed release 1.1 fails at step 3); whole-lane RTL miter with the lemma assumed (make lane-release-assumed) undecided: TIMEOUT at induction depths 3 (1,500 s), 1 and 2 (900 s) and abc pdr (840 s); PR-4 stays a listed miss"
 052,2026-12-25,marne_g1400,sign-off,69.6,0.0,4.4,0,0,4991.1,"release 1.4 bases (build of 51f9488): 41 / 40 spare clusters, reach 24.73 um; 1.2 GHz route-stage ECO added 36 delay cells and sized 5 drivers (FF hold -1.2 to +3.0 ps flow); 1.4 GHz base SIGNOFF PASS (30); 1.2 GHz data buffers 9,402 over the goal of 9,023 (missed); read-net probe 6,215 at the tree stage, not adopted"
 053,2026-12-25,marne_g1400_eco,sign-off,69.5,0.0,4.4,0,0,4991.1,"metal-only ECO (build of 12c6714): 22 spare gates, REVISION 0x01; 0 cells added/removed/moved/resized; 53 / 52 nets rerouted, 0 unchanged nets rerouted; held-route and rule-check violations 0; 1.4 GHz ECO SIGNOFF PASS (31); ECO bench 13 runs pass, 16 of 16 mutants caught at seeds 1, 11, 22"
+054,2026-12-25,marne,sign-off,220.7,0.0,5.0,0,0,4555.3,"release 1.5 top (RTL 125b05e, scripts de10dcc): read nets held out of placement's repair, data buffers 6,645 (goal 9,023; 9,154 without the hold); 42 spare clusters; 88.56 mW, IR 0.78%; flat +33.4 / +1.2 ps; lane boundary fails at FF (lanes 2, 3, 6, 7 up to 23.0 ps against 20), three lag repairs tried and not adopted"
+054,2026-12-25,marne_g1400,sign-off,64.0,0.0,5.3,0,0,4723.0,"release 1.5 top at 1.4 GHz: SIGNOFF PASS (30) with --record; data buffers 6,509; 41 spare clusters; 103.55 mW, IR 0.90%; flat +30.2 / +6.1 ps; every own check passes"
