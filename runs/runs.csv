@@ -61,3 +61,4 @@ run,date,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,n
 053,2026-12-25,marne_g1400_eco,sign-off,69.5,0.0,4.4,0,0,4991.1,"metal-only ECO (build of 12c6714): 22 spare gates, REVISION 0x01; 0 cells added/removed/moved/resized; 53 / 52 nets rerouted, 0 unchanged nets rerouted; held-route and rule-check violations 0; 1.4 GHz ECO SIGNOFF PASS (31); ECO bench 13 runs pass, 16 of 16 mutants caught at seeds 1, 11, 22"
 054,2026-12-25,marne,sign-off,220.7,0.0,5.0,0,0,4555.3,"release 1.5 top (RTL 125b05e, scripts de10dcc): read nets held out of placement's repair, data buffers 6,645 (goal 9,023; 9,154 without the hold); 42 spare clusters; 88.56 mW, IR 0.78%; flat +33.4 / +1.2 ps; lane boundary fails at FF (lanes 2, 3, 6, 7 up to 23.0 ps against 20), three lag repairs tried and not adopted"
 054,2026-12-25,marne_g1400,sign-off,64.0,0.0,5.3,0,0,4723.0,"release 1.5 top at 1.4 GHz: SIGNOFF PASS (30) with --record; data buffers 6,509; 41 spare clusters; 103.55 mW, IR 0.90%; flat +30.2 / +6.1 ps; every own check passes"
+055,2026-12-25,marne,sign-off,220.7,0.0,5.0,0,0,4555.3,"make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release on a clean clone of 614b864 from an empty build: exit 2 in 5,210 s; all four layouts byte-identical with run 054; SIGNOFF PASS marne_lane (27), marne (30), marne_lane_g1400 (27), marne_g1400 (30), record among them, lock not applicable outside the project folder; failed: 1.2 GHz lane boundary (listed) and discard-mutants (clear_wins line not following the IRQ_SET fold, mended after: 19 of 19 caught)"
