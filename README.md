@@ -103,17 +103,15 @@ What else stays open or was not run:
 | Release | Commit | What it brought | Records | Sign-off |
 |---|---|---|---|---|
 | 1.4 | `e29f204` (tag `v1.4`) | Spare clusters and REVISION in a new top layout at both grades, and IRQ_SET as a metal-only ECO on it | runs 049 to 053 | Each of its six configurations gave SIGNOFF PASS alone (`--record`), but its 1.2 GHz top missed the data-buffer goal (9,402 against 9,023), so its `make signoff` would fail, and the two lane proofs were undecided. No `make signoff` and no `--release` run was made, so release 1.4 was not signed off as a whole. |
-| 1.3 | `a546bb6` | The 1.4 GHz grade of both levels | runs 044 to 048 | Signed off: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `1cdd6ba` (run 048) |
+| 1.3 | `a546bb6` | The 1.4 GHz grade of both levels | runs 044 to 048 | `make signoff SIGNOFF_FLAGS=--release` passed on a clean clone of `1cdd6ba` (run 048); `make lane-release-proof` was undecided (run 047), a listed miss outside `make signoff` |
 | 1.2 | `c7763c5` | Power and area recovery of both levels | runs 034 to 043 | Signed off (runs 040 to 043) |
 | 1.1 | `20459b7` | The discard interrupt, as an ECO on release 1.0's top | runs 031 to 033 | Signed off (run 031) |
 | 1.0 | `1fbaad3` | First release of both levels | runs 026 to 028 | Signed off (run 028) |
 
 A checkout may lack the tags, so check out the commit itself: `git checkout e29f204 && make
-signoff` builds release 1.4 (the lanes, the bases and the metal-only ECOs), and so on. At
-release 1.5 the ECO's patches, scripts, bench and configurations stay in the tree (`eco/`,
-`flow/eco.mk`, `flow/eco_*.tcl`, `flow/eco_wires.py`, `flow/marne*_eco.tcl`, `tests/eco/`,
-`signoff/marne*_eco.toml`) but are not built: they run at `e29f204`. The lanes of releases 1.4
-and 1.5 are release 1.3's, and the 1.2 GHz grade of release 1.3 is release 1.2's layout.
+signoff` builds release 1.4 (the lanes, the bases and the metal-only ECOs), and so on. The
+lanes of releases 1.4 and 1.5 are release 1.3's, and the 1.2 GHz grade of release 1.3 is
+release 1.2's layout.
 
 ## Hand-off
 
